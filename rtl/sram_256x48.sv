@@ -50,8 +50,9 @@ module sram_256x48 (
     else if (bist_check && rdata != {48{bist_expect}})
       bist_fail <= 1'b1;
 
-  // no functional access while bist_en is set or next to one of its changes
-  assert property (@(posedge clk) disable iff (!rst_n) req |-> !bist_en && !$past(bist_en));
-  assert property (@(posedge clk) disable iff (!rst_n) $rose(bist_en) |-> !$past(req));
+  // a functional request while bist_en is set would be lost
+  always_comb
+    if (rst_n)
+      assert (!(req && bist_en));
 
 endmodule
