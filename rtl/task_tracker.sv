@@ -1,0 +1,391 @@
+module task_tracker (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear_write,
+  input  logic [7:0]   clear_index,
+  input  logic         ev_valid,
+  input  logic         ev_pseudo,
+  input  logic [31:0]  ev_ts,
+  input  logic [7:0]   ev_task,
+  input  logic [3:0]   ev_event,
+  input  logic [2:0]   ev_tbl_id,
+  input  logic [7:0]   ev_tbl_index,
+  input  logic         ev_tbl_write,
+  input  logic [63:0]  ev_tbl_wdata,
+  input  logic [575:0] monitor,
+  output logic         slot_valid_s2,
+  output logic [5:0]   slot_s2,
+  output logic         pseudo_valid_s2,
+  output logic [2:0]   pseudo_id,
+  output logic [7:0]   pseudo_index,
+  output logic         pseudo_write,
+  output logic [63:0]  pseudo_wdata,
+  output logic         res_valid,
+  output logic         res_monitored,
+  output logic [5:0]   res_slot,
+  output logic [7:0]   res_task,
+  output logic [31:0]  res_ts,
+  output logic [23:0]  res_response,
+  output logic [23:0]  res_jitter,
+  output logic [23:0]  res_exec,
+  output logic         seq_error_pulse,
+  output logic         act_overrun_pulse,
+  output logic         tbl_done,
+  output logic [63:0]  tbl_rdata,
+  input  logic         bist_en,
+  input  logic         bist_req,
+  input  logic         bist_write,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_pattern,
+  input  logic         bist_check,
+  input  logic         bist_expect,
+  input  logic         bist_clear,
+  output logic [1:0]   bist_fail
+);
+
+  localparam logic [3:0] EVENT_ACTIVATE = 4'd1;
+  localparam logic [3:0] EVENT_START    = 4'd2;
+  localparam logic [3:0] EVENT_PREEMPT  = 4'd3;
+  localparam logic [3:0] EVENT_RESUME   = 4'd4;
+  localparam logic [3:0] EVENT_FINISH   = 4'd5;
+
+  localparam logic [2:0] TABLE_A = 3'd0;
+  localparam logic [2:0] TABLE_B = 3'd1;
+
+  localparam logic [23:0] OFFSET_MAX = 24'hFF_FFFF;
+
+  // lowest matching monitor slot, as a tree of pairwise picks
+  logic [63:0]      lookup_match;
+  logic             lookup_hit;
+  logic [5:0]       lookup_slot;
+
+  always_comb begin
+    logic [63:0]      any;
+    logic [63:0][5:0] index;
+
+    for (int slot = 0; slot < 64; slot++) begin
+      lookup_match[slot] = monitor[9 * slot + 8] && monitor[9 * slot +: 8] == ev_task;
+      index[slot] = '0;
+    end
+    any = lookup_match;
+    for (int level = 0; level < 6; level++)
+      for (int pair = 0; pair < (32 >> level); pair++) begin
+        index[pair] = any[2 * pair] ? index[2 * pair] : index[2 * pair + 1] | 6'(1 << level);
+        any[pair] = any[2 * pair] | any[2 * pair + 1];
+      end
+    lookup_hit = any[0];
+    lookup_slot = index[0];
+  end
+
+  // table access issued at edge 1
+  logic [7:0] read_index;
+  logic       read_a;
+  logic       read_b;
+
+  assign read_index = ev_pseudo ? ev_tbl_index : ev_task;
+  assign read_a = ev_valid && (!ev_pseudo || ev_tbl_id == TABLE_A);
+  assign read_b = ev_valid && (!ev_pseudo || ev_tbl_id == TABLE_B);
+
+  // stage 2
+  logic        s2_event_valid;
+  logic [7:0]  s2_index;
+  logic [3:0]  s2_event;
+  logic [31:0] s2_ts;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      s2_event_valid <= 1'b0;
+      pseudo_valid_s2 <= 1'b0;
+      slot_valid_s2 <= 1'b0;
+    end else begin
+      s2_event_valid <= ev_valid && !ev_pseudo;
+      pseudo_valid_s2 <= ev_valid && ev_pseudo;
+      slot_valid_s2 <= ev_valid && !ev_pseudo && lookup_hit && ev_event == EVENT_FINISH;
+    end
+
+  always_ff @(posedge clk)
+    if (ev_valid) begin
+      s2_index <= read_index;
+      s2_event <= ev_event;
+      s2_ts <= ev_ts;
+      slot_s2 <= lookup_slot;
+    end
+
+  // Only one table access is in flight at a time, because the register side waits for its
+  // completion before it can start another, so its fields are held here for every later stage.
+  always_ff @(posedge clk)
+    if (ev_valid && ev_pseudo) begin
+      pseudo_id <= ev_tbl_id;
+      pseudo_index <= ev_tbl_index;
+      pseudo_write <= ev_tbl_write;
+      pseudo_wdata <= ev_tbl_wdata;
+    end
+
+  // stage 3
+  logic        s3_event_valid;
+  logic        s3_pseudo_valid;
+  logic        s3_monitored;
+  logic [5:0]  s3_slot;
+  logic [7:0]  s3_index;
+  logic [3:0]  s3_event;
+  logic [31:0] s3_ts;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      s3_event_valid <= 1'b0;
+      s3_pseudo_valid <= 1'b0;
+    end else begin
+      s3_event_valid <= s2_event_valid;
+      s3_pseudo_valid <= pseudo_valid_s2;
+    end
+
+  always_ff @(posedge clk) begin
+    s3_monitored <= slot_valid_s2;
+    s3_slot <= slot_s2;
+    s3_index <= s2_index;
+    s3_event <= s2_event;
+    s3_ts <= s2_ts;
+  end
+
+  // tables
+  logic        write_a_strobe;
+  logic        write_b_strobe;
+  logic [7:0]  write_index;
+  logic [63:0] write_a_data;
+  logic [63:0] write_b_data;
+  logic [63:0] table_a_rdata;
+  logic [63:0] table_b_rdata;
+
+  sram_256x64 u_table_a (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req          (clear_write || write_a_strobe || read_a),
+    .write        (clear_write || write_a_strobe),
+    .addr         (clear_write ? clear_index : write_a_strobe ? write_index : read_index),
+    .wdata        (clear_write ? 64'd0 : write_a_data),
+    .rdata        (table_a_rdata),
+    .bist_en      (bist_en),
+    .bist_req     (bist_req),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail[0])
+  );
+
+  sram_256x64 u_table_b (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req          (clear_write || write_b_strobe || read_b),
+    .write        (clear_write || write_b_strobe),
+    .addr         (clear_write ? clear_index : write_b_strobe ? write_index : read_index),
+    .wdata        (clear_write ? 64'd0 : write_b_data),
+    .rdata        (table_b_rdata),
+    .bist_en      (bist_en),
+    .bist_req     (bist_req),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail[1])
+  );
+
+  // The tables are read at edge 1 and written at edge 4. With events at least two cycles
+  // apart, only the previous event can write after this event reads, because the one before
+  // it wrote at edge 0 of this event, so a one-deep bypass of the last write is enough.
+  logic        bypass_a_valid;
+  logic        bypass_b_valid;
+  logic [63:0] entry_a;
+  logic [63:0] entry_b;
+
+  assign entry_a = bypass_a_valid && write_index == s3_index ? write_a_data : table_a_rdata;
+  assign entry_b = bypass_b_valid && write_index == s3_index ? write_b_data : table_b_rdata;
+
+  // entry fields
+  logic [31:0] act_time;
+  logic [23:0] start_off;
+  logic        act_valid;
+  logic        start_valid;
+  logic        running;
+  logic        pend_valid;
+  logic [24:0] exec_acc;
+  logic [23:0] pend_off;
+
+  assign act_time = entry_a[31:0];
+  assign start_off = entry_a[55:32];
+  assign act_valid = entry_a[56];
+  assign start_valid = entry_a[57];
+  assign running = entry_a[58];
+  assign pend_valid = entry_a[59];
+  assign exec_acc = entry_b[24:0];
+  assign pend_off = entry_b[48:25];
+
+  // offset arithmetic
+  logic [31:0] elapsed;
+  logic [23:0] offset;
+  logic [25:0] exec_sum;
+  logic [24:0] exec_stop;
+  logic [24:0] exec_resume;
+  logic [31:0] promoted_time;
+
+  assign elapsed = s3_ts - act_time;
+  assign offset = elapsed[31:24] != 8'd0 ? OFFSET_MAX : elapsed[23:0];
+  assign exec_sum = {exec_acc[24], exec_acc} + {2'b00, offset};
+  assign exec_stop = !exec_sum[25] && exec_sum[24] ? {1'b0, OFFSET_MAX} : exec_sum[24:0];
+  assign exec_resume = exec_acc - {1'b0, offset};
+  assign promoted_time = act_time + {8'd0, pend_off};
+
+  // event rules
+  logic [63:0] next_a;
+  logic [63:0] next_b;
+  logic        update_a;
+  logic        update_b;
+  logic        result;
+  logic        seq_error;
+  logic        act_overrun;
+
+  always_comb begin
+    next_a = entry_a;
+    next_b = entry_b;
+    update_a = 1'b0;
+    update_b = 1'b0;
+    result = 1'b0;
+    seq_error = 1'b0;
+    act_overrun = 1'b0;
+
+    if (s3_event_valid) begin
+      case (s3_event)
+        EVENT_ACTIVATE:
+          if (!act_valid) begin
+            next_a = {4'd0, 4'b0001, 24'd0, s3_ts};
+            next_b = 64'd0;
+            update_a = 1'b1;
+            update_b = 1'b1;
+          end else if (!pend_valid) begin
+            next_a[59] = 1'b1;
+            next_b[48:25] = offset;
+            update_a = 1'b1;
+            update_b = 1'b1;
+          end else
+            act_overrun = 1'b1;
+
+        EVENT_START:
+          if (act_valid && !start_valid) begin
+            next_a[55:32] = offset;
+            next_a[57] = 1'b1;
+            next_a[58] = 1'b1;
+            next_b[24:0] = -{1'b0, offset};
+            update_a = 1'b1;
+            update_b = 1'b1;
+          end else
+            seq_error = 1'b1;
+
+        EVENT_PREEMPT:
+          if (act_valid && running) begin
+            next_a[58] = 1'b0;
+            next_b[24:0] = exec_stop;
+            update_a = 1'b1;
+            update_b = 1'b1;
+          end else
+            seq_error = 1'b1;
+
+        EVENT_RESUME:
+          if (act_valid && start_valid && !running) begin
+            next_a[58] = 1'b1;
+            next_b[24:0] = exec_resume;
+            update_a = 1'b1;
+            update_b = 1'b1;
+          end else
+            seq_error = 1'b1;
+
+        EVENT_FINISH:
+          if (act_valid) begin
+            result = start_valid;
+            seq_error = !start_valid;
+            // a pending activation becomes the current instance
+            next_a = pend_valid ? {4'd0, 4'b0001, 24'd0, promoted_time} : 64'd0;
+            next_b = 64'd0;
+            update_a = 1'b1;
+            update_b = 1'b1;
+          end else
+            seq_error = 1'b1;
+
+        default: ;
+      endcase
+    end
+
+    if (s3_pseudo_valid && pseudo_write && pseudo_id == TABLE_A) begin
+      next_a = pseudo_wdata;
+      update_a = 1'b1;
+    end
+    if (s3_pseudo_valid && pseudo_write && pseudo_id == TABLE_B) begin
+      next_b = pseudo_wdata;
+      update_b = 1'b1;
+    end
+  end
+
+  // stage 4: results, table write and bypass
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_a_strobe <= 1'b0;
+      write_b_strobe <= 1'b0;
+      bypass_a_valid <= 1'b0;
+      bypass_b_valid <= 1'b0;
+      res_valid <= 1'b0;
+      seq_error_pulse <= 1'b0;
+      act_overrun_pulse <= 1'b0;
+      tbl_done <= 1'b0;
+    end else begin
+      write_a_strobe <= update_a;
+      write_b_strobe <= update_b;
+      if (clear_write) begin
+        bypass_a_valid <= 1'b0;
+        bypass_b_valid <= 1'b0;
+      end else if (update_a || update_b) begin
+        bypass_a_valid <= update_a;
+        bypass_b_valid <= update_b;
+      end
+      res_valid <= result;
+      seq_error_pulse <= seq_error;
+      act_overrun_pulse <= act_overrun;
+      tbl_done <= s3_pseudo_valid && (pseudo_id == TABLE_A || pseudo_id == TABLE_B);
+    end
+
+  always_ff @(posedge clk) begin
+    if (update_a || update_b)
+      write_index <= s3_index;
+    if (update_a)
+      write_a_data <= next_a;
+    if (update_b)
+      write_b_data <= next_b;
+    if (result) begin
+      res_monitored <= s3_monitored;
+      res_slot <= s3_slot;
+      res_task <= s3_index;
+      res_ts <= s3_ts;
+      res_response <= offset;
+      res_jitter <= start_off;
+      res_exec <= running ? exec_stop[23:0] : exec_acc[23:0];
+    end
+    if (s3_pseudo_valid && (pseudo_id == TABLE_A || pseudo_id == TABLE_B))
+      tbl_rdata <= pseudo_id == TABLE_B ? next_b : next_a;
+  end
+
+  // an event read must never meet a table write on the single port
+  assert property (@(posedge clk) ev_valid |-> !write_a_strobe && !write_b_strobe && !clear_write);
+
+  // held table access fields stay in use until the histogram write, seven cycles on
+  logic pseudo_enter;
+
+  assign pseudo_enter = ev_valid && ev_pseudo;
+
+  assert property (@(posedge clk)
+    pseudo_enter |-> !$past(pseudo_enter, 1) && !$past(pseudo_enter, 2) && !$past(pseudo_enter, 3)
+      && !$past(pseudo_enter, 4) && !$past(pseudo_enter, 5) && !$past(pseudo_enter, 6)
+      && !$past(pseudo_enter, 7));
+
+endmodule
