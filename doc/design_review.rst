@@ -1,0 +1,267 @@
+Hinnoya-RTA design review
+=========================
+
+The plan was reviewed against the requirements before any design work, from
+three sides: ordinary traffic through the whole design, limits, errors and
+mode changes, and the area, pin, timing, clock and power budgets. Each finding
+was shown with a concrete failing case, checked against the plan and the kit,
+and fixed in the specification. A second review of the revised plan worked
+five more cases through the ordering rule, the tracker, the resets and the
+register block. Bench runs marked planned are not yet written.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - 1
+     - Core B holds only 90, core A's head is 100 and the other cores are
+       empty at 1,000. B@90 is popped, and the minimum over the non-empty
+       cores, registered in that pop cycle, still leaves B out. A@100
+       retires and B's next event at 95 leaves late. The first event written
+       into an empty queue meets the same race.
+     - serious
+     - E is compared with the last_seen of all eight cores, which needs no
+       empty flags. last_seen is written at acceptance and only moves
+       forward.
+     - make model (both models), +test=ordering (planned)
+   * - 2
+     - After reset every last_seen is 0 while the port is at 0x9000_0000. 0
+       reads as newer than 0x9000_0100, so core 0's event retires at once and
+       core 1's event at 0x9000_0080 leaves late. A core silent for 2^31
+       ticks flips the same way.
+     - serious
+     - A seen bit per core, cleared by every core reset. An unseen core, or
+       one more than 2^30 ticks behind newest, counts as older than every
+       head. newest loads from the first message.
+     - make model (message level, wrapping timestamps), +test=ordering in
+       both halves of the range (planned)
+   * - 3
+     - ring_in_frame stays high across a packet of at least 56 bits, and a
+       link reset after 16 cycles of frame fires at bit 16 of every packet.
+     - serious
+     - The frame is high for exactly one 68-bit packet, and the link reset
+       needs 128 cycles.
+     - +test=resets with a link reset in mid-packet, +test=ring_tables with
+       back-to-back packets (planned)
+   * - 4
+     - A histogram word is read for an increment and written three cycles
+       later. A ring clear in the free cycle between is overwritten by the
+       increment of the old value, a result that no serial order gives. The
+       tracker tables have the same window.
+     - serious
+     - Table accesses travel through the pipeline as pseudo-events with the
+       same bypass and take effect in slot order.
+     - make model (cycle level), +test=ring_tables (planned)
+   * - 5
+     - The event FIFO is empty with both pointers at 13. A soft core reset
+       sets the read pointer to 0, and the reader delivers 13 consumed
+       messages again. A trace reset does the mirror image.
+     - serious
+     - A reset of either side clears both pointers, the writer is released
+       after the reader, and trace_rx takes no beat until both are out of
+       reset.
+     - +test=resets, +test=reset_min in each cycle of a transfer (planned)
+   * - 6
+     - Gate-level simulation starts the SRAMs at all ones. Task 7's
+       activation time reads 0xFFFF_FFFF and its first response time is
+       wrong. After MBIST every bound reads 0 and every finish is a
+       violation.
+     - serious
+     - The clear engine zeroes the tracker, histogram and log after every
+       core reset. Bounds and the monitor table are cleared by rst_n and
+       after MBIST. A zero bound is not checked.
+     - Every bench run on the netlists from all ones and random starts at
+       sign-off, +test=mbist followed by traffic (planned)
+   * - 7
+     - The shared MBIST address counts to 255. In the 64x64 macro address 64
+       reaches word 0 again, reads the 1 written at address 0 and fails a
+       good macro.
+     - serious
+     - The 64x64's BIST requests and comparator are gated by address bits
+       7:6 being zero.
+     - +test=mbist on the RTL and the final netlist (planned)
+   * - 8
+     - The 600 um queue band holds a 596.48 um macro with 1.76 um to spare on
+       a side, the table band needs 824 um against 790, and with only halos
+       between the stacks no row carries north-south wiring and the clock
+       root has no site.
+     - serious
+     - Band edges derived from the LEF widths and halos, with a 70 um
+       channel of rows between the stacks for the clock trunk and
+       north-south wiring.
+     - Trial placement and global route with the congestion map, floorplan
+       check in CI
+   * - 9
+     - The workload's drain retires 68.5 M events/s against the virus's
+       50 M/s at the port peak, at about 264 pJ per event in the tracker and
+       queue SRAMs, so the workload draws more. An enabled SRAM without
+       access draws nothing.
+     - serious
+     - The virus also drains filled queues at the full merge rate with the
+       port at its peak, monitors and bounds every task and accesses every
+       macro. Powers are compared over windows of the same kind.
+     - +test=virus and +test=workload (planned), power comparison and IR
+       maps of both on the final netlist
+   * - 10
+     - The timer launches trig_out at every clk edge, so a launch at 0 meets
+       the trig_clk edge at 3.65 ns against a 6.5 ns output delay, failing
+       by 3.07 ns.
+     - minor
+     - A multicycle of 2 for setup and 1 for hold from the trig_out
+       registers, with its reason, and an RTL assertion that they load only
+       in the update cycle.
+     - Timing in func mode, the assertion in every bench run,
+       +test=trigger_latency (planned)
+   * - 11
+     - 19 north pads take 1,520 um of the 2,000 um row and reach into the
+       quarter kept for filler.
+     - minor
+     - The north IOVDD and IOVSS pair moves to the south edge, giving 17 pads
+       on the north and 20 on the south.
+     - Floorplan check in CI (pin sides and the north-east quarter)
+   * - 12
+     - reg_block reads a trace_clk counter as it changes from 0x00FF to
+       0x0100 and can return 0x01FF.
+     - minor
+     - Every counter lives in the clk domain, and trace errors travel in the
+       message stream.
+     - Clock-domain crossing check at sign-off, +test=errors (planned)
+   * - 13
+     - Two 32-bit bounds, two 5-bit shifts and a 3-bit pin take 77 bits of a
+       64-bit word.
+     - minor
+     - Bounds are 24 bits.
+     - +test=virus and +test=ring_tables (planned)
+   * - 14
+     - Sign-off counts the whole core, (1.083 + 0.78) / 1.9^2 = 51.6%, where
+       the plan's definition gives 53%.
+     - minor
+     - The plan's definition stands because the reserved corner cannot be
+       used, and the project's script reports both.
+     - Floorplan check in CI
+   * - 15
+     - An estimate from the south pad to the farthest SRAM gives 3.2 to
+       3.4 ns of insertion against 3.5 ns.
+     - risk
+     - A placed trunk up the vertical channel, measured at the first clock
+       tree.
+     - Insertion and skew script on the first clock-tree run (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - 16
+     - Core B's window is empty. B sends 90 and then 120, both are accepted
+       and last_seen[B] is 120 while 90 is still on its way through the
+       queue. A's head at 100 passes the minimum rule and retires, and B@90
+       leaves late.
+     - serious
+     - A core whose window was empty at the select and that holds an event
+       by the pop, visible or hidden, is blocked. A blocked core stops every
+       release, the holdoff included.
+     - make model (cycle level), +test=ordering with bursts into empty
+       queues (planned)
+   * - 17
+     - Task 5 is activated at 100 and again at 150 before it finishes. The
+       second activation overwrites the first, the finish at 180 gives a
+       response of 30 instead of 80, and the second instance is lost.
+     - serious
+     - One pending activation is kept (pend_valid, pend_off) and becomes the
+       current instance at the finish. A third open activation is counted in
+       ACT_OVERRUNS.
+     - +test=errors, the reference model in every run (planned)
+   * - 18
+     - After a core reset a task that was running sends its finish first.
+       The entry holds no activation, and the finish computes a response from
+       an activation time of 0 and logs a violation.
+     - serious
+     - Each entry has act_valid and start_valid. A start or finish without a
+       valid activation is a sequence error and gives no result, and the
+       clear engine clears the flags.
+     - +test=resets with traffic in mid-instance (planned)
+   * - 19
+     - The port goes quiet after a burst. The last event of each core waits
+       for a newer message that never comes and is held for ever. After a
+       pause of more than 2^31 ticks the stored last_seen and newest compare
+       the wrong way round.
+     - serious
+     - The quiet flush releases every visible head after QUIET_LIMIT cycles
+       without a message and, once the queues are empty, clears the seen
+       bits, newest_valid and last_retired_valid.
+     - make model (message level, no deadlock with the port quiet),
+       +test=quiet (planned)
+   * - 20
+     - A ring write to TABLE_CMD while the core is in reset waits for a
+       merge slot that never comes, and a table write during the clear is
+       zeroed after it was reported done. MBIST holds the core in reset, so
+       results kept in the core part would be lost before they are read.
+     - serious
+     - The core part refuses every access during a core reset, the clear
+       and MBIST, and the configuration part is always served. MBIST_STATUS
+       sits in the configuration part and holds its value until the next
+       start or rst_n.
+     - +test=mbist, +test=resets (planned)
+
+Found while writing the specification
+-------------------------------------
+
+The faults below were found while the plan was written up as the
+specification. Their fixes are in it and have not been reviewed separately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - 21
+     - The histogram read was sampled at edge 5 and the write at edge 9, both
+       odd. The event two slots later reads at edge 9 while the first event
+       writes, on a single-port macro.
+     - serious
+     - The write is sampled at edge 8, with the increment computed between
+       the DOUT register at edge 7 and the macro input.
+     - +test=virus with back-to-back finishes of one slot (planned)
+   * - 22
+     - A pop deferred by one cycle would let an event enter the pipeline on
+       an odd edge, where its tracker read meets the previous event's write.
+     - serious
+     - The merge runs in fixed two-cycle slots from reset and loads its
+       output only at the end of a slot.
+     - make model (cycle level)
+   * - 23
+     - A packet for node 2 is damaged between the host and node 1. Node 1
+       recomputes the CRC over the damaged bits, so node 2 sees a good CRC
+       and writes the damaged data.
+     - serious
+     - Every node sends the CRC of its outgoing bits XORed with the
+       difference between the received CRC and the CRC of the received bits.
+     - +test=errors with a bad CRC on a forwarded packet (planned)
+   * - 24
+     - With merge_enable at 0 the port moves newest more than 2^31 ticks
+       past a held event, which then reads as newer than newest and is
+       passed by neither the minimum rule nor the holdoff.
+     - minor
+     - No change. The event leaves at the quiet flush, and the specification
+       states the limit.
+     - Not covered
