@@ -312,8 +312,8 @@ with 0x07 when f is 1. The crc field carries c, bit 0 first.
 
 A node takes a packet whose node field is 0 and forwards every packet with the
 node field decreased by one, so a taken packet leaves with 0xFF and no later
-node takes it. The node changes only the node field of a packet that it
-forwards without taking. The node that takes a packet replaces the data of a
+node takes it. The node changes only the node field and the crc of a
+packet that it forwards without taking. The node that takes a packet replaces the data of a
 read with the register value and sets the status.
 
 Every node sends the CRC of the bits that it sends, XORed with the difference
@@ -341,8 +341,7 @@ the crc field. No register changes when it is read, so a read with a bad CRC
 has no effect beyond its status. A write is carried out only after the CRC has
 been checked good. The node refuses an access that reg_block has not answered
 by the time the data field (read) or the status field (write) must leave. Every
-access to a register completes in time, and so does a table access, which
-takes at most 20 core cycles.
+access to a register or a table completes in time.
 
 A read of ID from the first node is sent as node 0x00, op 01, addr 0x0000,
 data 0 and crc 0xB9. It returns as node 0xFF, data 0x4852_4131, crc 0x0D and
@@ -725,23 +724,23 @@ changes only at a rising edge of clk 1.5 core cycles before a rising edge of
 trig_clk, at which the board samples it. trig_clk runs from the release of
 rst_n, and trig_out is low during every core reset.
 
-The merge output reaches the pin in at most 10 core cycles. Seen from the
-pins, a finish that is safe when it arrives, with the merge idle and its queue
-empty, raises the pin in at most 175 ns. The time is counted from the trace_clk
+Seen from the pins, a finish that is safe when it arrives, with the merge idle
+and its queue empty, raises the pin in at most 175 ns. The time is counted from the trace_clk
 edge that samples beat 1 to the first trig_clk rising edge at which
 trig_out[pin] is high. It is made up of two trace_clk cycles in the receiver,
 up to four core cycles through the clock crossing and into the queue, four for
-the queue write and refill, up to three for the select and pop, and the ten to
-the pin. The finish is safe when it arrives if every other core has sent a message
-since the last core reset whose timestamp is no older than the finish and no
-more than 2^30 ticks behind the newest timestamp.
+the queue write and refill, up to three for the select and pop, and ten from
+the merge output to the pin (specification, section Triggers). The finish is
+safe when it arrives if every other core has sent a message since the last
+core reset whose timestamp is no older than the finish and no more than 2^30
+ticks behind the newest timestamp.
 
 Resets
 ------
 
 Each reset is asserted at once and released in step with the clock of each
-domain that it covers. Its minimum length is derived in the specification, section
-Resets.
+domain that it covers. Its minimum length is derived in the specification,
+section Resets.
 
 .. list-table::
    :header-rows: 1
