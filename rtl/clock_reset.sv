@@ -61,7 +61,12 @@ module clock_reset (
     end
   end
 
-  assign core_rst_n = test_mode ? rst_n : core_rst_q;
+  clock_mux u_core_reset_bypass (
+    .clk0(core_rst_q),
+    .clk1(rst_n),
+    .select(test_mode),
+    .clk_out(core_rst_n)
+  );
 
   // the same state as a plain signal, for status and access refusal
   logic core_held_q;
@@ -87,7 +92,12 @@ module clock_reset (
     end
   end
 
-  assign core_link_rst_n = test_mode ? rst_n : link_rst_q;
+  clock_mux u_link_reset_bypass (
+    .clk0(link_rst_q),
+    .clk1(rst_n),
+    .select(test_mode),
+    .clk_out(core_link_rst_n)
+  );
 
   // the writer side is released two trace_clk edges after the reader side
   reset_sync u_trace_reset (

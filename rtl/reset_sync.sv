@@ -18,7 +18,12 @@ module reset_sync (
     end
   end
 
-  // scan bypass: the reset pin reaches every flop directly in test mode
-  assign rst_sync_n = test_mode ? rst_n : stage2_q;
+  // scan bypass, one cell so that the reset cannot glitch
+  clock_mux u_bypass (
+    .clk0(stage2_q),
+    .clk1(rst_n),
+    .select(test_mode),
+    .clk_out(rst_sync_n)
+  );
 
 endmodule
