@@ -152,7 +152,7 @@ module task_tracker (
   logic        write_b_strobe;
   logic [7:0]  write_index;
   logic [63:0] write_a_data;
-  logic [63:0] write_b_data;
+  logic [63:0] write_b_word;
   logic [63:0] table_a_rdata;
   logic [63:0] table_b_rdata;
 
@@ -181,7 +181,7 @@ module task_tracker (
     .req          (clear_write || write_b_strobe || read_b),
     .write        (clear_write || write_b_strobe),
     .addr         (clear_write ? clear_index : write_b_strobe ? write_index : read_index),
-    .wdata        (clear_write ? 64'd0 : write_b_data),
+    .wdata        (clear_write ? 64'd0 : write_b_word),
     .rdata        (table_b_rdata),
     .bist_en      (bist_en),
     .bist_req     (bist_req),
@@ -197,13 +197,26 @@ module task_tracker (
   // The tables are read at edge 1 and written at edge 4. With events at least two cycles
   // apart, only the previous event can write after this event reads, because the one before
   // it wrote at edge 0 of this event, so a one-deep bypass of the last write is enough.
+  // The match is registered at edge 2, when the previous event's write is already known.
   logic        bypass_a_valid;
   logic        bypass_b_valid;
+  logic        bypass_a_hit;
+  logic        bypass_b_hit;
+  logic [63:0] bypass_b_data;
   logic [63:0] entry_a;
   logic [63:0] entry_b;
 
-  assign entry_a = bypass_a_valid && write_index == s3_index ? write_a_data : table_a_rdata;
-  assign entry_b = bypass_b_valid && write_index == s3_index ? write_b_data : table_b_rdata;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      bypass_a_hit <= 1'b0;
+      bypass_b_hit <= 1'b0;
+    end else begin
+      bypass_a_hit <= bypass_a_valid && write_index == s2_index;
+      bypass_b_hit <= bypass_b_valid && write_index == s2_index;
+    end
+
+  assign entry_a = bypass_a_hit ? write_a_data : table_a_rdata;
+  assign entry_b = bypass_b_hit ? bypass_b_data : table_b_rdata;
 
   // entry fields
   logic [31:0] act_time;
@@ -224,33 +237,39 @@ module task_tracker (
   assign exec_acc = entry_b[24:0];
   assign pend_off = entry_b[48:25];
 
-  // offset arithmetic
+  // offsets
   logic [31:0] elapsed;
   logic [23:0] offset;
-  logic [25:0] exec_sum;
-  logic [24:0] exec_stop;
-  logic [24:0] exec_resume;
   logic [31:0] promoted_time;
 
   assign elapsed = s3_ts - act_time;
   assign offset = elapsed[31:24] != 8'd0 ? OFFSET_MAX : elapsed[23:0];
-  assign exec_sum = {exec_acc[24], exec_acc} + {2'b00, offset};
-  assign exec_stop = !exec_sum[25] && exec_sum[24] ? {1'b0, OFFSET_MAX} : exec_sum[24:0];
-  assign exec_resume = exec_acc - {1'b0, offset};
   assign promoted_time = act_time + {8'd0, pend_off};
 
   // event rules
-  logic [63:0] next_a;
-  logic [63:0] next_b;
-  logic        update_a;
-  logic        update_b;
-  logic        result;
-  logic        seq_error;
-  logic        act_overrun;
+  typedef enum logic [2:0] {
+    EXEC_HOLD,
+    EXEC_CLEAR,
+    EXEC_START,
+    EXEC_STOP,
+    EXEC_RESUME
+  } exec_step_t;
+
+  logic [63:0]  next_a;
+  logic [38:0]  next_b_upper;
+  exec_step_t   exec_step;
+  logic [24:0]  exec_operand;
+  logic         update_a;
+  logic         update_b;
+  logic         result;
+  logic         seq_error;
+  logic         act_overrun;
 
   always_comb begin
     next_a = entry_a;
-    next_b = entry_b;
+    next_b_upper = entry_b[63:25];
+    exec_step = EXEC_HOLD;
+    exec_operand = exec_acc;
     update_a = 1'b0;
     update_b = 1'b0;
     result = 1'b0;
@@ -262,12 +281,13 @@ module task_tracker (
         EVENT_ACTIVATE:
           if (!act_valid) begin
             next_a = {4'd0, 4'b0001, 24'd0, s3_ts};
-            next_b = 64'd0;
+            next_b_upper = 39'd0;
+            exec_step = EXEC_CLEAR;
             update_a = 1'b1;
             update_b = 1'b1;
           end else if (!pend_valid) begin
             next_a[59] = 1'b1;
-            next_b[48:25] = offset;
+            next_b_upper[23:0] = offset;
             update_a = 1'b1;
             update_b = 1'b1;
           end else
@@ -278,7 +298,7 @@ module task_tracker (
             next_a[55:32] = offset;
             next_a[57] = 1'b1;
             next_a[58] = 1'b1;
-            next_b[24:0] = -{1'b0, offset};
+            exec_step = EXEC_START;
             update_a = 1'b1;
             update_b = 1'b1;
           end else
@@ -287,7 +307,7 @@ module task_tracker (
         EVENT_PREEMPT:
           if (act_valid && running) begin
             next_a[58] = 1'b0;
-            next_b[24:0] = exec_stop;
+            exec_step = EXEC_STOP;
             update_a = 1'b1;
             update_b = 1'b1;
           end else
@@ -296,7 +316,7 @@ module task_tracker (
         EVENT_RESUME:
           if (act_valid && start_valid && !running) begin
             next_a[58] = 1'b1;
-            next_b[24:0] = exec_resume;
+            exec_step = EXEC_RESUME;
             update_a = 1'b1;
             update_b = 1'b1;
           end else
@@ -308,7 +328,8 @@ module task_tracker (
             seq_error = !start_valid;
             // a pending activation becomes the current instance
             next_a = pend_valid ? {4'd0, 4'b0001, 24'd0, promoted_time} : 64'd0;
-            next_b = 64'd0;
+            next_b_upper = 39'd0;
+            exec_step = EXEC_CLEAR;
             update_a = 1'b1;
             update_b = 1'b1;
           end else
@@ -323,12 +344,20 @@ module task_tracker (
       update_a = 1'b1;
     end
     if (s3_pseudo_valid && pseudo_write && pseudo_id == TABLE_B) begin
-      next_b = pseudo_wdata;
+      next_b_upper = pseudo_wdata[63:25];
+      exec_step = EXEC_HOLD;
+      exec_operand = pseudo_wdata[24:0];
       update_b = 1'b1;
     end
   end
 
   // stage 4: results, table write and bypass
+  logic [38:0] write_b_upper;
+  exec_step_t  exec_step_s4;
+  logic [24:0] exec_operand_s4;
+  logic [23:0] offset_s4;
+  logic        result_running;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_a_strobe <= 1'b0;
@@ -360,20 +389,50 @@ module task_tracker (
       write_index <= s3_index;
     if (update_a)
       write_a_data <= next_a;
-    if (update_b)
-      write_b_data <= next_b;
+    if (update_b) begin
+      write_b_upper <= next_b_upper;
+      exec_step_s4 <= exec_step;
+      exec_operand_s4 <= exec_operand;
+      offset_s4 <= offset;
+    end
     if (result) begin
+      result_running <= running;
       res_monitored <= s3_monitored;
       res_slot <= s3_slot;
       res_task <= s3_index;
       res_ts <= s3_ts;
-      res_response <= offset;
       res_jitter <= start_off;
-      res_exec <= running ? exec_stop[23:0] : exec_acc[23:0];
     end
     if (s3_pseudo_valid && (pseudo_id == TABLE_A || pseudo_id == TABLE_B))
-      tbl_rdata <= pseudo_id == TABLE_B ? next_b : next_a;
+      tbl_rdata <= pseudo_write ? pseudo_wdata : pseudo_id == TABLE_B ? entry_b : entry_a;
   end
+
+  // The exec_acc update is finished a cycle after the offset, because two adders in a row
+  // do not fit in one cycle. Its result goes straight to the table and into the bypass.
+  logic [25:0] exec_sum;
+  logic [24:0] exec_stop;
+  logic [24:0] exec_next;
+
+  assign exec_sum = {exec_operand_s4[24], exec_operand_s4} + {2'b00, offset_s4};
+  assign exec_stop = !exec_sum[25] && exec_sum[24] ? {1'b0, OFFSET_MAX} : exec_sum[24:0];
+
+  always_comb
+    case (exec_step_s4)
+      EXEC_CLEAR:  exec_next = 25'd0;
+      EXEC_START:  exec_next = -{1'b0, offset_s4};
+      EXEC_STOP:   exec_next = exec_stop;
+      EXEC_RESUME: exec_next = exec_operand_s4 - {1'b0, offset_s4};
+      default:     exec_next = exec_operand_s4;
+    endcase
+
+  assign write_b_word = {write_b_upper, exec_next};
+
+  always_ff @(posedge clk)
+    if (write_b_strobe)
+      bypass_b_data <= write_b_word;
+
+  assign res_response = offset_s4;
+  assign res_exec = result_running ? exec_stop[23:0] : exec_operand_s4[23:0];
 
   // an event read must never meet a table write on the single port
   assert property (@(posedge clk) ev_valid |-> !write_a_strobe && !write_b_strobe && !clear_write);
