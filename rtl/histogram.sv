@@ -141,16 +141,26 @@ module histogram (
 
   // Words are read at edge 5 and written at edge 8. Only the previous slot, two cycles
   // earlier, can write after this read, because the one before it wrote at edge 4 of this
-  // slot, so a one-deep bypass of the last write to each table is enough.
+  // slot, so a one-deep bypass of the last write to each table is enough. The match is
+  // registered at edge 6, when the previous slot's write is already known.
   logic        bypass_response_valid;
   logic        bypass_jitter_valid;
+  logic        bypass_response_hit;
+  logic        bypass_jitter_hit;
   logic [63:0] response_word;
   logic [63:0] jitter_word;
 
-  assign response_word = bypass_response_valid && write_response_address == response_address_s7
-                         ? write_response_data : response_rdata;
-  assign jitter_word = bypass_jitter_valid && write_jitter_address == jitter_address_s7
-                       ? write_jitter_data : jitter_rdata;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      bypass_response_hit <= 1'b0;
+      bypass_jitter_hit <= 1'b0;
+    end else begin
+      bypass_response_hit <= bypass_response_valid && write_response_address == response_address_s6;
+      bypass_jitter_hit <= bypass_jitter_valid && write_jitter_address == jitter_address_s6;
+    end
+
+  assign response_word = bypass_response_hit ? write_response_data : response_rdata;
+  assign jitter_word = bypass_jitter_hit ? write_jitter_data : jitter_rdata;
 
   // increment or table access
   logic        update_response;
