@@ -159,16 +159,16 @@ module ring_node (
   // handshake with reg_block
   // a link reset drops req at once, and a new req waits for ack to fall after reg_block has finished
   logic ack_sync;
-  logic hs_req_q;
-  logic hs_write_q;
-  logic [15:0] hs_addr_q;
-  logic [31:0] hs_wdata_q;
-  logic hs_idle;
+  logic req_q;
+  logic write_q;
+  logic [15:0] addr_q;
+  logic [31:0] wdata_q;
+  logic handshake_idle;
   logic read_issue;
   logic write_issue;
-  logic resp_valid_q;
-  logic resp_accepted_q;
-  logic [31:0] resp_data_q;
+  logic response_valid_q;
+  logic response_accepted_q;
+  logic [31:0] response_data_q;
   logic read_hit_q;
   logic tx_in_data;
 
@@ -179,50 +179,50 @@ module ring_node (
     .q(ack_sync)
   );
 
-  assign hs_idle = !hs_req_q && !ack_sync;
+  assign handshake_idle = !req_q && !ack_sync;
 
   // a read goes out as soon as its address is in, a write once the whole packet has arrived
-  assign read_issue = rx_frame && rx_count == DATA_FIRST && rx_node_zero_q && rx_op_q == OP_READ && hs_idle;
+  assign read_issue = rx_frame && rx_count == DATA_FIRST && rx_node_zero_q && rx_op_q == OP_READ && handshake_idle;
   assign write_issue = rx_frame && rx_count == PACKET_LAST && rx_node_zero_q && rx_op_q == OP_WRITE
-                       && rx_syndrome_q == 8'h00 && hs_idle;
+                       && rx_syndrome_q == 8'h00 && handshake_idle;
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hs_req_q <= 1'b0;
-      hs_write_q <= 1'b0;
-      hs_addr_q <= '0;
-      hs_wdata_q <= '0;
-      resp_valid_q <= 1'b0;
-      resp_accepted_q <= 1'b0;
-      resp_data_q <= '0;
+      req_q <= 1'b0;
+      write_q <= 1'b0;
+      addr_q <= '0;
+      wdata_q <= '0;
+      response_valid_q <= 1'b0;
+      response_accepted_q <= 1'b0;
+      response_data_q <= '0;
     end else begin
       if (link_reset) begin
-        hs_req_q <= 1'b0;
-        resp_valid_q <= 1'b0;
+        req_q <= 1'b0;
+        response_valid_q <= 1'b0;
       end else if (read_issue || write_issue) begin
-        hs_req_q <= 1'b1;
-        hs_write_q <= write_issue;
-        hs_addr_q <= rx_addr_q;
-        hs_wdata_q <= rx_wdata_q;
-        resp_valid_q <= 1'b0;
-      end else if (hs_req_q && ack_sync) begin
-        hs_req_q <= 1'b0;
-        resp_valid_q <= 1'b1;
-        resp_accepted_q <= accepted;
+        req_q <= 1'b1;
+        write_q <= write_issue;
+        addr_q <= rx_addr_q;
+        wdata_q <= rx_wdata_q;
+        response_valid_q <= 1'b0;
+      end else if (req_q && ack_sync) begin
+        req_q <= 1'b0;
+        response_valid_q <= 1'b1;
+        response_accepted_q <= accepted;
       end
 
-      if (hs_req_q && ack_sync) begin
-        resp_data_q <= rdata;
+      if (req_q && ack_sync) begin
+        response_data_q <= rdata;
       end else if (tx_in_data && read_hit_q) begin
-        resp_data_q <= {1'b0, resp_data_q[31:1]};
+        response_data_q <= {1'b0, response_data_q[31:1]};
       end
     end
   end
 
-  assign req = hs_req_q;
-  assign write = hs_write_q;
-  assign addr = hs_addr_q;
-  assign wdata = hs_wdata_q;
+  assign req = req_q;
+  assign write = write_q;
+  assign addr = addr_q;
+  assign wdata = wdata_q;
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,11 +237,11 @@ module ring_node (
   // packet verdict
   // taken at the last packet bit and kept for the transmit side, which runs 15 bits behind
   logic verdict_load;
-  logic v_taken_q;
-  logic v_good_q;
-  logic [1:0] v_op_q;
-  logic v_write_issued_q;
-  logic [7:0] v_syndrome_q;
+  logic verdict_taken_q;
+  logic verdict_good_q;
+  logic [1:0] verdict_op_q;
+  logic verdict_write_issued_q;
+  logic [7:0] verdict_syndrome_q;
   logic tx_verdict_q;
   logic tx_start;
   logic tx_in_crc;
@@ -250,19 +250,19 @@ module ring_node (
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
-      v_taken_q <= 1'b0;
-      v_good_q <= 1'b0;
-      v_op_q <= OP_NONE;
-      v_write_issued_q <= 1'b0;
-      v_syndrome_q <= '0;
+      verdict_taken_q <= 1'b0;
+      verdict_good_q <= 1'b0;
+      verdict_op_q <= OP_NONE;
+      verdict_write_issued_q <= 1'b0;
+      verdict_syndrome_q <= '0;
     end else if (verdict_load) begin
-      v_taken_q <= rx_node_zero_q;
-      v_good_q <= rx_syndrome_q == 8'h00 && rx_op_q != OP_RESERVED;
-      v_op_q <= rx_op_q;
-      v_write_issued_q <= write_issue;
-      v_syndrome_q <= rx_syndrome_q;
+      verdict_taken_q <= rx_node_zero_q;
+      verdict_good_q <= rx_syndrome_q == 8'h00 && rx_op_q != OP_RESERVED;
+      verdict_op_q <= rx_op_q;
+      verdict_write_issued_q <= write_issue;
+      verdict_syndrome_q <= rx_syndrome_q;
     end else if (tx_in_crc) begin
-      v_syndrome_q <= {1'b0, v_syndrome_q[7:1]};
+      verdict_syndrome_q <= {1'b0, verdict_syndrome_q[7:1]};
     end
   end
 
@@ -314,12 +314,12 @@ module ring_node (
   logic [1:0] status_next;
 
   always_comb begin
-    if (!v_good_q) begin
+    if (!verdict_good_q) begin
       status_next = STATUS_ERROR;
-    end else if (v_op_q == OP_READ) begin
+    end else if (verdict_op_q == OP_READ) begin
       status_next = read_hit_q ? STATUS_DONE : STATUS_REFUSED;
-    end else if (v_op_q == OP_WRITE) begin
-      status_next = v_write_issued_q && resp_valid_q && resp_accepted_q ? STATUS_DONE : STATUS_REFUSED;
+    end else if (verdict_op_q == OP_WRITE) begin
+      status_next = verdict_write_issued_q && response_valid_q && response_accepted_q ? STATUS_DONE : STATUS_REFUSED;
     end else begin
       status_next = STATUS_DONE;
     end
@@ -338,12 +338,12 @@ module ring_node (
     end else begin
       if (tx_data_decision) begin
         read_mode_q <= rx_node_zero_q && rx_op_q == OP_READ;
-        read_hit_q <= rx_node_zero_q && rx_op_q == OP_READ && rx_read_issued_q && resp_valid_q && resp_accepted_q;
+        read_hit_q <= rx_node_zero_q && rx_op_q == OP_READ && rx_read_issued_q && response_valid_q && response_accepted_q;
       end
 
       if (tx_status_decision) begin
         status_q <= status_next;
-        status_apply_q <= tx_verdict_q && v_taken_q;
+        status_apply_q <= tx_verdict_q && verdict_taken_q;
       end else if (tx_in_status) begin
         status_q <= {1'b0, status_q[1]};
       end
@@ -381,9 +381,9 @@ module ring_node (
     if (tx_in_node) begin
       tx_bit = data_line[15] ^ node_borrow;
     end else if (tx_in_data && read_mode_q) begin
-      tx_bit = read_hit_q && resp_data_q[0];
+      tx_bit = read_hit_q && response_data_q[0];
     end else if (tx_in_crc && tx_verdict_q) begin
-      tx_bit = tx_crc_q[0] ^ v_syndrome_q[0];
+      tx_bit = tx_crc_q[0] ^ verdict_syndrome_q[0];
     end else if (tx_in_status && status_apply_q) begin
       tx_bit = status_q[0];
     end
