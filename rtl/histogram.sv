@@ -139,10 +139,10 @@ module histogram (
     .bist_fail    (bist_fail[1])
   );
 
-  // Words are read at edge 5 and written at edge 8. Only the previous slot, two cycles
-  // earlier, can write after this read, because the one before it wrote at edge 4 of this
-  // slot, so a one-deep bypass of the last write to each table is enough. The match is
-  // registered at edge 6, when the previous slot's write is already known.
+  // words are read at edge 5 and written at edge 8. with slots two cycles apart only the
+  // previous slot writes after this read, because the one before it wrote at edge 4 of this
+  // slot, so a one-deep bypass of the last write to each table is enough. the match is
+  // registered at edge 6, when the previous write is already known.
   logic        bypass_response_valid;
   logic        bypass_jitter_valid;
   logic        bypass_response_hit;

@@ -9,8 +9,8 @@ module table_clear (
   output logic [7:0] clear_index
 );
 
-  // A full clear, bounds included, is owed after rst_n and after each MBIST run. The flag
-  // lives in the configuration reset so that the core reset held during MBIST keeps it.
+  // a full clear, bounds included, is owed after rst_n and after each MBIST run. the flag
+  // is under the configuration reset, so the core reset held during MBIST keeps it.
   logic start_full_last;
   logic full_pending;
   logic last_write;
@@ -29,8 +29,8 @@ module table_clear (
         full_pending <= 1'b0;
     end
 
-  // Writes start one cycle after the core reset ends, so that no table is touched while
-  // the core is in reset and the macros may be in BIST mode.
+  // writes start one cycle after the core reset ends, so no table is touched while the
+  // core is in reset and the macros may be in BIST mode
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       clear_active <= 1'b1;

@@ -111,8 +111,8 @@ module task_tracker (
       slot_s2 <= lookup_slot;
     end
 
-  // Only one table access is in flight at a time, because the register side waits for its
-  // completion before it can start another, so its fields are held here for every later stage.
+  // one table access is in flight at a time, as the register side waits for it to finish,
+  // so its fields are held here for all later stages instead of being piped
   always_ff @(posedge clk)
     if (ev_valid && ev_pseudo) begin
       pseudo_id <= ev_tbl_id;
@@ -194,10 +194,10 @@ module task_tracker (
     .bist_fail    (bist_fail[1])
   );
 
-  // The tables are read at edge 1 and written at edge 4. With events at least two cycles
-  // apart, only the previous event can write after this event reads, because the one before
-  // it wrote at edge 0 of this event, so a one-deep bypass of the last write is enough.
-  // The match is registered at edge 2, when the previous event's write is already known.
+  // tables are read at edge 1 and written at edge 4. with events two cycles apart only the
+  // previous event writes after this read, because the one before it wrote at edge 0 of this
+  // event, so a one-deep bypass of the last write is enough. the match is registered at
+  // edge 2, when the previous write is already known.
   logic        bypass_a_valid;
   logic        bypass_b_valid;
   logic        bypass_a_hit;
@@ -407,8 +407,8 @@ module task_tracker (
       tbl_rdata <= pseudo_write ? pseudo_wdata : pseudo_id == TABLE_B ? entry_b : entry_a;
   end
 
-  // The exec_acc update is finished a cycle after the offset, because two adders in a row
-  // do not fit in one cycle. Its result goes straight to the table and into the bypass.
+  // exec_acc is finished a cycle after the offset, because two adders in a row do not fit
+  // in one cycle, and the result goes straight to the table and into the bypass
   logic [25:0] exec_sum;
   logic [24:0] exec_stop;
   logic [24:0] exec_next;

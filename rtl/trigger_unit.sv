@@ -65,8 +65,8 @@ module trigger_unit (
       bounds_write_s3 <= pseudo_valid_s2 && pseudo_id == TABLE_BOUNDS && pseudo_write;
     end
 
-  // Bounds are read at edge 2 and written by table accesses at edge 3, before the next
-  // slot reads at edge 4, so this table needs no bypass.
+  // bounds are read at edge 2 and written by table accesses at edge 3, before the next
+  // slot reads at edge 4, so this table needs no bypass
   logic        clear_bounds_write;
   logic [63:0] bounds_rdata;
 
@@ -154,8 +154,8 @@ module trigger_unit (
                       res_response[23:22] != 2'b00 ? 22'h3F_FFFF : res_response[21:0]};
     end
 
-  // The log is written at edge 5 and read by table accesses at edge 4, after the previous
-  // slot wrote at edge 3, so this table needs no bypass either.
+  // the log is written at edge 5 and read by table accesses at edge 4, after the previous
+  // slot wrote at edge 3, so this table needs no bypass either
   logic        log_write;
   logic [63:0] log_rdata;
 
@@ -215,8 +215,8 @@ module trigger_unit (
     else if (answer_log)
       tbl_rdata <= pseudo_write ? pseudo_wdata : log_rdata;
 
-  // Trigger pins change only at the edge that ends a trig_phase cycle, where the board
-  // sees a full trig_clk period of setup. Requests that arrive between updates are merged.
+  // pins change only at the edge that ends a trig_phase cycle, 1.5 cycles before trig_clk
+  // rises, and requests that arrive between two updates are merged into one
   logic [7:0] trigger_pending;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -240,8 +240,8 @@ module trigger_unit (
 
   assert property (@(posedge clk) checks_armed && !trig_phase |=> $stable(trig_out) || !checks_armed);
 
-  // The request register loads five cycles after the merge output register, so a pin that
-  // is high within three more cycles meets the eight-cycle bound.
+  // the request register loads five cycles after the merge output register, so a pin that
+  // is high within three more cycles meets the eight-cycle bound
   for (genvar pin = 0; pin < 8; pin++) begin : g_latency
     assert property (@(posedge clk)
       $past(trigger_request[pin], 3) && checks_armed && $past(checks_armed) && $past(checks_armed, 2)
