@@ -9,25 +9,21 @@ module table_clear (
   output logic [7:0] clear_index
 );
 
-  // a full clear, bounds included, is owed after rst_n and after each MBIST run. the flag
-  // is under the configuration reset, so the core reset held during MBIST keeps it.
-  logic start_full_last;
+  // a full clear, bounds included, is owed after rst_n and while MBIST runs. the flag is
+  // under the configuration reset, so the core reset held during MBIST keeps it, and
+  // start_full wins over the end of a pass that MBIST interrupts.
   logic full_pending;
   logic last_write;
 
   assign last_write = clear_write && clear_index == 8'hFF;
 
   always_ff @(posedge clk or negedge cfg_rst_n)
-    if (!cfg_rst_n) begin
-      start_full_last <= 1'b0;
+    if (!cfg_rst_n)
       full_pending <= 1'b1;
-    end else begin
-      start_full_last <= start_full;
-      if (start_full && !start_full_last)
-        full_pending <= 1'b1;
-      else if (last_write)
-        full_pending <= 1'b0;
-    end
+    else if (start_full)
+      full_pending <= 1'b1;
+    else if (last_write)
+      full_pending <= 1'b0;
 
   // writes start one cycle after the core reset ends, so no table is touched while the
   // core is in reset and the macros may be in BIST mode
