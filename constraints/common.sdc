@@ -1,0 +1,11 @@
+# clock margins
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# board drivers and loads
+set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
+set_load 10.0 [all_outputs]

@@ -1,0 +1,10 @@
+# test straps
+# test_mode and scan_en are tied low on the board outside test
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# memory self-test idle
+# mbist_ctrl holds every macro's BIST request low outside a test, and the mbist mode times these ports
+set_case_analysis 0 [get_pins *u_macro/A_BIST_MEN]
+
+source [file join [file dirname [info script]] functional.sdc]

@@ -1,0 +1,52 @@
+# core clock
+create_clock -name clk -period 7.299 [get_ports clk]
+
+# trace port
+create_clock -name trace_clk -period 10.0 [get_ports trace_clk]
+set trace_inputs [get_ports {trace_ctl[*] trace_data[*]}]
+set_input_delay -clock trace_clk -max 4.5 $trace_inputs
+set_input_delay -clock trace_clk -min 1.0 $trace_inputs
+
+# register ring
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set ring_inputs [get_ports {ring_in ring_in_frame}]
+set_input_delay -clock ring_clk -max 16.0 $ring_inputs
+set_input_delay -clock ring_clk -min 2.0 $ring_inputs
+set ring_outputs [get_ports {ring_out ring_out_frame}]
+set_output_delay -clock ring_clk -max 20.0 $ring_outputs
+set_output_delay -clock ring_clk -min 0.0 $ring_outputs
+
+# trigger port
+create_generated_clock -name trig_clk -source [get_ports clk] -edges {2 4 6} [get_ports trig_clk]
+set trigger_outputs [get_ports {trig_out[*]}]
+set_output_delay -clock trig_clk -max 6.5 $trigger_outputs
+set_output_delay -clock trig_clk -min 0.0 $trigger_outputs
+# trig_out loads only at the clk edge that ends a trig_phase cycle, which the assertion on trig_out in trigger_unit
+# checks, so a change has 1.5 core cycles to reach the rising edge of trig_clk and stays until half a cycle after it
+set_multicycle_path 2 -setup -start -from [get_clocks clk] -to $trigger_outputs
+set_multicycle_path 1 -hold -start -from [get_clocks clk] -to $trigger_outputs
+
+source [file join [file dirname [info script]] common.sdc]
+
+# chip reset
+# rst_n is asynchronous and meets only reset synchronizers, so its paths are bounded and hold is left to them
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# crossings
+# the event FIFO pointers, the trace link reset and the ring handshake pass through two-flop synchronizers, and the
+# words and commands they qualify are held still, so each path is bounded by one core period and hold is left out
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks trace_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks trace_clk] -to [get_clocks clk]
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks trace_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks trace_clk]
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# scan pins
+# outside scan mode the board holds scan_in still and reads nothing on scan_out, so both are bounded like asynchronous pins
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 7.299 -ignore_clock_latency -to [get_ports {scan_out[*]}]
