@@ -173,9 +173,9 @@ Second review
        queue. A's head at 100 passes the minimum rule and retires, and B@90
        leaves late.
      - serious
-     - A core whose window was empty at the select and that holds an event
-       by the pop, visible or hidden, is blocked. A blocked core stops every
-       release, the holdoff included.
+     - A core with an empty window and hidden events is blocked, checked in
+       both the select and the pop cycle. A blocked core stops every release,
+       the holdoff included.
      - make model (cycle level), +test=ordering with bursts into empty
        queues (planned)
    * - 17
@@ -223,7 +223,8 @@ Found while writing the specification
 -------------------------------------
 
 The faults below were found while the plan was written up as the
-specification. Their fixes are in it and have not been reviewed separately.
+specification and by its model checking. Their fixes are in it and have not
+been reviewed separately.
 
 .. list-table::
    :header-rows: 1
@@ -239,9 +240,10 @@ specification. Their fixes are in it and have not been reviewed separately.
        odd. The event two slots later reads at edge 9 while the first event
        writes, on a single-port macro.
      - serious
-     - The write is sampled at edge 8, with the increment computed between
-       the DOUT register at edge 7 and the macro input.
-     - +test=virus with back-to-back finishes of one slot (planned)
+     - DOUT is captured at edge 6, the incremented word registered at 7 and
+       the write sampled at 8, the tracker's schedule.
+     - make model (cycle level), +test=virus with finishes in consecutive
+       slots (planned)
    * - 22
      - A pop deferred by one cycle would let an event enter the pipeline on
        an odd edge, where its tracker read meets the previous event's write.
@@ -265,3 +267,22 @@ specification. Their fixes are in it and have not been reviewed separately.
      - No change. The event leaves at the quiet flush, and the specification
        states the limit.
      - Not covered
+   * - 25
+     - Core 0 sends events at 0 and 0, core 1 at 1. Core 0's second event is
+       in the DOUT register when the select picks core 1, it enters the
+       window at the next edge, and the pop finds no core blocked and
+       retires 1 before 0.
+     - serious
+     - The blocked check runs in the select cycle as well as the pop cycle.
+     - make model (cycle level), +test=ordering with the slot phase swept
+       over eight runs of idle cycles (planned)
+   * - 26
+     - A queue holds 255 events and the demux register holds a write for it.
+       full is still 0, so a second word for the same core in the next cycle
+       is written as a 257th entry over the oldest one. The synchronizer can
+       deliver two words 20 ns apart in consecutive core cycles.
+     - serious
+     - The queue is full at 256 events, or at 255 with a write held in the
+       demux register.
+     - make model (cycle level). Not covered at the chip ports, where the
+       synchronizer's timing cannot be forced.
