@@ -758,7 +758,8 @@ section Resets.
      - As long as the bit is 1
      - The core part, the queues, the merge, the table pipeline and the trace
        receiver, then the tracker, histogram and log tables through the clear
-       engine; not the configuration part, the monitor or bounds tables
+       engine. The configuration part and the monitor and bounds tables are
+       kept.
    * - CTRL.trace_reset
      - As long as the bit is 1
      - The trace receiver and both sides of the clock-crossing FIFO
