@@ -1,0 +1,48 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set out $::env(SYNTH_OUT)
+set window $::env(WINDOW)
+set top hinnoya_chip
+file mkdir $out
+
+set_thread_count 8
+
+# slow corner views, memories last
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach memory {256x48 256x64 64x64} {
+    read_liberty $platform/lib/RM_IHPSG13_1P_${memory}_c2_bm_bist_slow_1p08V_125C.lib
+}
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+
+# pads only where the RTL places them; the rest as the platform bars them
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# registers pair by name with the RTL, as sign-off compares them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set sources {}
+set list [open rtl/files.f]
+foreach line [split [read $list] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line] && ![string match "//*" $line]} {
+        lappend sources $line
+    }
+}
+close $list
+read_rtl -top $top -parameter WINDOW=$window {*}$sources
+link_design
+
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# the chip's own clock gates stay even where a mode holds them open
+set_dont_touch [get_cells -hierarchical *u_clock_gate.u_cell]
+
+synthesize -stages $out/stages
+write_netlist $out/$top.v
+
+report_results > $out/results.rpt
+report_cell_usage -flat > $out/cells.rpt
+report_estimate > $out/estimate.rpt

@@ -1,0 +1,13 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_REF := gatesyn ref
+
+# placement and routing
+PNR := laypnr -exit
+PNR_HOOKS := tools/hooks
+
+# simulation and equivalence
+SIM := poppy sim
+EQUIV := eqcheck
+EQUIV_SCRIPT := tools/equiv.sh
