@@ -1,0 +1,82 @@
+include tools/tools.mk
+
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+WINDOW ?= 4
+
+export FLOW_BUILD := $(BUILD)
+export FLOW_HOOKS := $(PNR_HOOKS)
+
+.PHONY: synth floorplan scan pdn place equiv early check image model test ci clean
+
+# stage keys: a stage reruns when the content of its inputs changes
+chain = $(firstword $(shell echo '$(1)' | cat - $(2) | sha256sum))
+
+RTL := $(shell cat rtl/files.f)
+SDC := $(wildcard constraints/*.sdc)
+SETTINGS := flow/settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+
+SYNTH_KEY := $(call chain,WINDOW=$(WINDOW),rtl/files.f $(RTL) $(SYNTH_SCRIPT) $(SDC))
+FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),flow/floorplan.tcl flow/pads.tcl $(SETTINGS))
+SCAN_KEY := $(call chain,$(FLOORPLAN_KEY),flow/scan_insert.tcl)
+PDN_KEY := $(call chain,$(SCAN_KEY),flow/pdn.tcl)
+PLACE_KEY := $(call chain,$(PDN_KEY),flow/place.tcl $(SDC))
+
+synth: $(STAMPS)/synth-$(SYNTH_KEY)
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+scan: $(STAMPS)/scan-$(SCAN_KEY)
+pdn: $(STAMPS)/pdn-$(PDN_KEY)
+place: $(STAMPS)/place-$(PLACE_KEY)
+
+$(STAMPS)/synth-$(SYNTH_KEY):
+	@mkdir -p $(STAMPS) $(LOGS)
+	rm -f $(STAMPS)/synth-*
+	SYNTH_OUT=$(BUILD)/synth WINDOW=$(WINDOW) $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1
+	touch $@
+
+$(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
+	rm -f $(STAMPS)/floorplan-*
+	$(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
+	touch $@
+
+$(STAMPS)/scan-$(SCAN_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+	rm -f $(STAMPS)/scan-*
+	$(PNR) flow/scan_insert.tcl > $(LOGS)/scan.log 2>&1
+	touch $@
+
+$(STAMPS)/pdn-$(PDN_KEY): $(STAMPS)/scan-$(SCAN_KEY)
+	rm -f $(STAMPS)/pdn-*
+	$(PNR) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1
+	touch $@
+
+$(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/pdn-$(PDN_KEY)
+	rm -f $(STAMPS)/place-*
+	$(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1
+	touch $@
+
+# the placed netlist against the RTL
+equiv: place
+	$(EQUIV_SCRIPT) $(BUILD) > $(LOGS)/equiv.log 2>&1
+
+# constraints and taps on the placed design
+early: place
+	signoff run signoff/hinnoya.toml --early $(BUILD)/place.def
+
+check: place
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+image: place
+	klayout -zz -rd def_path=$(BUILD)/place.def -rd image_path=doc/layout_placed.png -rd width=1200 \
+		-r scripts/layout_image.py
+
+model:
+	$(MAKE) -C model
+
+test:
+	signoff run signoff/hinnoya.toml --only lock,design,bench --out $(BUILD)/test
+
+ci: test place equiv early check
+
+clean:
+	rm -rf $(BUILD)

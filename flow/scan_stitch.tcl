@@ -1,0 +1,138 @@
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# the clock tree of a flop: the clock mux or pad at the head of its clock net
+proc clock_tree {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return [$inst getName]
+        }
+    }
+    error "clock of [$flop getName] has no head within 40 cells"
+}
+
+proc net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# collect flops by clock tree, each tree in a snake of 60 um bands
+set band [expr {60 * [$block getDbUnitsPerMicron]}]
+set trees {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    set tree [clock_tree $inst]
+    if {![dict exists $trees $tree]} {
+        dict set trees $tree {}
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    dict lappend trees $tree [list $row $key $inst]
+}
+
+set order {}
+foreach tree [lsort -command {apply {{a b} {
+    expr {[llength [dict get $::trees $b]] - [llength [dict get $::trees $a]]}}}} [dict keys $trees]] {
+    set flops [lsort -integer -index 1 [dict get $trees $tree]]
+    foreach flop [lsort -integer -index 0 $flops] {
+        lappend order [list [lindex $flop 2] $tree]
+    }
+    puts "scan tree $tree: [llength [dict get $trees $tree]] flops"
+}
+
+# four chains in turn along the snake, sizes within one flop
+set total [llength $order]
+set start 0
+set tie_net NULL
+set latches 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set size [expr {($total - $start) / ($scan_chains - $chain)}]
+    set members [lrange $order $start [expr {$start + $size - 1}]]
+    incr start $size
+
+    # a chain must not end on the first stage of a synchronizer
+    set last [expr {[llength $members] - 1}]
+    if {[string match *stage1_q* [[lindex $members $last 0] getName]]} {
+        for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
+            if {![string match *stage1_q* [[lindex $members $other 0] getName]]} {
+                set swap [lindex $members $other]
+                lset members $other [lindex $members $last]
+                lset members $last $swap
+                break
+            }
+        }
+    }
+
+    set source [net_of [[$block findInst u_pad_scan_in_$chain] findITerm p2c] scan_in_$chain\_core]
+    set previous_tree ""
+    set previous_flop NULL
+    foreach member $members {
+        lassign $member flop tree
+        if {$previous_flop ne "NULL" && $tree ne $previous_tree} {
+            # lockup latch on the launching clock, open while it is low
+            if {$tie_net eq "NULL"} {
+                set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_high_master] scan_tie_high]
+                set tie_net [odb::dbNet_create $block scan_tie_high]
+                [$tie findITerm L_HI] connect $tie_net
+                $tie setLocation [[$previous_flop getBBox] xMin] [[$previous_flop getBBox] yMin]
+                $tie setPlacementStatus PLACED
+            }
+            set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_$latches]
+            [$latch findITerm D] connect $source
+            [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+            [$latch findITerm RESET_B] connect $tie_net
+            set source [odb::dbNet_create $block scan_lockup_$latches\_q]
+            [$latch findITerm Q] connect $source
+            $latch setLocation [[$previous_flop getBBox] xMin] [[$previous_flop getBBox] yMin]
+            $latch setPlacementStatus PLACED
+            incr latches
+        }
+        set scan_input [$flop findITerm SCD]
+        $scan_input disconnect
+        $scan_input connect $source
+        set source [net_of [$flop findITerm Q] [$flop getName]_q]
+        set previous_tree $tree
+        set previous_flop $flop
+    }
+
+    # the chain output replaces the tie-off of scan_out
+    set output [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
+    set tied [$output getNet]
+    $output disconnect
+    $output connect $source
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+        set tie [[driver_of $tied] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tied
+    }
+    puts "scan chain $chain: [llength $members] flops, last [[lindex $members end 0] getName]"
+}
+puts "scan lockup latches: $latches"
