@@ -5,7 +5,6 @@ SYNTH_REF := gatesyn ref
 
 # placement and routing
 PNR := laypnr -exit
-PNR_HOOKS := tools/hooks
 
 # simulation and equivalence
 SIM := poppy sim
