@@ -6,7 +6,6 @@ LOGS := $(BUILD)/logs
 WINDOW ?= 4
 
 export FLOW_BUILD := $(BUILD)
-export FLOW_HOOKS := $(PNR_HOOKS)
 
 .PHONY: synth floorplan scan pdn place equiv early check image model test ci clean
 
@@ -15,7 +14,7 @@ chain = $(firstword $(shell echo '$(1)' | cat - $(2) | sha256sum))
 
 RTL := $(shell cat rtl/files.f)
 SDC := $(wildcard constraints/*.sdc)
-SETTINGS := flow/settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+SETTINGS := flow/settings.tcl
 
 SYNTH_KEY := $(call chain,WINDOW=$(WINDOW),rtl/files.f $(RTL) $(SYNTH_SCRIPT) $(SDC))
 FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),flow/floorplan.tcl flow/pads.tcl $(SETTINGS))
@@ -32,32 +31,38 @@ place: $(STAMPS)/place-$(PLACE_KEY)
 $(STAMPS)/synth-$(SYNTH_KEY):
 	@mkdir -p $(STAMPS) $(LOGS)
 	rm -f $(STAMPS)/synth-*
-	SYNTH_OUT=$(BUILD)/synth WINDOW=$(WINDOW) $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1
+	SYNTH_OUT=$(BUILD)/synth WINDOW=$(WINDOW) $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 \
+		|| (tail -20 $(LOGS)/synth.log; false)
 	touch $@
 
 $(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
 	rm -f $(STAMPS)/floorplan-*
-	$(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
+	$(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 \
+		|| (tail -20 $(LOGS)/floorplan.log; false)
 	touch $@
 
 $(STAMPS)/scan-$(SCAN_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	rm -f $(STAMPS)/scan-*
-	$(PNR) flow/scan_insert.tcl > $(LOGS)/scan.log 2>&1
+	$(PNR) flow/scan_insert.tcl > $(LOGS)/scan.log 2>&1 \
+		|| (tail -20 $(LOGS)/scan.log; false)
 	touch $@
 
 $(STAMPS)/pdn-$(PDN_KEY): $(STAMPS)/scan-$(SCAN_KEY)
 	rm -f $(STAMPS)/pdn-*
-	$(PNR) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1
+	$(PNR) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 \
+		|| (tail -20 $(LOGS)/pdn.log; false)
 	touch $@
 
 $(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/pdn-$(PDN_KEY)
 	rm -f $(STAMPS)/place-*
-	$(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1
+	$(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 \
+		|| (tail -20 $(LOGS)/place.log; false)
 	touch $@
 
 # the placed netlist against the RTL
 equiv: place
-	$(EQUIV_SCRIPT) $(BUILD) > $(LOGS)/equiv.log 2>&1
+	WINDOW=$(WINDOW) $(EQUIV_SCRIPT) $(BUILD) > $(LOGS)/equiv.log 2>&1 \
+		|| (tail -20 $(LOGS)/equiv.log; false)
 
 # constraints and taps on the placed design
 early: place

@@ -6,7 +6,6 @@ link_design $design
 if {[file exists $sdc_file]} {
     read_sdc $sdc_file
 }
-hook floorplan_read
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -164,6 +163,22 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-hook floorplan_done
+
+# rows stop short of the keep-out, so that no Metal1 rail runs into it
+lassign $keepout keep_left keep_bottom
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keep_bottom || [$box xMax] <= $keep_left} {
+        continue
+    }
+    set site [$row getSite]
+    set sites [expr {($keep_left - [$box xMin]) / [$site getWidth]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
 
 save_stage floorplan

@@ -1,7 +1,6 @@
 source flow/settings.tcl
 
 read_stage scan
-hook pdn_read
 
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -70,6 +69,5 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
-hook pdn_done
 
 save_stage pdn

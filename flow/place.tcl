@@ -17,10 +17,8 @@ close $sdc_log
 if {$unmatched} {
     error "$unmatched constraints match nothing, see $build/reports/place_sdc.log"
 }
-hook place_read
 
 global_placement -timing_driven -density $place_density
-hook global_place_done
 
 # chains by location, then repair so that scan_en gets its buffer tree
 source flow/scan_stitch.tcl
@@ -29,7 +27,6 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
-hook place_done
 
 # timing at the slow corner, ideal clocks
 estimate_parasitics -placement
@@ -45,17 +42,56 @@ save_stage place
 write_verilog $build/place.v
 
 # every endpoint timed
+# scan data pins are checked only while scan_en is high, and a port that carries a generated clock is no data
+# endpoint, so the scan mode and the clock definition cover these
 set failures {}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
 check_setup -verbose -unconstrained_endpoints > $build/reports/place_unconstrained.rpt
 set report [open $build/reports/place_unconstrained.rpt]
-set unconstrained [regexp -all -line {^\s+\S} [read $report]]
+set unconstrained {}
+foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> endpoint] && ![string match */SCD $endpoint] && $endpoint ni $clock_ports} {
+        lappend unconstrained $endpoint
+    }
+}
 close $report
-if {$unconstrained} {
-    lappend failures "$unconstrained unconstrained endpoints, see $build/reports/place_unconstrained.rpt"
+if {[llength $unconstrained]} {
+    lappend failures "[llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
+}
+
+# macros placed inside the core on the manufacturing grid, apart from each other
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] \
+            || [$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend failures "macro [$inst getName] is unplaced, off the grid or outside the core"
+    }
+    foreach other $macros {
+        set second [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] \
+                && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+            lappend failures "macro [$inst getName] overlaps [$other getName]"
+        }
+    }
 }
 
 # every supply pin on a supply net, every supply net joined to the pads
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
             lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"

@@ -1,7 +1,6 @@
 source flow/settings.tcl
 
 read_stage floorplan
-hook scan_read
 
 set block [ord::get_db_block]
 set enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
@@ -36,6 +35,5 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan flops: $swapped"
-hook scan_done
 
 save_stage scan

@@ -120,13 +120,3 @@ proc connect_supplies {} {
     add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
     global_connect
 }
-
-# tool hooks by stage
-proc hook {name} {
-    if {[info exists ::env(FLOW_HOOKS)]} {
-        set path $::env(FLOW_HOOKS)/$name.tcl
-        if {[file exists $path]} {
-            uplevel #0 [list source $path]
-        }
-    }
-}
