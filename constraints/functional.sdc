@@ -45,8 +45,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# scan pins
-# outside scan mode the board holds scan_in still and reads nothing on scan_out, so both are bounded like asynchronous pins
-set_max_delay 7.299 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# scan output
+# outside scan mode scan_out repeats the last register of its chain and nothing on the board reads it,
+# so it is bounded like an asynchronous pin
 set_max_delay 7.299 -ignore_clock_latency -to [get_ports {scan_out[*]}]
