@@ -65,6 +65,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and scan_out is tied low until then"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the shift data where a chain passes from one clock tree to the next"
+
 # event FIFO between trace_clk and clk
 [[crossing]]
 scheme = "synchroniser"
