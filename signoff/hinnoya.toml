@@ -121,6 +121,6 @@ from = ["rst_n"]
 modes = ["func", "mbist"]
 reason = "rst_n is asserted asynchronously and released through a reset synchronizer in each domain"
 
-# power
+# power of the virus run, fed at the supply pins that stand on the twelve core supply pads
 [power]
 workload = "$workload"
