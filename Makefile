@@ -72,7 +72,7 @@ check: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 image: place
-	klayout -zz -rd def_path=$(BUILD)/place.def -rd image_path=doc/layout_placed.png -rd width=1200 \
+	klayout -zz -rd def_path=$(BUILD)/place.def -rd image_path=doc/layout_placed.png -rd width=800 \
 		-r scripts/layout_image.py
 
 model:

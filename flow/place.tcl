@@ -26,6 +26,11 @@ connect_supplies
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair on ideal clocks, so that the tree starts from met register paths
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # timing at the slow corner, ideal clocks

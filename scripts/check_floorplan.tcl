@@ -202,12 +202,12 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $turned] == 0 && $macros == 14}] "macro orientation" \
     "$macros macros, [llength $turned] not N or FS [lrange $turned 0 3]"
 
-# scan chains, traced from scan_in to scan_out through buffers and lockup latches
+# scan chains, traced from scan_in to scan_out through buffers, inverters and lockup latches
 proc loads_of {net} {
     set found {}
-    set queue [list $net]
+    set queue [list [list $net 0]]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net inverted
         set queue [lrange $queue 1 end]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -217,11 +217,13 @@ proc loads_of {net} {
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {[string match sg13g2_buf_* $master]} {
-                lappend queue [[$inst findITerm X] getNet]
+                lappend queue [list [[$inst findITerm X] getNet] $inverted]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             } elseif {$pin eq "SCD" || ($master eq $::lockup_master && $pin eq "D")} {
-                lappend found $iterm
+                lappend found [list $iterm $inverted]
             } elseif {$pin eq "c2p" && [string match u_pad_scan_out_* [$inst getName]]} {
-                lappend found $iterm
+                lappend found [list $iterm $inverted]
             }
         }
     }
@@ -241,8 +243,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             lappend problems "chain $chain splits or stops after $flops flops"
             break
         }
-        set iterm [lindex $loads 0]
+        lassign [lindex $loads 0] iterm inverted
         set inst [$iterm getInst]
+        if {$inverted} {
+            lappend problems "chain $chain inverts ahead of [$inst getName]"
+        }
         if {[[$iterm getMTerm] getName] eq "c2p"} {
             set end [$inst getName]
             break

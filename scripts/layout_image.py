@@ -7,15 +7,12 @@ lefs = ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "RM_IHPSG13_1P_256x48_c2_b
 
 config = pya.LEFDEFReaderConfiguration()
 config.lef_files = [os.path.join(platform, "lef", name + ".lef") for name in lefs]
-config.map_file = os.path.join(platform, "sg13g2.map")
-config.produce_cell_outlines = True
-config.cell_outline_layer = "189/4"
+config.macro_resolution_mode = 1
 options = pya.LoadLayoutOptions()
 options.lefdef_config = config
 
 view = pya.LayoutView()
 view.load_layout(def_path, options, True)
-view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
