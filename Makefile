@@ -20,7 +20,7 @@ SYNTH_KEY := $(call chain,WINDOW=$(WINDOW),rtl/files.f $(RTL) $(SYNTH_SCRIPT) $(
 FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),flow/floorplan.tcl flow/pads.tcl $(SETTINGS))
 SCAN_KEY := $(call chain,$(FLOORPLAN_KEY),flow/scan_insert.tcl)
 PDN_KEY := $(call chain,$(SCAN_KEY),flow/pdn.tcl)
-PLACE_KEY := $(call chain,$(PDN_KEY),flow/place.tcl $(SDC))
+PLACE_KEY := $(call chain,$(PDN_KEY),flow/place.tcl flow/scan_stitch.tcl $(SDC))
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)

@@ -3,9 +3,6 @@ source flow/settings.tcl
 read_views
 read_verilog $build/synth/$design.v
 link_design $design
-if {[file exists $sdc_file]} {
-    read_sdc $sdc_file
-}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -66,7 +66,8 @@ set sram_strap_width 2.8
 set sram_strap_pitch 20.0
 
 # placement
-set signal_layers Metal1-Metal5
+# signals may use Metal1 to Metal5, and the router starts at Metal2 because Metal1 holds the rails and the pins
+set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 set place_density 0.62
 set scan_chains 4
@@ -78,8 +79,6 @@ set scan_swap {
 }
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
-set ocv_derate 0.05
-set setup_uncertainty 0.22
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 proc read_views {} {
@@ -97,10 +96,6 @@ proc read_views {} {
 proc read_stage {name} {
     read_views
     read_db $::build/$name.odb
-    if {[file exists $::sdc_file]} {
-        read_sdc $::sdc_file
-    }
-    source $::platform/setRC.tcl
 }
 
 proc save_stage {name} {
