@@ -46,3 +46,29 @@ write_netlist $out/$top.v
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_estimate > $out/estimate.rpt
+
+# counts for the window choice: logic leaves out buffers and ties
+set counts [dict create cells 0 standard 0 logic 0 registers 0 macros 0 pads 0]
+foreach cell [get_cells *] {
+    set ref [get_property $cell ref_name]
+    dict incr counts cells
+    if {[string match RM_IHPSG13_* $ref]} {
+        dict incr counts macros
+    } elseif {[string match sg13g2_IOPad* $ref]} {
+        dict incr counts pads
+    } else {
+        dict incr counts standard
+        if {[string match sg13g2_*df* $ref]} {
+            dict incr counts registers
+        }
+        if {![string match sg13g2_buf_* $ref] && ![string match sg13g2_tie* $ref]} {
+            dict incr counts logic
+        }
+    }
+}
+set report [open $out/counts.rpt w]
+puts $report "window $window"
+dict for {name count} $counts {
+    puts $report "$name $count"
+}
+close $report
