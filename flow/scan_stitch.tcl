@@ -9,22 +9,26 @@ proc driver_of {net} {
     return NULL
 }
 
-# the clock tree of a flop: the clock mux or pad at the head of its clock net
+# the clock tree of a flop: the clock mux or pad at the head of its clock net, and whether the clock is inverted
 proc clock_tree {flop} {
     set net [[$flop findITerm CLK] getNet]
+    set inverted 0
     for {set depth 0} {$depth < 40} {incr depth} {
         set driver [driver_of $net]
         if {$driver eq "NULL"} {
-            return [$net getName]
+            return [list [$net getName] $inverted]
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        if {[string match sg13g2_buf_* $master]} {
             set net [[$inst findITerm A] getNet]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+            set inverted [expr {!$inverted}]
         } elseif {$master eq "sg13g2_slgcp_1"} {
             set net [[$inst findITerm CLK] getNet]
         } else {
-            return [$inst getName]
+            return [list [$inst getName] $inverted]
         }
     }
     error "clock of [$flop getName] has no head within 40 cells"
@@ -46,7 +50,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
         continue
     }
-    set tree [clock_tree $inst]
+    lassign [clock_tree $inst] tree inverted
     if {![dict exists $trees $tree]} {
         dict set trees $tree {}
     }
@@ -55,14 +59,16 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend trees $tree [list $row $key $inst]
+    dict lappend trees $tree [list $row $key $inst $inverted]
 }
 
 set order {}
 foreach tree [lsort -command {apply {{a b} {
     expr {[llength [dict get $::trees $b]] - [llength [dict get $::trees $a]]}}}} [dict keys $trees]] {
+    # flops on the inverted clock lead their tree, so that a lockup latch never follows one
     set flops [lsort -integer -index 1 [dict get $trees $tree]]
-    foreach flop [lsort -integer -index 0 $flops] {
+    set flops [lsort -integer -index 0 $flops]
+    foreach flop [lsort -integer -decreasing -index 3 $flops] {
         lappend order [list [lindex $flop 2] $tree]
     }
     puts "scan tree $tree: [llength [dict get $trees $tree]] flops"
