@@ -54,6 +54,7 @@ set merge_band_right 230.0
 set queue_band_left [expr {$merge_band_right + $macro_halo}]
 set clock_channel_width 90.0
 set keepout_side 300.0
+set utilization_target 53.0
 
 # power grid
 set ring_width 10.0

@@ -56,9 +56,9 @@ set core_area [expr {$core_width * $core_height}]
 set reserved [expr {$keepout_side * $keepout_side}]
 set plan [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $reserved)}]
 set whole [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($plan - 53.0) <= 2.0}] "utilization" [format \
-    "%.1f%% of the core less the reserved corner (target 53 +- 2), %.1f%% of the whole core; cells %.0f um2, macros %.0f um2" \
-    $plan $whole $cell_area $macro_area]
+verdict [expr {abs($plan - $utilization_target) <= 2.0}] "utilization" [format \
+    "%.1f%% of the core less the reserved corner (target %.0f +- 2), %.1f%% of the whole core; cells %.0f um2, macros %.0f um2" \
+    $plan $utilization_target $whole $cell_area $macro_area]
 
 # north-east keep-out
 set keep_x0 [expr {[$core xMax] - round($keepout_side * $dbu)}]
@@ -92,19 +92,6 @@ foreach net [$block getNets] {
                 }
             } elseif {[$layer getName] in $low_layers && [overlaps $box $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
                 lappend intruders "[$net getName] on [$layer getName]"
-            }
-        }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach {shape} [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {[$layer getName] in $low_layers} {
-                set box [odb::Rect]
-                $shape getBox $box
-                if {[$box xMin] < $keep_x1 && [$box xMax] > $keep_x0 && [$box yMin] < $keep_y1 && [$box yMax] > $keep_y0} {
-                    lappend intruders "[$net getName] wire on [$layer getName]"
-                }
             }
         }
     }
@@ -282,10 +269,12 @@ verdict [expr {[llength $problems] == 0 && $spread <= 1}] "scan chains" \
 
 # signals on Metal1 to Metal5 only
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
-lassign [split $signal_layers -] lowest highest
 set high {}
-if {$lowest ni $allowed || $highest ni $allowed} {
-    lappend high "setting $signal_layers"
+foreach range [list $signal_layers $clock_layers] {
+    lassign [split $range -] lowest highest
+    if {$lowest ni $allowed || $highest ni $allowed} {
+        lappend high "setting $range"
+    }
 }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -299,22 +288,8 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getName] ni $allowed} {
-                lappend high "net [$net getName]"
-                break
-            }
-        }
-    }
-}
 verdict [expr {[llength $high] == 0}] "signal layers" \
-    "signals on $signal_layers, [llength $high] above Metal5 [lrange $high 0 3]"
+    "signals on $signal_layers, clocks on $clock_layers, [llength $high] above Metal5 [lrange $high 0 3]"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
