@@ -43,7 +43,14 @@ Utilization, whole core             51.0%           50.8%
 
 The remaining misses are the eight trig_out ports (-0.73 ns). They are timed against trig_clk with no
 latency, so the output pad delay on the data counts while the same delay on the forwarded clock does not.
-The plan's estimate of about 4.4 ns of setup for this port holds only once clocks are propagated, which
-this stage does not do. Hold, clock insertion and routing congestion are not judged before the clock tree.
+A trial clock tree with default settings, built on the placed database outside the flow and timed with
+propagated clocks on placement parasitics, confirmed this::
+
+    trig_out[0] (output)                    7.77    2.97    4.80 (MET)
+    [INFO CTS-0901]  Latency 1772.2 - 2606.3 ps, skew 834.0 ps, largest slew at a register 85.9 ps
+
+Setup then met everywhere (worst 0.22 ns), and hold missed by 0.66 ns at the data inputs of the histogram
+SRAMs with no hold repair. The default tree's 834 ps of skew is over the 0.6 ns limit, so the clock stage
+needs the planned trunk. Routing congestion was not judged.
 The flow through placement takes about one minute on eight threads, and ``signoff run --early`` passes on
 the placed DEF.
