@@ -47,8 +47,8 @@ A trial clock tree with default settings, built on the placed database outside t
 propagated clocks on placement parasitics, confirmed this::
 
     trig_out[0] (output)                    7.77    2.97    4.80 (MET)
-    [INFO CTS-0901]  Latency 1772.2 - 2606.3 ps, skew 834.0 ps, largest slew at a register 85.9 ps
 
+The tree reached the registers of clk between 1.77 and 2.61 ns after its root, a skew of 834 ps.
 Setup then met everywhere (worst 0.22 ns), and hold missed by 0.66 ns at the data inputs of the histogram
 SRAMs with no hold repair. The default tree's 834 ps of skew is over the 0.6 ns limit, so the clock stage
 needs the planned trunk. Routing congestion was not judged.

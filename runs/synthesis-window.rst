@@ -19,11 +19,7 @@ Each step of the window adds about 1,900 cells and 384 registers (eight cores of
 expected. WINDOW = 3 comes nearest the planned 32,000 cells. The RTL default of 4 stays in the Makefile
 until the window is fixed, and ``make synth WINDOW=3`` builds the other.
 
-Synthesis reported the trigger port as its worst path at every depth::
-
-    Note: [FLOW-040] 34985 cells, 6944 of them registers, area 2846845.7; the clock of 14.60 ns is missed
-    by 1.29 ns, at trig_clk, by an estimate of the layout
-
-The path runs from a trig_out register through its output pad into 10 pF. Synthesis times it against an
+Synthesis reported the trigger port as its worst path at every depth, missing the 14.60 ns trig_clk by
+1.29 ns at WINDOW = 4 by its estimate of the layout. The path runs from a trig_out register through its output pad into 10 pF. Synthesis times it against an
 ideal trig_clk, which leaves out the same pad delay on the forwarded clock, so the miss is not real. The
 core clock paths were not reported as missed. Clock gates were not inferred and no retiming was tried.
