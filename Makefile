@@ -3,7 +3,7 @@ include tools/tools.mk
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-WINDOW ?= 4
+WINDOW ?= 3
 
 export FLOW_BUILD := $(BUILD)
 

@@ -1,5 +1,5 @@
 module merge #(
-  parameter int WINDOW = 4
+  parameter int WINDOW = 3
 ) (
   input clk,
   input rst_n,
