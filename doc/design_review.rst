@@ -286,3 +286,21 @@ been reviewed separately.
        demux register.
      - make model (cycle level). Not covered at the chip ports, where the
        synchronizer's timing cannot be forced.
+   * - 27
+     - Core 0 sends a sync at T and falls silent while the others run on.
+       After 2^32 ticks its old last_seen looks recent, the minimum rule
+       retires an event of core 1, and core 0's next event, one tick behind
+       newest and well within the holdoff, arrives late.
+     - serious
+     - Staleness is sticky. The demux clears seen[c] while core c is stale,
+       so the core stays unseen until its next message.
+     - make model (message level), +test=ordering with a core silent across
+       a wrap (planned)
+   * - 28
+     - No event retires for 2^31 ticks while syncs still arrive. The next
+       event compares as older than last_retired and is late, and since a late
+       event does not move last_retired, every later one is late too.
+     - minor
+     - last_retired_valid is cleared when last_retired falls more than 2^30
+       ticks behind newest.
+     - make model (message level), +test=ordering (planned)

@@ -445,7 +445,7 @@ the core is in reset or the clear engine runs.
      - LATE_EVENTS
      - core
      - RO
-     - Events that left the merge older than the last event before them
+     - Events marked late by the ordering rule
    * - 0x038
      - RETIRED
      - core
@@ -826,7 +826,8 @@ Requests that meet
    * - Equal timestamps within one core
      - Arrival order
    * - Event older than the last event that left the merge
-     - Processed in full, marked late and counted in LATE_EVENTS
+     - Processed in full, and marked late and counted in LATE_EVENTS as the
+       specification states (section Late events, ties and errors)
    * - Queue full
      - The event is dropped and counted, and later events of that core are
        still taken
