@@ -1,0 +1,27 @@
+#!/bin/bash
+set -euo pipefail
+
+log=$1
+design=$2
+top=$3
+shift 3
+
+# the kit's cell, pad and memory models, then a netlist or the RTL
+models=$PDK_ROOT/ihp-sg13g2/libs.ref
+sources=(
+    "$models/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    "$models/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$models/sg13g2_io/verilog/sg13g2_io.v"
+    "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+    "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+    "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+)
+if [ "$design" = rtl ]; then
+    sources+=(-f rtl/files.f)
+else
+    sources+=("$design")
+fi
+
+mkdir -p "$(dirname "$log")"
+poppy sim --threads 4 --build-threads 4 -nospecify --top "$top" "${sources[@]}" "$@" > "$log" 2>&1
