@@ -1,0 +1,64 @@
+CHECKS := build/checks
+CHECK_SIM ?= tools/sim_run.sh
+STA := openroad -no_splash -no_init -exit
+
+# the latest layout and netlist of the flow: final, then clock tree, then placement
+CHECK_DEF ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.def build/flow/cts.def) build/flow/place.def)
+CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.v build/flow/cts.v) build/flow/place.v)
+
+CLOCK_DEF ?= $(CHECK_DEF)
+CLOCK_SPEF ?= $(wildcard build/flow/final/hinnoya_chip.spef)
+HOLD_DEF ?= $(CHECK_DEF)
+HOLD_PATTERN ?= hold*
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+XPROP_DESIGN ?= $(CHECK_NETLIST)
+
+OWN_CHECKS := clock-report hold-buffers scan-shift xprop-reset
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+clock-report:
+	@mkdir -p $(CHECKS)
+	@CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(STA) scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1; \
+	status=$$?; \
+	sed -n '/^clock insertion/,$$p' $(CHECKS)/clock_report.log; \
+	grep -q '^clock insertion' $(CHECKS)/clock_report.log || tail -3 $(CHECKS)/clock_report.log; \
+	[ $$status -eq 0 ]
+
+hold-buffers:
+	@mkdir -p $(CHECKS)
+	@HOLD_DEF=$(HOLD_DEF) HOLD_PATTERN='$(HOLD_PATTERN)' $(STA) scripts/hold_buffers.tcl > $(CHECKS)/hold_buffers.log 2>&1; \
+	status=$$?; \
+	sed -n '/^hold buffers/,$$p' $(CHECKS)/hold_buffers.log; \
+	grep -q '^hold buffers' $(CHECKS)/hold_buffers.log || tail -3 $(CHECKS)/hold_buffers.log; \
+	[ $$status -eq 0 ]
+
+# the chains are traced in the netlist first, and the simulation shifts each by its traced length
+scan-shift:
+	@mkdir -p $(CHECKS)/scan_shift
+	@python3 scripts/scan_shift.py $(SCAN_NETLIST) $(CHECKS)/scan_shift/plusargs; \
+	traced=$$?; \
+	$(CHECK_SIM) $(CHECKS)/scan_shift/sim.log $(SCAN_NETLIST) scan_shift scripts/scan_shift.sv \
+		$$(cat $(CHECKS)/scan_shift/plusargs); \
+	simulated=$$?; \
+	sed -n '/^scan shift at/,$$p' $(CHECKS)/scan_shift/sim.log; \
+	grep -q '^scan shift at' $(CHECKS)/scan_shift/sim.log || tail -5 $(CHECKS)/scan_shift/sim.log; \
+	grep -q '^scan_shift PASS' $(CHECKS)/scan_shift/sim.log && [ $$traced -eq 0 ] && [ $$simulated -eq 0 ]
+
+xprop-reset:
+	@mkdir -p $(CHECKS)/xprop_reset
+	@$(CHECK_SIM) $(CHECKS)/xprop_reset/sim.log $(XPROP_DESIGN) xprop_reset scripts/xprop_reset.sv; \
+	status=$$?; \
+	echo "design $(XPROP_DESIGN)"; \
+	sed -n '/^outputs after/,$$p' $(CHECKS)/xprop_reset/sim.log; \
+	grep -q '^outputs after' $(CHECKS)/xprop_reset/sim.log || tail -5 $(CHECKS)/xprop_reset/sim.log; \
+	grep -q '^xprop_reset PASS' $(CHECKS)/xprop_reset/sim.log && [ $$status -eq 0 ]
