@@ -97,9 +97,18 @@ module event_demux (
   // the first message of a new period reloads newest.
   logic ts_newer;
   logic take_newest;
+  logic [7:0] stale;
 
   assign ts_newer = 1'((newest - ts) >> 31);
   assign take_newest = message && (clear_seen || !newest_valid || ts_newer);
+
+  // staleness is made sticky by clearing seen, because a core silent for
+  // about 2^32 ticks would otherwise look recent again after the wrap
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      stale[c] = (newest - last_seen[32 * c +: 32]) > 32'h4000_0000;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,7 +120,7 @@ module event_demux (
       if (message) begin
         last_seen[32 * core +: 32] <= ts;
       end
-      seen <= (clear_seen ? 8'd0 : seen) | (message ? core_bit : 8'd0);
+      seen <= ((clear_seen ? 8'd0 : seen) & ~stale) | (message ? core_bit : 8'd0);
       newest_valid <= message || (newest_valid && !clear_seen);
       if (take_newest) begin
         newest <= ts;

@@ -254,7 +254,13 @@ module merge #(
   logic parity_error;
   logic flush_end;
 
+  logic retired_aged;
+
   assign late = last_retired_valid && older(winner_ts, last_retired);
+
+  // last_retired is dropped once newest is a quarter range past it, because
+  // no event that far behind can have arrived within the holdoff
+  assign retired_aged = behind_quarter(newest_q - last_retired);
   assign parity_error = ^winner_entry_q;
   assign flush_end = quiet_active && all_empty;
 
@@ -267,6 +273,8 @@ module merge #(
     end else if (release_event && !late) begin
       last_retired <= winner_ts;
       last_retired_valid <= 1'b1;
+    end else if (retired_aged) begin
+      last_retired_valid <= 1'b0;
     end
   end
 
