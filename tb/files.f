@@ -1,0 +1,2 @@
+model/ref_model.sv
+tb/hinnoya_tb.sv
