@@ -7,7 +7,7 @@ mode changes, and the area, pin, timing, clock and power budgets. Each finding
 was shown with a concrete failing case, checked against the plan and the kit,
 and fixed in the specification. A second review of the revised plan worked
 five more cases through the ordering rule, the tracker, the resets and the
-register block. Bench runs marked planned are not yet written.
+register block. A run or case marked planned is not yet written.
 
 First review
 ------------
@@ -31,7 +31,8 @@ First review
      - E is compared with the last_seen of all eight cores, which needs no
        empty flags. last_seen is written at acceptance and only moves
        forward.
-     - make model (both models), +test=ordering (planned)
+     - make model (both models), +test=ordering (a lagging core drains its
+       last event, then bursts into its empty queue)
    * - 2
      - After reset every last_seen is 0 while the port is at 0x9000_0000. 0
        reads as newer than 0x9000_0100, so core 0's event retires at once and
@@ -42,15 +43,15 @@ First review
        one more than 2^30 ticks behind newest, counts as older than every
        head. newest loads from the first message.
      - make model (message level, wrapping timestamps), +test=ordering in
-       both halves of the range (planned)
+       both halves of the range and across the wrap
    * - 3
      - ring_in_frame stays high across a packet of at least 56 bits, and a
        link reset after 16 cycles of frame fires at bit 16 of every packet.
      - serious
      - The frame is high for exactly one 68-bit packet, and the link reset
        needs 128 cycles.
-     - +test=resets with a link reset in mid-packet, +test=ring_tables with
-       back-to-back packets (planned)
+     - +test=resets with a link reset in mid-packet, the ring traffic of
+       every run
    * - 4
      - A histogram word is read for an increment and written three cycles
        later. A ring clear in the free cycle between is overwritten by the
@@ -59,7 +60,7 @@ First review
      - serious
      - Table accesses travel through the pipeline as pseudo-events with the
        same bypass and take effect in slot order.
-     - make model (cycle level), +test=ring_tables (planned)
+     - make model (cycle level), +test=ring_tables
    * - 5
      - The event FIFO is empty with both pointers at 13. A soft core reset
        sets the read pointer to 0, and the reader delivers 13 consumed
@@ -68,7 +69,7 @@ First review
      - A reset of either side clears both pointers, the writer is released
        after the reader, and trace_rx takes no beat until both are out of
        reset.
-     - +test=resets, +test=reset_min in each cycle of a transfer (planned)
+     - +test=resets, +test=reset_min swept across both crossings
    * - 6
      - Gate-level simulation starts the SRAMs at all ones. Task 7's
        activation time reads 0xFFFF_FFFF and its first response time is
@@ -79,7 +80,7 @@ First review
        core reset. Bounds and the monitor table are cleared by rst_n and
        after MBIST. A zero bound is not checked.
      - Every bench run on the netlists from all ones and random starts at
-       sign-off, +test=mbist followed by traffic (planned)
+       sign-off, +test=mbist followed by traffic
    * - 7
      - The shared MBIST address counts to 255. In the 64x64 macro address 64
        reaches word 0 again, reads the 1 written at address 0 and fails a
@@ -87,7 +88,7 @@ First review
      - serious
      - The 64x64's BIST requests and comparator are gated by address bits
        7:6 being zero.
-     - +test=mbist on the RTL and the final netlist (planned)
+     - +test=mbist on the RTL, and on the final netlist at sign-off
    * - 8
      - The 600 um queue band holds a 596.48 um macro with 1.76 um to spare on
        a side, the table band needs 824 um against 790, and with only halos
@@ -108,7 +109,7 @@ First review
      - The virus also drains filled queues at the full merge rate with the
        port at its peak, monitors and bounds every task and accesses every
        macro. Powers are compared over windows of the same kind.
-     - +test=virus and +test=workload (planned), power comparison and IR
+     - +test=virus and +test=workload, power comparison and IR
        maps of both on the final netlist
    * - 10
      - The timer launches trig_out at every clk edge, so a launch at 0 meets
@@ -119,7 +120,7 @@ First review
        registers, with its reason, and an RTL assertion that they load only
        in the update cycle.
      - Timing in func mode, the assertion in every bench run,
-       +test=trigger_latency (planned)
+       +test=trigger_latency
    * - 11
      - 19 north pads take 1,520 um of the 2,000 um row and reach into the
        quarter kept for filler.
@@ -133,13 +134,13 @@ First review
      - minor
      - Every counter lives in the clk domain, and trace errors travel in the
        message stream.
-     - Clock-domain crossing check at sign-off, +test=errors (planned)
+     - Clock-domain crossing check at sign-off, +test=errors
    * - 13
      - Two 32-bit bounds, two 5-bit shifts and a 3-bit pin take 77 bits of a
        64-bit word.
      - minor
      - Bounds are 24 bits.
-     - +test=virus and +test=ring_tables (planned)
+     - +test=virus and +test=ring_tables
    * - 14
      - Sign-off counts the whole core, (1.083 + 0.78) / 1.9^2 = 51.6%, where
        the plan's definition gives 53%.
@@ -153,7 +154,7 @@ First review
      - risk
      - A placed trunk up the vertical channel, measured at the first clock
        tree.
-     - Insertion and skew script on the first clock-tree run (planned)
+     - Own insertion and skew check on the trial clock tree
 
 Second review
 -------------
@@ -177,7 +178,7 @@ Second review
        both the select and the pop cycle. A blocked core stops every release,
        the holdoff included.
      - make model (cycle level), +test=ordering with bursts into empty
-       queues (planned)
+       queues
    * - 17
      - Task 5 is activated at 100 and again at 150 before it finishes. The
        second activation overwrites the first, the finish at 180 gives a
@@ -186,7 +187,8 @@ Second review
      - One pending activation is kept (pend_valid, pend_off) and becomes the
        current instance at the finish. A third open activation is counted in
        ACT_OVERRUNS.
-     - +test=errors, the reference model in every run (planned)
+     - The reference model in every run, a second activation before the
+       finish in +test=errors (planned)
    * - 18
      - After a core reset a task that was running sends its finish first.
        The entry holds no activation, and the finish computes a response from
@@ -195,7 +197,7 @@ Second review
      - Each entry has act_valid and start_valid. A start or finish without a
        valid activation is a sequence error and gives no result, and the
        clear engine clears the flags.
-     - +test=resets with traffic in mid-instance (planned)
+     - +test=resets with traffic in mid-instance
    * - 19
      - The port goes quiet after a burst. The last event of each core waits
        for a newer message that never comes and is held for ever. After a
@@ -206,7 +208,7 @@ Second review
        without a message and, once the queues are empty, clears the seen
        bits, newest_valid and last_retired_valid.
      - make model (message level, no deadlock with the port quiet),
-       +test=quiet (planned)
+       +test=quiet
    * - 20
      - A ring write to TABLE_CMD while the core is in reset waits for a
        merge slot that never comes, and a table write during the clear is
@@ -217,7 +219,7 @@ Second review
        and MBIST, and the configuration part is always served. MBIST_STATUS
        sits in the configuration part and holds its value until the next
        start or rst_n.
-     - +test=mbist, +test=resets (planned)
+     - +test=mbist, +test=resets (refused reads and writes)
 
 Found while writing the specification
 -------------------------------------
@@ -243,7 +245,7 @@ been reviewed separately.
      - DOUT is captured at edge 6, the incremented word registered at 7 and
        the write sampled at 8, the tracker's schedule.
      - make model (cycle level), +test=virus with finishes in consecutive
-       slots (planned)
+       slots
    * - 22
      - A pop deferred by one cycle would let an event enter the pipeline on
        an odd edge, where its tracker read meets the previous event's write.
