@@ -23,5 +23,13 @@ else
     sources+=("$design")
 fi
 
+# file lists among the sources
+for argument in "$@"; do
+    case $argument in
+        *.f) sources+=(-f "$argument") ;;
+        *) sources+=("$argument") ;;
+    esac
+done
+
 mkdir -p "$(dirname "$log")"
-poppy sim --threads 4 --build-threads 4 -nospecify --top "$top" "${sources[@]}" "$@" > "$log" 2>&1
+poppy sim --threads 4 --build-threads 4 -nospecify --top "$top" "${sources[@]}" > "$log" 2>&1
