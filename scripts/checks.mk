@@ -12,8 +12,13 @@ HOLD_DEF ?= $(CHECK_DEF)
 HOLD_PATTERN ?= hold*
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 XPROP_DESIGN ?= $(CHECK_NETLIST)
+POWER_DEF ?= $(CHECK_DEF)
+POWER_NETLIST ?= $(CHECK_NETLIST)
+POWER_SPEF ?= $(CLOCK_SPEF)
+POWER_WORKLOAD_TEST ?= workload
+POWER_VIRUS_TEST ?= virus
 
-OWN_CHECKS := clock-report hold-buffers scan-shift xprop-reset
+OWN_CHECKS := clock-report hold-buffers scan-shift xprop-reset power-compare
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -62,3 +67,9 @@ xprop-reset:
 	sed -n '/^outputs after/,$$p' $(CHECKS)/xprop_reset/sim.log; \
 	grep -q '^outputs after' $(CHECKS)/xprop_reset/sim.log || tail -5 $(CHECKS)/xprop_reset/sim.log; \
 	grep -q '^xprop_reset PASS' $(CHECKS)/xprop_reset/sim.log && [ $$status -eq 0 ]
+
+# windows of each kind are found in a whole run of the netlist, which then gives the activity inside each
+power-compare:
+	@CHECK_SIM=$(CHECK_SIM) POWER_OUT=$(CHECKS)/power_compare POWER_NETLIST=$(POWER_NETLIST) \
+		POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_WORKLOAD_TEST=$(POWER_WORKLOAD_TEST) \
+		POWER_VIRUS_TEST=$(POWER_VIRUS_TEST) scripts/power_compare.sh

@@ -1,0 +1,79 @@
+source flow/settings.tcl
+set_thread_count 4
+
+set layout $::env(POWER_DEF)
+set windows_file $::env(POWER_WINDOWS)
+set parasitics [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+set scope power_compare/bench/dut
+
+# typical corner
+foreach lef [concat [list $tech_lef] $cell_lefs] {
+    read_lef $lef
+}
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+foreach master $macro_masters {
+    read_liberty $platform/lib/${master}_typ_1p20V_25C.lib
+}
+read_def $layout
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+if {$parasitics ne ""} {
+    read_spef $parasitics
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# one dump a window: run, kind, start and end in ns, file
+set list [open $windows_file]
+set windows {}
+foreach line [split [read $list] "\n"] {
+    if {[llength $line] == 5} {
+        lappend windows $line
+    }
+}
+close $list
+
+set results {}
+set spans {}
+foreach window $windows {
+    lassign $window run kind from to dump
+    read_vcd -scope $scope $dump
+    set total [lindex [sta::design_power [sta::cmd_scene]] 3]
+    dict set results $run $kind [expr {$total * 1e3}]
+    dict set spans $run $kind [list $from $to]
+    puts "power of $run $kind, $from to $to ns: [format %.2f [expr {$total * 1e3}]] mW"
+    report_power
+}
+
+# the virus with the port at its peak and the merge at full rate, against every window of the workload
+puts ""
+puts "power at the typical corner, [expr {$parasitics eq "" ? "placement estimate" : $parasitics}]"
+puts [format "%-10s %-10s %10s %10s %10s" run window from_us to_us power_mw]
+foreach run [dict keys $results] {
+    dict for {kind power} [dict get $results $run] {
+        lassign [dict get $spans $run $kind] from to
+        puts [format "%-10s %-10s %10.2f %10.2f %10.2f" $run $kind [expr {$from / 1e3}] [expr {$to / 1e3}] $power]
+    }
+}
+set failures {}
+if {![dict exists $results virus peak_full]} {
+    lappend failures "the virus run has no window with the port at its peak and the merge at full rate"
+} elseif {![dict exists $results workload peak]} {
+    lappend failures "the workload run has no window with the port at its peak"
+} else {
+    set virus [dict get $results virus peak_full]
+    dict for {kind power} [dict get $results workload] {
+        set margin [expr {100.0 * ($virus - $power) / $power}]
+        set result [expr {$virus > $power ? "pass" : "FAIL"}]
+        puts [format "virus peak_full %.2f mW against workload %s %.2f mW: %+.1f%% %s" $virus $kind $power $margin $result]
+        if {$result ne "pass"} {
+            lappend failures "the workload draws more in its $kind window"
+        }
+    }
+}
+foreach failure $failures {
+    puts "FAIL $failure"
+}
+exit [expr {[llength $failures] > 0}]
