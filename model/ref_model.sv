@@ -74,6 +74,15 @@ class ref_model;
   logic drop_pending [CORES];
   entry_t queue [CORES][$];
 
+  // a core a quarter range behind stays unseen until it speaks, and an old last retired is dropped
+  function void age_out();
+    for (int c = 0; c < CORES; c++)
+      if (newest - last_seen[c] > 32'h4000_0000)
+        seen[c] = 0;
+    if (newest - last_retired > 32'h4000_0000)
+      last_retired_valid = 0;
+  endfunction
+
   // merge
   logic [31:0] last_retired;
   logic last_retired_valid;
@@ -242,6 +251,7 @@ class ref_model;
     if (!newest_valid || older(newest, ts))
       newest = ts;
     newest_valid = 1;
+    age_out();
     if (code == EV_SYNC)
       return;
 

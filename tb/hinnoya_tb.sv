@@ -1431,9 +1431,27 @@ module hinnoya_tb;
   // ordering rule cases, each observed through the log
   task automatic test_ordering();
     logic [31:0] base;
+    logic [31:0] step;
     int others [6];
     others = '{0, 1, 3, 4, 6, 7};
     power_up();
+
+    // a window filled between select and pop, swept over the phase of the merge slot
+    for (int idle = 0; idle < 8; idle++) begin
+      for (int c = 2; c < 8; c++)
+        send(c, 0, EV_SYNC, 32'h0000_1400);
+      send(1, 1, EV_ACTIVATE, 32'h0000_1100);
+      repeat (idle)
+        send_beat(2'b00, 32'h0);
+      send(0, 2, EV_ACTIVATE, 32'h0000_1000);
+      send(0, 0, EV_SYNC, 32'h0000_1200);
+      wait_beats();
+      wait_ns(1000.0);
+      reg_check(REG_RETIRED);
+      reg_check(REG_LATE_EVENTS);
+      ring_wait();
+      power_up();
+    end
     for (int s = 0; s < 24; s++)
       monitor(s, 100 + s);
     reg_write(REG_TABLE_WDATA_LO, bounds_word(1, 0, 5, 2, 0, 1) & 64'hFFFF_FFFF);
@@ -1584,6 +1602,88 @@ module hinnoya_tb;
     check_log(model.log_index - 6, 6);
     ring_wait();
     check_triggers(1);
+
+    // three finishes in consecutive slots through the histogram pipeline
+    for (int s = 0; s < 3; s++)
+      monitor(40 + s, 200 + s);
+    ring_wait();
+    base = latest_time() + 32'h1000;
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, base);
+    for (int c = 2; c < 8; c++)
+      send(c, 0, EV_SYNC, base + 32'h1000);
+    for (int t = 0; t < 3; t++)
+      send(0, 200 + t, EV_ACTIVATE, base + 32'h10 + t);
+    for (int t = 0; t < 3; t++)
+      send(0, 200 + t, EV_START, base + 32'h13 + t);
+    send(0, 200, EV_FINISH, base + 32'h16);
+    send(0, 201, EV_FINISH, base + 32'h1A);
+    send(0, 202, EV_FINISH, base + 32'h20);
+    wait_beats();
+    wait_ns(1000.0);
+    send(1, 0, EV_SYNC, base + 32'h2000);
+    send(0, 0, EV_SYNC, base + 32'h2000);
+    wait_beats();
+    wait_ns(1000.0);
+    for (int s = 40; s < 43; s++)
+      check_histograms(s);
+    check_counters();
+    ring_wait();
+
+    // a core silent for a whole turn of the timestamp stays unseen
+    power_up();
+    reg_write(REG_QUIET_LIMIT, 32'h0);
+    ring_wait();
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, 32'h0000_1000);
+    step = 32'h3000_1000;
+    for (int k = 0; k < 5; k++) begin
+      for (int c = 1; c < 8; c++)
+        send(c, 0, EV_SYNC, step);
+      step += 32'h3000_0000;
+    end
+    send(1, 1, EV_ACTIVATE, 32'h0000_0F00);
+    for (int c = 2; c < 8; c++)
+      send(c, 0, EV_SYNC, 32'h0000_1000);
+    wait_beats();
+    wait_ns(100 * clk_period);
+    reg_check(REG_RETIRED);
+    ring_wait();
+    send(0, 2, EV_ACTIVATE, 32'h0000_0E00);
+    wait_beats();
+    wait_ns(1000.0);
+    reg_check(REG_RETIRED);
+    reg_check(REG_LATE_EVENTS);
+    ring_wait();
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, 32'h0002_0000);
+    wait_beats();
+    wait_ns(1000.0);
+    check_counters();
+    ring_wait();
+
+    // a last retired timestamp half a range old is dropped
+    power_up();
+    reg_write(REG_QUIET_LIMIT, 32'h0);
+    ring_wait();
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, 32'h0000_1000);
+    send(0, 3, EV_ACTIVATE, 32'h0000_1000);
+    step = 32'h0000_2000;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 8; c++)
+        send(c, 0, EV_SYNC, step);
+      step += 32'h3000_0000;
+    end
+    send(0, 4, EV_ACTIVATE, 32'h9000_2000);
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, 32'h9001_0000);
+    wait_beats();
+    wait_ns(1000.0);
+    check_counters();
+    reg_expect(REG_LATE_EVENTS, 32'h0);
+    reg_expect(REG_RETIRED, 32'h2);
+    ring_wait();
   endtask
 
   // ring table accesses against events of the same entries
