@@ -1296,6 +1296,7 @@ module hinnoya_tb;
   // trace errors, queue overflow, late events and ring errors
   task automatic test_errors();
     logic [31:0] drops;
+    logic [31:0] base;
     int window;
     logic [15:0] unmapped [8];
     unmapped = '{16'h01C, 16'h054, 16'h05C, 16'h0A0, 16'h0FC, 16'h218, 16'h3FC, 16'hFFFC};
@@ -1404,6 +1405,62 @@ module hinnoya_tb;
     check_tracker(41);
     ring_wait();
     check_triggers(1);
+
+    // tracker rules: sequence errors, a pending activation, an overrun and saturated offsets
+    monitor(20, 151);
+    monitor(21, 154);
+    table_write(TBL_BOUNDS, 20, bounds_word(30, 10, 2, 1, 4, 1));
+    table_write(TBL_BOUNDS, 21, bounds_word(1, 1, 0, 0, 5, 1));
+    reg_write(REG_HOLDOFF, 32'h0001_0000);
+    ring_wait();
+    base = latest_time() + 32'h100;
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, base);
+    send(2, 150, EV_START, base + 1);
+    send(2, 150, EV_PREEMPT, base + 2);
+    send(2, 150, EV_RESUME, base + 3);
+    send(2, 150, EV_FINISH, base + 4);
+    send(2, 151, EV_ACTIVATE, base + 10);
+    send(2, 151, EV_ACTIVATE, base + 15);
+    send(2, 151, EV_ACTIVATE, base + 19);
+    send(2, 151, EV_START, base + 22);
+    send(2, 151, EV_PREEMPT, base + 30);
+    send(2, 151, EV_RESUME, base + 40);
+    send(2, 151, EV_FINISH, base + 50);
+    send(2, 152, EV_ACTIVATE, base + 60);
+    send(2, 152, EV_START, base + 61);
+    send(2, 152, EV_START, base + 62);
+    send(2, 152, EV_RESUME, base + 63);
+    send(2, 152, EV_PREEMPT, base + 64);
+    send(2, 152, EV_PREEMPT, base + 65);
+    send(2, 153, EV_ACTIVATE, base + 70);
+    send(2, 153, EV_FINISH, base + 71);
+    send(2, 154, EV_ACTIVATE, base + 32'h80);
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, base + 32'h100);
+    wait_beats();
+    wait_ns(1000.0);
+    for (int t = 150; t < 155; t++)
+      check_tracker(t);
+    ring_wait();
+    send(2, 151, EV_FINISH, base + 32'h180);
+    send(2, 152, EV_FINISH, base + 32'h190);
+    send(2, 154, EV_START, base + 32'h0180_0000);
+    send(2, 154, EV_FINISH, base + 32'h0300_0000);
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, base + 32'h0400_0000);
+    wait_beats();
+    wait_ns(1000.0);
+    check_counters();
+    for (int t = 150; t < 155; t++)
+      check_tracker(t);
+    check_histograms(20);
+    check_histograms(21);
+    check_log(model.log_index - 3, 3);
+    ring_wait();
+    check_triggers(1);
+    core_time[2] = base + 32'h0400_0000;
+    generator_start(latest_time() + 32'h100);
 
     // ring errors
     ring_post(ring_head(8'h00, OP_WRITE, REG_HOLDOFF, 32'h0BAD_0000), REPLY_ANSWER, ST_ERROR, EXPECT_NONE, 0, 0, 0, 8'h5A);
