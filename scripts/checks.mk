@@ -1,20 +1,21 @@
 CHECKS := build/checks
 CHECK_SIM ?= tools/sim_run.sh
-STA := openroad -no_splash -no_init -exit
+CHECK_STA := openroad -no_splash -no_init -exit
 
 # the latest layout and netlist of the flow: final, then clock tree, then placement
+# parasitics are read from a SPEF beside the layout, else estimated from placement
 CHECK_DEF ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.def build/flow/cts.def) build/flow/place.def)
 CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.v build/flow/cts.v) build/flow/place.v)
 
 CLOCK_DEF ?= $(CHECK_DEF)
-CLOCK_SPEF ?= $(wildcard build/flow/final/hinnoya_chip.spef)
+CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF)).spef)
 HOLD_DEF ?= $(CHECK_DEF)
 HOLD_PATTERN ?= hold*
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 XPROP_DESIGN ?= $(CHECK_NETLIST)
 POWER_DEF ?= $(CHECK_DEF)
 POWER_NETLIST ?= $(CHECK_NETLIST)
-POWER_SPEF ?= $(CLOCK_SPEF)
+POWER_SPEF ?= $(wildcard $(basename $(POWER_DEF)).spef)
 POWER_WORKLOAD_TEST ?= workload
 POWER_VIRUS_TEST ?= virus
 
@@ -33,7 +34,7 @@ own-checks:
 
 clock-report:
 	@mkdir -p $(CHECKS)
-	@CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(STA) scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1; \
+	@CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(CHECK_STA) scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1; \
 	status=$$?; \
 	sed -n '/^clock insertion/,$$p' $(CHECKS)/clock_report.log; \
 	grep -q '^clock insertion' $(CHECKS)/clock_report.log || tail -3 $(CHECKS)/clock_report.log; \
@@ -41,7 +42,7 @@ clock-report:
 
 hold-buffers:
 	@mkdir -p $(CHECKS)
-	@HOLD_DEF=$(HOLD_DEF) HOLD_PATTERN='$(HOLD_PATTERN)' $(STA) scripts/hold_buffers.tcl > $(CHECKS)/hold_buffers.log 2>&1; \
+	@HOLD_DEF=$(HOLD_DEF) HOLD_PATTERN='$(HOLD_PATTERN)' $(CHECK_STA) scripts/hold_buffers.tcl > $(CHECKS)/hold_buffers.log 2>&1; \
 	status=$$?; \
 	sed -n '/^hold buffers/,$$p' $(CHECKS)/hold_buffers.log; \
 	grep -q '^hold buffers' $(CHECKS)/hold_buffers.log || tail -3 $(CHECKS)/hold_buffers.log; \

@@ -4,7 +4,7 @@ set -uo pipefail
 simulate=$CHECK_SIM
 out=$POWER_OUT
 mkdir -p "$out"
-rm -f "$out"/*.vcd
+rm -f "$out"/*.vcd "$out"/*.log
 windows=$out/windows.txt
 : > "$windows"
 missing=0

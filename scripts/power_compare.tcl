@@ -37,12 +37,34 @@ close $list
 
 set results {}
 set spans {}
+set coverage {}
+set failures {}
 foreach window $windows {
     lassign $window run kind from to dump
     read_vcd -scope $scope $dump
+
+    # a dump that names few pins leaves the power to default activities
+    sta::redirect_string_begin
+    report_activity_annotation
+    set annotation [sta::redirect_string_end]
+    set annotated 0
+    set unannotated 0
+    foreach {line source count} [regexp -all -inline -line {^(\S+)\s+(\d+)$} $annotation] {
+        if {$source eq "unannotated"} {
+            incr unannotated $count
+        } else {
+            incr annotated $count
+        }
+    }
+    set share [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+    if {$share < 95.0} {
+        lappend failures [format "the $run $kind dump gives the activity of %.1f%% of the pins" $share]
+    }
+
     set total [lindex [sta::design_power [sta::cmd_scene]] 3]
     dict set results $run $kind [expr {$total * 1e3}]
     dict set spans $run $kind [list $from $to]
+    dict set coverage $run $kind $share
     puts "power of $run $kind, $from to $to ns: [format %.2f [expr {$total * 1e3}]] mW"
     report_power
 }
@@ -50,14 +72,14 @@ foreach window $windows {
 # the virus with the port at its peak and the merge at full rate, against every window of the workload
 puts ""
 puts "power at the typical corner, [expr {$parasitics eq "" ? "placement estimate" : $parasitics}]"
-puts [format "%-10s %-10s %10s %10s %10s" run window from_us to_us power_mw]
+puts [format "%-10s %-10s %10s %10s %13s %10s" run window from_us to_us annotated_pct power_mw]
 foreach run [dict keys $results] {
     dict for {kind power} [dict get $results $run] {
         lassign [dict get $spans $run $kind] from to
-        puts [format "%-10s %-10s %10.2f %10.2f %10.2f" $run $kind [expr {$from / 1e3}] [expr {$to / 1e3}] $power]
+        puts [format "%-10s %-10s %10.2f %10.2f %13.1f %10.2f" $run $kind [expr {$from / 1e3}] [expr {$to / 1e3}] \
+            [dict get $coverage $run $kind] $power]
     }
 }
-set failures {}
 if {![dict exists $results virus peak_full]} {
     lappend failures "the virus run has no window with the port at its peak and the merge at full rate"
 } elseif {![dict exists $results workload peak]} {
