@@ -103,13 +103,14 @@ def main():
         pad = next((name for name in names if name in instances), None)
         if pad is None:
             failures.append(f"no pad for scan_out[{chain}]")
-            rows.append((chain, 0, 0, 0, "no pad", ""))
+            rows.append((chain, 0, 0, 0, "no pad", "", ""))
             plusargs += [f"+length{chain}=-1", f"+invert{chain}=0"]
             continue
 
         # walk back from the output pad to a scan input pad
         net = instances[pad][1].get("c2p")
         elements = []
+        last = ""
         inverted = 0
         source = None
         reason = ""
@@ -127,6 +128,7 @@ def main():
                     reason = f"{name} is on two chains"
                     break
                 chained.add(name)
+                last = last or name
                 elements.append(("flop", clock_phase(connections.get("CLK"))))
                 inverted ^= pin == "Q_N"
                 net = connections["SCD"]
@@ -161,7 +163,7 @@ def main():
         if unknown_clock:
             failures.append(f"chain {chain} has {unknown_clock} cells whose clock does not trace to clk")
         start = "scan_in[%s]" % source if source is not None else "broken"
-        rows.append((chain, flops, latches, length, start, "inverted" if inverted else ""))
+        rows.append((chain, flops, latches, length, start, "inverted" if inverted else "", last.lstrip("\\")))
         plusargs += [f"+length{chain}={length if source is not None else -1}", f"+invert{chain}={int(inverted)}"]
 
     unchained = scan_flops - chained
@@ -172,9 +174,9 @@ def main():
         failures.append(f"chain sizes {lengths} differ by more than one flop")
 
     print(f"scan chains in {netlist}, {len(scan_flops)} scan flops")
-    print(f"{'chain':>5} {'flops':>6} {'latches':>8} {'cycles':>7}  {'from':<12} {'':<8}")
-    for chain, flops, latches, length, start, note in rows:
-        print(f"{chain:>5} {flops:>6} {latches:>8} {length:>7}  {start:<12} {note:<8}")
+    print(f"{'chain':>5} {'flops':>6} {'latches':>8} {'cycles':>7}  {'from':<12} {'':<8}  last")
+    for chain, flops, latches, length, start, note, last in rows:
+        print(f"{chain:>5} {flops:>6} {latches:>8} {length:>7}  {start:<12} {note:<8}  {last}")
     for failure in failures:
         print(f"FAIL {failure}")
 
