@@ -26,11 +26,9 @@ class ref_model;
   localparam int CNT_MSG = 8;
   localparam int CNT_FORMAT = 9;
   localparam int CNT_FRAMING = 10;
-  localparam int CNT_FIFO_LOST = 11;
   localparam int CNT_DROPS = 12;
   localparam int CNT_LATE = 13;
   localparam int CNT_RETIRED = 14;
-  localparam int CNT_BUSY = 15;
   localparam int CNT_VIOLATIONS = 16;
   localparam int CNT_SEQ = 17;
   localparam int CNT_ACT_OVERRUN = 18;
@@ -99,9 +97,7 @@ class ref_model;
   int trigger_count [8];
   logic [7:0] trigger_sequence [$];
 
-  // retired events and the states of one watched task
-  entry_t retired_log [$];
-  logic retired_late [$];
+  // states of one watched task
   int watch_task;
   logic [127:0] watch_history [$];
 
@@ -184,8 +180,6 @@ class ref_model;
     reset_configuration();
     reset_core();
     clear_triggers();
-    retired_log.delete();
-    retired_late.delete();
   endfunction
 
   // mbist clears the core and the configuration tables, not the registers
@@ -350,8 +344,6 @@ class ref_model;
       last_retired = entry.ts;
       last_retired_valid = 1;
     end
-    retired_log.push_back(entry);
-    retired_late.push_back(late);
     track(entry);
   endfunction
 
