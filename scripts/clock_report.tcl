@@ -42,6 +42,7 @@ foreach clock [all_clocks] {
 
 # insertion from the port to the rising edge at each sink, late arrivals with the constraints' derates
 # sinks behind an inverter take the falling edge of the port, whose pad delay differs, so they are a group of their own
+# the timer finds arrivals only when a report asks for them, and the path queries below are no report
 sta::find_timing 1
 set unclocked {}
 set arrivals {}

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+set_thread_count 4
 
 set layout [expr {[info exists ::env(HOLD_DEF)] ? $::env(HOLD_DEF) : "$build/cts.def"}]
 set pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN) : "hold*"}]
