@@ -1477,6 +1477,9 @@ module hinnoya_tb;
     table_check(7, 3);
     table_write(TBL_BOUNDS, 8'h45, bounds_word(77, 66, 5, 4, 3, 0));
     table_check(TBL_BOUNDS, 5);
+    table_write(TBL_LOG, 7, 64'hA5A5_0000_1234_5678);
+    table_check(TBL_LOG, 7);
+    reg_check(REG_TABLE_RDATA_LO);
     ring_wait();
   endtask
 
@@ -1773,6 +1776,7 @@ module hinnoya_tb;
   endtask
 
   task automatic test_ring_tables();
+    logic [31:0] t;
     logic [63:0] word;
     logic [63:0] written;
     real write_start;
@@ -1883,6 +1887,67 @@ module hinnoya_tb;
     check_histograms(5);
     check_tracker(9);
     ring_wait();
+
+    // entries written over the ring, then carried on by events
+    monitor(6, 77);
+    table_write(TBL_BOUNDS, 6, bounds_word(1, 1, 0, 0, 3, 1));
+    t = latest_time() + 32'h100;
+    word = 0;
+    word[31:0] = t;
+    word[55:32] = 24'h10;
+    word[56] = 1;
+    word[57] = 1;
+    word[59] = 1;
+    table_write(TBL_TRACKER_A, 77, word);
+    word = 0;
+    word[24:0] = 25'h20;
+    word[48:25] = 24'h100;
+    table_write(TBL_TRACKER_B, 77, word);
+    table_write(TBL_RESPONSE, 6 * 4 + 3, 64'hFFFF_0000_0000_0000);
+    check_tracker(77);
+    ring_wait();
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, t);
+    send(1, 77, EV_RESUME, t + 32'h40);
+    send(1, 77, EV_FINISH, t + 32'h80);
+    send(1, 77, EV_START, t + 32'h110);
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, t + 32'h200);
+    wait_beats();
+    wait_ns(1000.0);
+    check_tracker(77);
+    check_histograms(6);
+    ring_wait();
+
+    // an execution time pushed past its saturation by a written entry
+    word = 0;
+    word[31:0] = t + 32'h200;
+    word[56] = 1;
+    word[57] = 1;
+    word[58] = 1;
+    table_write(TBL_TRACKER_A, 77, word);
+    word = 0;
+    word[24:0] = 25'h0FF_FFF0;
+    table_write(TBL_TRACKER_B, 77, word);
+    ring_wait();
+    send(1, 77, EV_PREEMPT, t + 32'h300);
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, t + 32'h400);
+    wait_beats();
+    wait_ns(1000.0);
+    check_tracker(77);
+    ring_wait();
+    send(1, 77, EV_FINISH, t + 32'h500);
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, t + 32'h600);
+    wait_beats();
+    wait_ns(1000.0);
+    check_counters();
+    check_tracker(77);
+    check_histograms(6);
+    check_log(model.log_index - 2, 2);
+    ring_wait();
+    check_triggers(1);
   endtask
 
   task automatic start_task9();
