@@ -544,22 +544,16 @@ class ref_model;
     return state_mask(id, tracker_a[task_id[7:0]]);
   endfunction
 
+  // an open instance leaves start_off and pend_off free until they are set, a closed entry is all zero
   function logic [63:0] state_mask(int id, logic [63:0] word_a);
     logic [63:0] mask;
-    mask = 0;
-    if (id == TBL_TRACKER_A) begin
-      mask[63:56] = 8'hFF;
-      if (word_a[56])
-        mask[31:0] = 32'hFFFF_FFFF;
-      if (word_a[56] && word_a[57])
-        mask[55:32] = 24'hFF_FFFF;
-    end else begin
-      mask[63:49] = 15'h7FFF;
-      if (word_a[56] && word_a[57])
-        mask[24:0] = 25'h1FF_FFFF;
-      if (word_a[56] && word_a[59])
-        mask[48:25] = 24'hFF_FFFF;
-    end
+    mask = 64'hFFFF_FFFF_FFFF_FFFF;
+    if (!word_a[56])
+      return mask;
+    if (id == TBL_TRACKER_A && !word_a[57])
+      mask[55:32] = 24'h0;
+    if (id == TBL_TRACKER_B && !word_a[59])
+      mask[48:25] = 24'h0;
     return mask;
   endfunction
 
