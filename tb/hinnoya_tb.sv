@@ -1292,6 +1292,7 @@ module hinnoya_tb;
   task automatic test_errors();
     logic [31:0] drops;
     logic [31:0] base;
+    logic [63:0] word;
     int window;
     logic [15:0] unmapped [8];
     unmapped = '{16'h01C, 16'h054, 16'h05C, 16'h0A0, 16'h0FC, 16'h218, 16'h3FC, 16'hFFFC};
@@ -1438,6 +1439,13 @@ module hinnoya_tb;
     for (int t = 150; t < 155; t++)
       check_tracker(t);
     ring_wait();
+
+    // the finish of 151 is timed from its first activation, and the second one takes its place
+    table_read(TBL_LOG, model.log_index - 1, word);
+    expect_value("log word of the twice activated task", word, {base + 32'd50, 8'd151, 2'b11, 22'd40});
+    table_read(TBL_TRACKER_A, 151, word);
+    expect_value("tracker A of 151 after its first finish", word[59:56], 4'b0001);
+    expect_value("activation time of 151 after its first finish", word[31:0], base + 32'd15);
     send(2, 151, EV_FINISH, base + 32'h180);
     send(2, 152, EV_FINISH, base + 32'h190);
     send(2, 154, EV_START, base + 32'h0180_0000);
@@ -1461,6 +1469,11 @@ module hinnoya_tb;
     ring_post(ring_head(8'h00, OP_WRITE, REG_HOLDOFF, 32'h0BAD_0000), REPLY_ANSWER, ST_ERROR, EXPECT_NONE, 0, 0, 0, 8'h5A);
     ring_post(ring_head(8'h00, OP_RESERVED, REG_HOLDOFF, 32'h0BAD_0001), REPLY_ANSWER, ST_ERROR, EXPECT_NONE, 0, 0, 0);
     ring_post(ring_head(8'h02, OP_WRITE, REG_HOLDOFF, 32'h0BAD_0002), REPLY_PASSED, ST_NONE, EXPECT_NONE, 0, 0, 0);
+
+    // a packet damaged before this node must stay damaged for the next one
+    ring_post(ring_head(8'h01, OP_WRITE, REG_HOLDOFF, 32'h0BAD_0005), REPLY_PASSED, ST_NONE, EXPECT_NONE, 0, 0, 0, 8'h01);
+    ring_post(ring_head(8'h05, OP_READ, REG_HOLDOFF, 32'h0BAD_0006), REPLY_PASSED, ST_NONE, EXPECT_NONE, 0, 0, 0, 8'hC3);
+    ring_post(ring_head(8'hFF, OP_WRITE, REG_HOLDOFF, 32'h0BAD_0007), REPLY_PASSED, ST_NONE, EXPECT_NONE, 0, 0, 0, 8'h80);
     ring_post(ring_head(8'h00, OP_NONE, REG_HOLDOFF, 32'h0BAD_0003), REPLY_ANSWER, ST_DONE, EXPECT_NONE, 0, 0, 0);
     ring_post(ring_head(8'h00, OP_WRITE, REG_HOLDOFF, 32'h0BAD_0004), REPLY_IGNORE, ST_NONE, EXPECT_NONE, 0, 0, 0, 8'h00, 60, 60);
     reg_check(REG_HOLDOFF);
@@ -1469,8 +1482,12 @@ module hinnoya_tb;
       reg_expect(unmapped[i], 32'h0);
     reg_write(REG_ID, 32'h0);
     reg_write(16'h0400, 32'hFFFF_FFFF);
-    reg_check(REG_ID);
+
+    // reads and a write of 0 to the start bit start nothing
     reg_check(REG_MBIST_CTRL);
+    reg_write(REG_MBIST_CTRL, 32'hFFFF_FFFE);
+    reg_check(REG_MBIST_STATUS);
+    reg_check(REG_ID);
     reg_check(REG_TABLE_CMD);
     table_write(6, 3, 64'h1234_5678_9ABC_DEF0);
     table_check(6, 3);
@@ -1478,7 +1495,11 @@ module hinnoya_tb;
     table_write(TBL_BOUNDS, 8'h45, bounds_word(77, 66, 5, 4, 3, 0));
     table_check(TBL_BOUNDS, 5);
     table_write(TBL_LOG, 7, 64'hA5A5_0000_1234_5678);
+    reg_check(REG_TABLE_RDATA_LO);
+    reg_check(REG_TABLE_RDATA_HI);
     table_check(TBL_LOG, 7);
+    table_write(TBL_JITTER, 200, 64'h0004_0003_0002_0001);
+    table_check(TBL_JITTER, 200);
     reg_check(REG_TABLE_RDATA_LO);
     ring_wait();
   endtask
@@ -1948,6 +1969,53 @@ module hinnoya_tb;
     check_log(model.log_index - 2, 2);
     ring_wait();
     check_triggers(1);
+
+    // a histogram write in the slot just before a finish of the same word, swept over the slot phase
+    table_write(TBL_TRACKER_A, 9, 64'h0);
+    table_write(TBL_TRACKER_B, 9, 64'h0);
+    table_select(TBL_RESPONSE, 23);
+    reg_write(REG_TABLE_WDATA_LO, 32'h0);
+    ring_wait();
+    count = 0;
+    for (int k = 0; k < 24; k++) begin
+      t = latest_time() + 32'h100;
+      for (int c = 2; c < 8; c++)
+        send(c, 0, EV_SYNC, t + 32'h400);
+      send(1, 9, EV_ACTIVATE, t + 8);
+      send(1, 9, EV_START, t + 32);
+      send(0, 0, EV_SYNC, t + 100);
+      send(1, 9, EV_FINISH, t + 328);
+      for (int c = 0; c < 8; c++)
+        core_time[c] = t + 32'h400;
+      written = 0;
+      written[63:48] = 16'h2000 + 16'h100 * k;
+      reg_write(REG_TABLE_WDATA_HI, written[63:32]);
+      ring_sync();
+      wait_beats();
+      reg_write(REG_TABLE_CMD, 32'h1);
+
+      // the sync that frees the finish moves one trace_clk cycle per pass, from 160 ns before the packet ends
+      wait (ring_in_frame === 1'b1);
+      wait_ns(68 * 40.0 - 160.0 + 10.0 * k);
+      send(0, 0, EV_SYNC, t + 32'h400);
+      ring_wait();
+      wait_beats();
+      reg_write(REG_TABLE_CMD, 32'h0);
+      reg_read(REG_TABLE_RDATA_HI, word[63:32]);
+      expect_true($sformatf("response counter 0x%0h after writing 0x%0h next to a finish", word[63:48], written[63:48]),
+                  word[63:48] == written[63:48] || word[63:48] == written[63:48] + 16'd1);
+      if (word[63:48] == written[63:48] + 16'd1)
+        count++;
+      written[63:48] = word[63:48];
+      model.table_poke(TBL_RESPONSE, 23, written);
+    end
+    $display("histogram write ahead of the finish in %0d of 24 slot phases", count);
+    expect_true("the sweep places the finish both before and after the write", count > 0 && count < 24);
+    wait_ns(1000.0);
+    check_counters();
+    check_histograms(5);
+    check_tracker(9);
+    ring_wait();
   endtask
 
   task automatic start_task9();
@@ -2065,6 +2133,21 @@ module hinnoya_tb;
     quiet_check();
     check_counters();
     check_log(model.log_index - 3, 3);
+    ring_wait();
+
+    // a limit of a few thousand cycles
+    reg_write(REG_QUIET_LIMIT, 32'd2560);
+    ring_wait();
+    traffic(100, 8'hF7);
+    wait_beats();
+    reg_check(REG_RETIRED);
+    ring_wait();
+    wait_until(last_message_time + 1500 * clk_period);
+    reg_check(REG_RETIRED);
+    ring_wait();
+    wait_until(last_message_time + 2560 * clk_period + 3000.0);
+    quiet_check();
+    check_counters();
     ring_wait();
 
     // QUIET_LIMIT 0 turns the flush off
