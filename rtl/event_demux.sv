@@ -117,8 +117,10 @@ module event_demux (
       newest <= '0;
       newest_valid <= 1'b0;
     end else begin
-      if (message) begin
-        last_seen[32 * core +: 32] <= ts;
+      for (int c = 0; c < 8; c++) begin
+        if (message && core == 3'(c)) begin
+          last_seen[32 * c +: 32] <= ts;
+        end
       end
       seen <= ((clear_seen ? 8'd0 : seen) & ~stale) | (message ? core_bit : 8'd0);
       newest_valid <= message || (newest_valid && !clear_seen);

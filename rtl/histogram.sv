@@ -32,8 +32,9 @@ module histogram (
     logic [15:0] count;
     counted = word;
     count = word[16 * lane +: 16];
-    if (count != 16'hFFFF)
-      counted[16 * lane +: 16] = count + 16'd1;
+    for (int l = 0; l < 4; l++)
+      if (count != 16'hFFFF && lane == 2'(l))
+        counted[16 * l +: 16] = count + 16'd1;
   endfunction
 
   // reads issued at edge 5
