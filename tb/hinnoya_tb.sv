@@ -516,8 +516,11 @@ module hinnoya_tb;
     wait (ring_driven >= ring_submitted);
   endtask
 
+  // nothing is judged on the ring before the chip reset has been released
   always @(negedge ring_clk) begin
-    if (ring_out_frame === 1'b1) begin
+    if (rst_n !== 1'b1) begin
+      rx_count = 0;
+    end else if (ring_out_frame === 1'b1) begin
       if (rx_count < 256)
         rx_bits[rx_count] = ring_out;
       rx_count++;
