@@ -10,3 +10,6 @@ PNR := laypnr -exit
 SIM := poppy sim
 EQUIV := eqcheck
 EQUIV_SCRIPT := tools/equiv.sh
+
+# tool settings that OpenROAD lacks, sourced by the layout stages
+export FLOW_HOOKS := tools/hooks
