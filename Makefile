@@ -7,7 +7,7 @@ WINDOW ?= 3
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: synth floorplan scan pdn place equiv early check image model test ci clean
+.PHONY: synth floorplan scan pdn place cts route gds eco equiv early check image picture model test ci clean
 
 # stage keys: a stage reruns when the content of its inputs changes
 chain = $(firstword $(shell echo '$(1)' | cat - $(2) | sha256sum))
@@ -16,17 +16,32 @@ RTL := $(shell cat rtl/files.f)
 SDC := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
+# run-time copies of the memory views with DOUT's capacitance limit in the library's unit
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+MEMORY_VIEWS := $(foreach size,256x48 256x64 64x64,$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,\
+	$(BUILD)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
+HOOKS = $(wildcard $(FLOW_HOOKS)/$(1).tcl)
+
 SYNTH_KEY := $(call chain,WINDOW=$(WINDOW),rtl/files.f $(RTL) $(SYNTH_SCRIPT) $(SDC))
-FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),flow/floorplan.tcl flow/pads.tcl $(SETTINGS))
+FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),flow/floorplan.tcl flow/pads.tcl $(SETTINGS) \
+	$(patsubst $(BUILD)/lib/%,$(PLATFORM_LIB)/%,$(MEMORY_VIEWS)))
 SCAN_KEY := $(call chain,$(FLOORPLAN_KEY),flow/scan_insert.tcl)
 PDN_KEY := $(call chain,$(SCAN_KEY),flow/pdn.tcl)
-PLACE_KEY := $(call chain,$(PDN_KEY),flow/place.tcl flow/scan_stitch.tcl $(SDC))
+PLACE_KEY := $(call chain,$(PDN_KEY),flow/place.tcl flow/scan_stitch.tcl $(SDC) $(call HOOKS,place))
+CTS_KEY := $(call chain,$(PLACE_KEY),flow/cts.tcl $(call HOOKS,cts))
+ROUTE_KEY := $(call chain,$(CTS_KEY),flow/route.tcl $(call HOOKS,route))
+ECO_KEY := $(call chain,$(ROUTE_KEY),flow/eco.tcl $(call HOOKS,eco))
+FINAL := $(BUILD)/final/hinnoya_chip
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 scan: $(STAMPS)/scan-$(SCAN_KEY)
 pdn: $(STAMPS)/pdn-$(PDN_KEY)
 place: $(STAMPS)/place-$(PLACE_KEY)
+cts: $(STAMPS)/cts-$(CTS_KEY)
+route: $(STAMPS)/route-$(ROUTE_KEY)
+eco: $(STAMPS)/eco-$(ECO_KEY)
+gds: $(FINAL).gds
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	@mkdir -p $(STAMPS) $(LOGS)
@@ -35,7 +50,12 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 		|| (tail -20 $(LOGS)/synth.log; false)
 	touch $@
 
-$(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
+$(BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@ || (rm -f $@; false)
+
+$(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY) $(MEMORY_VIEWS)
 	rm -f $(STAMPS)/floorplan-*
 	$(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 \
 		|| (tail -20 $(LOGS)/floorplan.log; false)
@@ -59,6 +79,30 @@ $(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/pdn-$(PDN_KEY)
 		|| (tail -20 $(LOGS)/place.log; false)
 	touch $@
 
+$(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
+	rm -f $(STAMPS)/cts-*
+	$(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 \
+		|| (tail -20 $(LOGS)/cts.log; false)
+	touch $@
+
+$(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
+	rm -f $(STAMPS)/route-*
+	$(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 \
+		|| (tail -20 $(LOGS)/route.log; false)
+	touch $@
+
+# repairs on the routed database with the corners' extracted wires, which rewrite the final views
+$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco-*
+	$(PNR) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
+		|| (tail -20 $(LOGS)/eco.log; false)
+	touch $@
+
+# cells, memories, pads and bond pads merged, then the seal ring and fill
+$(FINAL).gds: $(STAMPS)/eco-$(ECO_KEY) scripts/finish_gds.py
+	klayout -zz -rd def_path=$(FINAL).def -rd out_path=$@ -r scripts/finish_gds.py > $(LOGS)/gds.log 2>&1 \
+		|| (tail -20 $(LOGS)/gds.log; false)
+
 # the placed netlist against the RTL
 equiv: place
 	WINDOW=$(WINDOW) $(EQUIV_SCRIPT) $(BUILD) > $(LOGS)/equiv.log 2>&1 \
@@ -75,6 +119,11 @@ image: place
 	klayout -zz -rd def_path=$(BUILD)/place.def -rd image_path=doc/layout_placed.png -rd width=800 \
 		-r scripts/layout_image.py
 
+# the routed layout for the README: Metal3 and Metal4 wires and the memories' obstructions
+picture: $(FINAL).gds
+	klayout -zz -rd def_path=$(FINAL).def -rd image_path=doc/layout.png -rd width=640 \
+		-rd "layers=Metal3 Metal4 Metal4.OBS" -r scripts/layout_image.py
+
 model:
 	$(MAKE) -C model
 
@@ -85,3 +134,6 @@ ci: test place equiv early check
 
 clean:
 	rm -rf $(BUILD)
+
+# project checks
+include scripts/checks.mk

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 read_views
 read_db $build/pdn.odb
-source $platform/setRC.tcl
+set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 file mkdir $build/reports
@@ -17,6 +17,30 @@ close $sdc_log
 if {$unmatched} {
     error "$unmatched constraints match nothing, see $build/reports/place_sdc.log"
 }
+
+# the vertical channel between the stacks stays sparse for the clock trunk and north-south wiring
+set block [ord::get_db_block]
+set queue_right 0
+set table_left [[$block getDieArea] xMax]
+set table_top 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$master getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
+        set queue_right [expr {max($queue_right, [$box xMax])}]
+    } else {
+        set table_left [expr {min($table_left, [$box xMin])}]
+        set table_top [expr {max($table_top, [$box yMax])}]
+    }
+}
+set core [$block getCoreArea]
+set channel [odb::dbBlockage_create $block $queue_right [$core yMin] $table_left $table_top]
+$channel setMaxDensity $channel_density
+
+run_hook place
 
 global_placement -timing_driven -density $place_density
 
@@ -70,7 +94,6 @@ if {[llength $unconstrained]} {
 }
 
 # macros placed inside the core on the manufacturing grid, apart from each other
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
 set macros {}

@@ -23,11 +23,18 @@ set liberty(slow) [list \
 set liberty(fast) [list \
     $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+# the memories' views give DOUT a capacitance limit of 6.4e-14 pF, which is their 64 fF load range written in farads,
+# so the flow reads copies with the limit in pF to keep repairs from buffering every DOUT pin
+set memory_views $build/lib
 foreach master $macro_masters {
-    lappend liberty(slow) $platform/lib/${master}_slow_1p08V_125C.lib
-    lappend liberty(fast) $platform/lib/${master}_fast_1p32V_m55C.lib
+    lappend liberty(slow) $memory_views/${master}_slow_1p08V_125C.lib
+    lappend liberty(fast) $memory_views/${master}_fast_1p32V_m55C.lib
 }
 set sdc_file constraints/func.sdc
+# from the clock tree on, the MBIST mode times the functional paths and the macros' BIST ports together, and the
+# scan mode the shift paths and the tester's pins, whose clocks pass the test clock muxes
+set mode_sdc constraints/mbist.sdc
+set scan_sdc constraints/scan.sdc
 
 # floorplan
 set site CoreSite
@@ -71,6 +78,7 @@ set sram_strap_pitch 20.0
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 set place_density 0.62
+set channel_density 30
 set scan_chains 4
 set scan_swap {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
@@ -81,6 +89,83 @@ set scan_swap {
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# clock tree
+set trunk_spacing 350.0
+set trunk_buffer sg13g2_buf_16
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the kit's fanout limit binds clock nets too
+set fanout_limit 8
+set clock_cluster_size $fanout_limit
+set clock_cluster_diameter 60
+set clock_max_skew 0.2
+# hold into the SRAM inputs needs a margin at sign-off
+set hold_margin 0.1
+set hold_buffer_percent 10
+
+# parasitics
+# the slow corner is extracted with 12% more wire capacitance and the fast corner with 12% less
+set capacitance_scale(slow) 1.12
+set capacitance_scale(fast) 0.88
+
+# routing
+# routed wires come out longer than their global routes, so load limits keep a margin
+set design_margin 15
+# global routing keeps room on Metal2 and Metal3, where pin access crowds the detailed route
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_slack_limit 0.1
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# eco
+set eco_setup_margin 0.05
+
+# tool settings that OpenROAD lacks are sourced from the hook of a stage, where the tool has one
+proc run_hook {stage} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$stage.tcl]
+    }
+}
+
+# the platform's wire values, with the cut layers at the technology LEF's resistance, which the platform's
+# values undercut tenfold and extraction would inherit
+proc set_wire_values {} {
+    source $::platform/setRC.tcl
+    set lef [open $::tech_lef]
+    set layer ""
+    set cut 0
+    foreach line [split [read $lef] "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+            set cut 0
+        }
+    }
+    close $lef
+}
+
+# both modes timed after the clock tree, each at the slow and the fast corner
+proc read_modes {} {
+    set ::clock_tree_built 1
+    set_mode mbist
+    read_sdc $::mode_sdc
+    set_propagated_clock [all_clocks]
+    set_mode scan
+    read_sdc $::scan_sdc
+    set_propagated_clock [all_clocks]
+    foreach corner $::corner_names {
+        define_scene scan_$corner -mode scan -liberty $::liberty($corner)
+    }
+    set_mode mbist
+}
 
 proc read_views {} {
     foreach lef [concat [list $::tech_lef] $::cell_lefs] {
@@ -115,4 +200,101 @@ proc connect_supplies {} {
     add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
     add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
     global_connect
+}
+
+proc report_timing_to {file} {
+    report_worst_slack -max -digits 3 > $file
+    report_tns -max -digits 3 >> $file
+    report_worst_slack -min -digits 3 >> $file
+    report_clock_latency -clock clk -corner slow -digits 3 >> $file
+    report_clock_skew -corner slow -digits 3 >> $file
+    report_checks -path_delay max -corner slow -group_path_count 3 -format end >> $file
+    report_checks -path_delay min -corner fast -group_path_count 3 -format end >> $file
+    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_design_area >> $file
+}
+
+# slew, load and fanout violations other than at the pads' board pins, whose loads lie beyond their own limits
+proc limit_violations {file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set report [open $file]
+    set count 0
+    foreach line [split [read $report] "\n"] {
+        if {[string match *VIOLATED* $line] && ![string match u_pad_* [string trim $line]]} {
+            incr count
+        }
+    }
+    close $report
+    return $count
+}
+
+# decap away from row ends, then plain filler; the narrow fill cells close the gaps that no decap fits exactly
+proc place_fillers {} {
+    filler_placement -prefix DECAP_ [concat $::decap_masters {sg13g2_fill_2 sg13g2_fill_1}]
+    set block [ord::get_db_block]
+    set row_ends [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_ends [$box yMin] [$box xMin] [$box xMax]
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::decap_masters} {
+            continue
+        }
+        set box [$inst getBBox]
+        set ends [dict get $row_ends [$box yMin]]
+        if {[$box xMin] in $ends || [$box xMax] in $ends} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "decap cells taken from row ends: $removed"
+    filler_placement -prefix FILLER_ $::filler_masters
+    connect_supplies
+}
+
+# the routed stage and the final views, then timing on extracted wires; extraction comes last because it drops
+# the router's patches
+proc write_final {stage} {
+    set final $::build/final/$::design
+    file mkdir $::build/final
+    save_stage $stage
+    write_db $final.odb
+    write_def $final.def
+    write_verilog $final.v
+    write_sdc $final.sdc
+
+    # a port net needs no wire, since its pin lies on the pad's own pin shape, and every other net must have one
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getBTerms]] == 0} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        error "[llength $unrouted] nets have no wire, such as [lindex $unrouted 0]"
+    }
+    extract_corners $final
+}
+
+# extracted wires, with the capacitance of each corner scaled as sign-off scales it
+proc extract_corners {stem} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
+    write_spef $stem.spef
+    set file [open $stem.spef]
+    set parasitics [read $file]
+    close $file
+    foreach corner $::corner_names {
+        set scaled [regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $::capacitance_scale($corner) PF"]
+        set file [open ${stem}_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner ${stem}_$corner.spef
+        read_spef -corner scan_$corner ${stem}_$corner.spef
+    }
 }

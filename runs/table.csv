@@ -6,3 +6,14 @@ synthesis-window-6,synthesis,-1.319,-78.610,,,,661819,WINDOW 6; cells only
 placement-first,detailed placement,-1.769,-12.622,-0.623,,,766236,WINDOW 4; ideal clocks; no setup repair
 placement-setup-repair,detailed placement,-0.727,-5.696,-0.611,,,761484,WINDOW 4; ideal clocks; worst path is trig_out on an unpropagated trig_clk
 clock-tree-trial,clock tree,0.220,0.000,-0.660,,,,default tree outside the flow; propagated clocks on placement parasitics; no hold repair
+clock-tree-one-call,clock tree,,,,,,,trunk of six buffers; gated trees in the same call; skew 1.089 ns with derates; not repaired
+route-first,global route,-0.657,-3.530,0.102,1.7% of die above detailed-route capacity,,,reg_block spread along the channel; reset chain from the noise cure
+route-channel,global route,-0.629,,0.101,0.9% of die above detailed-route capacity,,,channel at 30% density; noise cure still on
+route-noise-cure-off,detailed route,0.257,0.000,0.082,0.8% of die above detailed-route capacity,0,,own extraction; sign-off setup -0.018 and scan hold -0.183 ns
+signoff-lef-vias-scan-mode,sign-off,0.291,,0.046,,0,,sign-off figures; 2 pins over their capacitance limit
+signoff-load-margin,sign-off,0.356,,0.006,,0,,sign-off figures; 2 SRAM inputs over their slew limit
+signoff-repair-after-hold,sign-off,0.327,,0.030,,0,,sign-off figures; slack and electrical pass
+clock-tree-trunk,clock tree,0.534,0.000,0.100,,,768790,three trunk buffers; gated trees first; insertion 2.656 ns and skew 0.491 ns with derates
+route-final,detailed route,-0.015,-0.015,0.025,0.9% of die above detailed-route capacity; no edge beyond its tracks,0,780292,capacitance scaled per corner as at sign-off
+eco-final,eco,0.356,0.000,0.140,,0,786141,sign-off setup 0.399 and hold 0.139 ns; slack and electrical pass; hold buffers 2.4% of cell area
+gds-final,gds,,,,,,,bond pads; seal ring; fill densities in the kit's ranges with Metal2 at 39.6%

@@ -14,6 +14,18 @@ options.lefdef_config = config
 view = pya.LayoutView()
 view.load_layout(def_path, options, True)
 view.max_hier()
+
+# a routed layout reads best with its signal layers and the macros' obstructions alone
+shown = globals().get("layers", "")
+if shown:
+    names = shown.split()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        properties.visible = properties.source.split()[0] in names
+        view.set_layer_properties(layer, properties)
+        layer.next()
+
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -1,0 +1,84 @@
+source flow/settings.tcl
+
+read_stage route
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+read_modes
+run_hook eco
+file mkdir $build/reports
+
+# routed parasitics
+extract_corners $build/eco_before
+report_timing_to $build/reports/eco_before_timing.rpt
+
+# every standing cell is held, so that only new and resized cells move
+remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+global_route -start_incremental
+repair_design -cap_margin $design_margin -slew_margin $design_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# the wires of every net at a new, resized or moved cell are routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: $changed cells changed, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# antennas of the rerouted nets, then decap, filler and the detailed route
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+place_fillers
+check_placement -verbose
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+set markers [detailed_route_num_drvs]
+check_antennas -report_file $build/reports/eco_antenna.rpt
+puts "router markers after the eco route: $markers"
+
+write_final eco
+report_timing_to $build/reports/eco_timing.rpt
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set limits [limit_violations $build/reports/eco_limits.rpt]
+puts [format "after the eco: setup %.3f ns, hold %.3f ns, %d limit violations" $setup_slack $hold_slack $limits]
+
+if {$markers > 0} {
+    error "$markers router markers remain, see $build/reports/eco_drc.rpt"
+}
+if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
+    error [format "the eco leaves setup %.3f ns, hold %.3f ns and %d limit violations" $setup_slack $hold_slack $limits]
+}
