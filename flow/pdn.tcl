@@ -5,13 +5,13 @@ read_stage scan
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# supply ports on the bond side of each core supply pad
+# supply ports on the bond side of each core and I/O supply pad
 set block [ord::get_db_block]
 set top_layer [[ord::get_db_tech] findLayer TopMetal2]
 set die [$block getDieArea]
 set inset [expr {round(5 * [$block getDbUnitsPerMicron])}]
 set depth [expr {round(3 * [$block getDbUnitsPerMicron])}]
-foreach {net master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
+foreach {net master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss} {
     set supply [$block findNet $net]
     set port [odb::dbBTerm_create $supply $net]
     $port setIoType INOUT

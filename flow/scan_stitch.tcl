@@ -106,7 +106,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             # lockup latch on the launching clock, open while it is low
             if {$tie_net eq "NULL"} {
                 set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_high_master] scan_tie_high]
-                set tie_net [odb::dbNet_create $block scan_tie_high]
+                set tie_net [odb::dbNet_create $block scan_tie_high_out]
                 [$tie findITerm L_HI] connect $tie_net
                 $tie setLocation [[$previous_flop getBBox] xMin] [[$previous_flop getBBox] yMin]
                 $tie setPlacementStatus PLACED

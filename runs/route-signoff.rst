@@ -47,3 +47,9 @@ The ECO changed 716 cells and routed 1,184 nets again. Hold buffers take 2.4% of
 (18,997 of 786,141 um2). The ECO's own check was seen to fail on the routed database with its repairs left
 out (setup -0.015 ns, one limit violation). Only slack and electrical were run. The other groups of sign-off,
 the decks among them, were not run on this database.
+
+The first whole sign-off run, on the first routed database, found two faults of the flow besides timing. The
+scan stitching named the lockup latches' tie cell and its net alike (``scan_tie_high``), which stopped every
+check that reads the layout netlist, so the net is now ``scan_tie_high_out``. IOVDD and IOVSS had no block
+pin, so the pad ring's I/O supply was not fed. The power grid stage now gives both a pin on the bond side of
+each I/O supply pad, as VDD and VSS have on the core supply pads.

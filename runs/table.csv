@@ -17,3 +17,4 @@ clock-tree-trunk,clock tree,0.534,0.000,0.100,,,768790,three trunk buffers; gate
 route-final,detailed route,-0.015,-0.015,0.025,0.9% of die above detailed-route capacity; no edge beyond its tracks,0,780292,capacitance scaled per corner as at sign-off
 eco-final,eco,0.356,0.000,0.140,,0,786141,sign-off setup 0.399 and hold 0.139 ns; slack and electrical pass; hold buffers 2.4% of cell area
 gds-final,gds,,,,,,,bond pads; seal ring; fill densities in the kit's ranges with Metal2 at 39.6%
+gds-drc-fixes,gds,0.399,,0.139,,943,786141,sign-off drc on the final GDS; only the recommended Pad.fR exit-metal markers of the flattened bond pads remain

@@ -61,6 +61,10 @@ bond_library = pya.Layout()
 bond_library.read(bond_layout)
 bond = layout.create_cell("bondpad_70x70_copy")
 bond.copy_tree(bond_library.top_cell())
+# the kit's bond pad has TopVia2 under its opening, where the kit's rules advise against it, and its
+# TopMetal2 meets the pad's own pin, so the vias are left out
+bond.flatten(True)
+bond.clear(layout.layer(133, 0))
 bond_offset = pya.DTrans(5.0, -70.0)
 bonds = 0
 for instance in list(top.each_inst()):
@@ -83,6 +87,11 @@ seal_layout = pya.Layout()
 seal_layout.read(seal_path)
 seal = layout.create_cell("sealring_copy")
 seal.copy_tree(seal_layout.top_cell())
+# the ring's shapes without its boundary marker, which covers the whole die
+seal_shapes = pya.Region()
+for index in layout.layer_indexes():
+    if (layout.get_info(index).layer, layout.get_info(index).datatype) != (39, 4):
+        seal_shapes.insert(seal.begin_shapes_rec(index))
 top.insert(pya.CellInstArray(seal.cell_index(), pya.Trans())).flatten(-1)
 layout.delete_cell(seal.cell_index())
 note("added the seal ring")
@@ -132,8 +141,9 @@ def tiles(area, layer_number, width, height, pitch_x, pitch_y):
 
 
 # areas open to fill: inside the seal ring, clear of the reserved corner and of the pads' and memories' own layouts
-seal_box = drawn_region(8).bbox()
-inside = pya.Region(seal_box.enlarged(-um(10.0), -um(10.0)))
+# the ring's corners reach further in than its sides, so fill keeps clear of every shape of it as well
+seal_box = seal_shapes.bbox()
+inside = pya.Region(seal_box.enlarged(-um(40.0), -um(40.0))) - seal_shapes.sized(um(3.0))
 with open(def_path) as design:
     text = design.read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -148,7 +158,7 @@ if reserved.is_empty():
 memory_outlines = outlines(tuple(memories))
 pad_outlines = outlines(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler"))
 cell_outlines = outlines(("sg13g2_",)) - pad_outlines
-open_area = inside - reserved - pad_outlines
+open_area = inside - reserved - pad_outlines.sized(um(1.1))
 skip = ["RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*"]
 note("fill area %.2f mm2 of %.2f" % (open_area.area() * 1e-12, pya.Region(top.bbox()).area() * 1e-12))
 
@@ -160,17 +170,18 @@ fill_layers[(5, 22)] = checkered(front_open, um(4.0), um(6.0), 1)
 note("Activ and GatPoly fill")
 
 # metal fill clear of any metal, in the rows only above Metal1 and over the memories only on Metal5
-# Metal2 carries the densest vertical routing, so its open areas take dense squares and the rest upright bars
-# that fit between its wires
+# above Metal1 the open areas take dense squares and the gaps between wires take bars along the layer's
+# direction, because the memories' own low density has to be made up in any 800 um window around them, and
+# Metal2, whose vertical wires leave the least room, takes short squares in what remains
 metal_fill = {
     8: [(3.0, 3.0, 4.2, 4.2, 1.0)],
-    10: [(4.0, 4.0, 4.6, 4.6, 0.6), (1.0, 4.0, 1.5, 4.5, 0.45)],
-    30: [(3.0, 3.0, 4.2, 4.2, 1.0)],
-    50: [(3.0, 3.0, 4.2, 4.2, 1.0)],
-    67: [(3.0, 3.0, 4.2, 4.2, 1.0)],
+    10: [(4.0, 4.0, 4.6, 4.6, 0.6), (1.0, 4.0, 1.5, 4.5, 0.45), (1.0, 1.0, 1.5, 1.5, 0.45)],
+    30: [(4.0, 4.0, 4.6, 4.6, 0.6), (4.0, 1.0, 4.5, 1.5, 0.45)],
+    50: [(4.0, 4.0, 4.6, 4.6, 0.6), (1.0, 4.0, 1.5, 4.5, 0.45)],
+    67: [(4.0, 4.0, 4.6, 4.6, 0.6), (4.0, 1.0, 4.5, 1.5, 0.45)],
 }
 pad_skip = ["RM_IHPSG13_*", "sg13g2_IOPad*"]
-metal_open = inside - reserved - outlines(("sg13g2_IOPad",))
+metal_open = inside - reserved - outlines(("sg13g2_IOPad",)).sized(um(1.0))
 for number, patterns in metal_fill.items():
     drawn = drawn_region(number, 0, pad_skip)
     if number == 8:
