@@ -7,7 +7,7 @@ WINDOW ?= 3
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: synth floorplan scan pdn place cts route gds eco equiv early check image picture model test ci clean
+.PHONY: synth floorplan scan pdn place cts route gds eco equiv early check image picture model test ci signoff clean
 
 # stage keys: a stage reruns when the content of its inputs changes
 chain = $(firstword $(shell echo '$(1)' | cat - $(2) | sha256sum))
@@ -128,9 +128,14 @@ model:
 	$(MAKE) -C model
 
 test:
-	signoff run signoff/hinnoya.toml --only lock,design,bench --out $(BUILD)/test
+	signoff run signoff/hinnoya.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/test
 
 ci: test place equiv early check
+
+# every stage from a clean build to GDS, the whole sign-off and the project checks
+signoff: gds
+	signoff run signoff/hinnoya.toml -j 8 --out build/signoff/hinnoya
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD)
