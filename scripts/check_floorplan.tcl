@@ -56,9 +56,20 @@ set core_area [expr {$core_width * $core_height}]
 set reserved [expr {$keepout_side * $keepout_side}]
 set plan [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $reserved)}]
 set whole [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($plan - $utilization_target) <= 2.0}] "utilization" [format \
-    "%.1f%% of the core less the reserved corner (target %.0f +- 2), %.1f%% of the whole core; cells %.0f um2, macros %.0f um2" \
-    $plan $utilization_target $whole $cell_area $macro_area]
+# A placed design lacks the clock tree, hold and repair buffers, which added
+# 1.9 points up to routing, so its band reaches that much further below.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set low [expr {$routed ? $utilization_target - 2.0 : $utilization_target - 4.0}]
+set high [expr {$utilization_target + 2.0}]
+verdict [expr {$plan >= $low && $plan <= $high}] "utilization" [format \
+    "%.1f%% of the core less the reserved corner (target %.0f, band %.0f to %.0f), %.1f%% of the whole core; cells %.0f um2, macros %.0f um2" \
+    $plan $utilization_target $low $high $whole $cell_area $macro_area]
 
 # north-east keep-out
 set keep_x0 [expr {[$core xMax] - round($keepout_side * $dbu)}]
