@@ -7,7 +7,7 @@ mode changes, and the area, pin, timing, clock and power budgets. Each finding
 was shown with a concrete failing case, checked against the plan and the kit,
 and fixed in the specification. A second review of the revised plan worked
 five more cases through the ordering rule, the tracker, the resets and the
-register block. A run or case marked planned is not yet written.
+register block.
 
 First review
 ------------
@@ -188,7 +188,7 @@ Second review
        current instance at the finish. A third open activation is counted in
        ACT_OVERRUNS.
      - The reference model in every run, a second activation before the
-       finish in +test=errors (planned)
+       finish in +test=errors
    * - 18
      - After a core reset a task that was running sends its finish first.
        The entry holds no activation, and the finish computes a response from
@@ -260,7 +260,7 @@ been reviewed separately.
      - serious
      - Every node sends the CRC of its outgoing bits XORed with the
        difference between the received CRC and the CRC of the received bits.
-     - +test=errors with a bad CRC on a forwarded packet (planned)
+     - +test=errors with a bad CRC on a forwarded packet
    * - 24
      - With merge_enable at 0 the port moves newest more than 2^31 ticks
        past a held event, which then reads as newer than newest and is
@@ -277,7 +277,7 @@ been reviewed separately.
      - serious
      - The blocked check runs in the select cycle as well as the pop cycle.
      - make model (cycle level), +test=ordering with the slot phase swept
-       over eight runs of idle cycles (planned)
+       over eight runs of idle cycles
    * - 26
      - A queue holds 255 events and the demux register holds a write for it.
        full is still 0, so a second word for the same core in the next cycle
@@ -297,7 +297,7 @@ been reviewed separately.
      - Staleness is sticky. The demux clears seen[c] while core c is stale,
        so the core stays unseen until its next message.
      - make model (message level), +test=ordering with a core silent across
-       a wrap (planned)
+       a wrap
    * - 28
      - No event retires for 2^31 ticks while syncs still arrive. The next
        event compares as older than last_retired and is late, and since a late
@@ -305,4 +305,4 @@ been reviewed separately.
      - minor
      - last_retired_valid is cleared when last_retired falls more than 2^30
        ticks behind newest.
-     - make model (message level), +test=ordering (planned)
+     - make model (message level), +test=ordering
