@@ -36,6 +36,7 @@ Open (each stands in [signoff/pending](signoff/pending)):
 - Four behaviours that no run at the pins can raise: the queue-full race that the ordering model
   found, a macro fault for MBIST, the FIFO-lost counter and a parity error. The models and a faulty
   copy of the kit's SRAM model outside the repository cover the first two.
+- The IR activity is taken from the whole virus run, not from its peak window (see below).
 - The hand-off LEF and Liberty views of the chip are not built yet; the netlist, SPEF, SDC and GDS are.
 - Four mutants survive that no test at the pins reaches: an MBIST settle count one cycle shorter (the
   test length is not specified), a fail compare stuck at 0 (needs a faulty macro), and two pulse
@@ -73,8 +74,13 @@ both on the layout built from commit 47b5389; the bench figures also from commit
 | North-east 300 um keep-out, pin sides, macro orientation, layers | as specified | pass | `make check` |
 
 The sign-off command's own clock_skew_ns figure reads 0.95 ns under its own definition, which this
-project did not break down; its clocks check passed. The IR drop of the sustained workload is
-measured by `signoff run signoff/hinnoya.toml -D workload=test=workload --only power,ir`.
+project did not break down; its clocks check passed. The IR drop of the sustained workload, from
+`signoff run signoff/hinnoya.toml -D workload=test=workload --only power,ir` on the same layout, is
+0.494% (5.9 mV). Sign-off's power and IR take each run whole, and over whole runs the workload averages
+62.2 mW against the virus's 61.4 mW, because both runs spend time on configuration and drains; only the
+matched windows of `make power-compare` show the virus above the workload, so this stays open. The IR
+maps of both runs are the per-segment voltage and current tables that the ir check writes
+(`ir/VDD.voltage.csv`, `ir/VSS.voltage.csv` in its output folder).
 
 ## Building and testing
 
