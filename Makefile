@@ -7,7 +7,7 @@ WINDOW ?= 3
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: synth floorplan scan pdn place cts route gds eco equiv early check image picture model test ci signoff clean
+.PHONY: synth floorplan scan pdn place cts route gds eco equiv early check image picture model test ci views signoff clean
 
 # stage keys: a stage reruns when the content of its inputs changes
 chain = $(firstword $(shell echo '$(1)' | cat - $(2) | sha256sum))
@@ -132,8 +132,14 @@ test:
 
 ci: test place equiv early check
 
-# every stage from a clean build to GDS, the whole sign-off and the project checks
-signoff: gds
+# hand-off views: abstract LEF and a timing view for each corner, beside the final netlist, SPEF, SDC and GDS
+views: $(FINAL).gds flow/views.tcl
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(LOGS)/views_slow.log 2>&1 || (tail -20 $(LOGS)/views_slow.log; false)
+	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(LOGS)/views_fast.log 2>&1 || (tail -20 $(LOGS)/views_fast.log; false)
+
+# every stage from a clean build to GDS and the views, the whole sign-off and the project checks
+signoff: gds views
 	signoff run signoff/hinnoya.toml -j 8 --out build/signoff/hinnoya
 	$(MAKE) own-checks
 

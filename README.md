@@ -37,7 +37,6 @@ Open (each stands in [signoff/pending](signoff/pending)):
   found, a macro fault for MBIST, the FIFO-lost counter and a parity error. The models and a faulty
   copy of the kit's SRAM model outside the repository cover the first two.
 - The IR activity is taken from the whole virus run, not from its peak window (see below).
-- The hand-off LEF and Liberty views of the chip are not built yet; the netlist, SPEF, SDC and GDS are.
 - Four mutants survive that no test at the pins reaches: an MBIST settle count one cycle shorter (the
   test length is not specified), a fail compare stuck at 0 (needs a faulty macro), and two pulse
   registers without reset that reload on the first clock of a reset.
@@ -100,6 +99,7 @@ floorplan check. Other targets:
 |---|---|
 | `make synth floorplan scan pdn place cts route eco` | the flow stage by stage, each from its predecessor's database |
 | `make gds` | cells, memories and pads merged, fill and seal ring |
+| `make views` | the hand-off abstract LEF and slow and fast timing views in build/flow/views (not yet checked against the layout); the final netlist, SPEF, SDC and GDS are in build/flow/final |
 | `make own-checks` | clock insertion and skew, hold-buffer area, scan shift, outputs after reset, virus against workload power |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the own checks |
 | `make model` | the two Murphi models of the ordering (outside CI) |
