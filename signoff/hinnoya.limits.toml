@@ -117,3 +117,10 @@ max = 2.01
 [[goal]]
 figure = "bench_workload_dropped"
 max = 0
+
+# outline at RTL freeze: a 1,905.12 um square core at 53% utilization (cells and macros over the core less
+# the 300 um reserved corner), inside the pad ring, gives a 2,645.12 um square die
+[[goal]]
+figure = "die_area_um2"
+min = 6990000
+max = 7000000
