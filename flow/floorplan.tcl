@@ -83,6 +83,56 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# bond pads outside every pad, as the kit draws them
+# the bond pad command also moves each port onto its bond pad on TopMetal2 and adds supply ports, so the ports are
+# put back as they were, and the bond pads stay unconnected, since their only pin has no shape
+set ports {}
+foreach bterm [$block getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bpin getPlacementStatus]]
+        }
+    }
+    dict set ports [$bterm getName] [list [$bterm getSigType] $shapes]
+}
+set io_pads {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        lappend io_pads [$inst getName]
+    }
+}
+place_bondpad -bond $bond_pad $io_pads -offset [list 5.0 [expr {-$bond_pad_size}]]
+foreach bterm [$block getBTerms] {
+    if {![dict exists $ports [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    lassign [dict get $ports [$bterm getName]] type shapes
+    $bterm setSigType $type
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1 status
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+        $pin setPlacementStatus $status
+    }
+}
+set bonds 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bond_pad} {
+        foreach iterm [$inst getITerms] {
+            $iterm disconnect
+        }
+        incr bonds
+    }
+}
+if {$bonds != [llength $io_pads]} {
+    error "placed $bonds bond pads for [llength $io_pads] pads"
+}
+
 # macro stacks
 proc snap {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]

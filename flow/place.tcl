@@ -68,7 +68,7 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >
 report_design_area >> $timing
 
 save_stage place
-write_verilog $build/place.v
+write_verilog -remove_cells $bond_pad $build/place.v
 
 # every endpoint timed
 # scan data pins are checked only while scan_en is high, and a port that carries a generated clock is no data

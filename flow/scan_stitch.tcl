@@ -43,6 +43,35 @@ proc net_of {iterm name} {
     return $net
 }
 
+# a reset that a tie cell holds off, through the repair buffers, is no reset
+proc has_reset {flop} {
+    set pin [$flop findITerm RESET_B]
+    if {$pin eq "NULL"} {
+        return 0
+    }
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        set master [[$driver getInst] getMaster]
+        set name [$master getName]
+        if {[string match sg13g2_tie* $name]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $name] && ![string match sg13g2_inv_* $name]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+proc chain_end_ok {flop} {
+    return [expr {[has_reset $flop] && ![string match *stage1_q* [$flop getName]]}]
+}
+
 # collect flops by clock tree, each tree in a snake of 60 um bands
 set band [expr {60 * [$block getDbUnitsPerMicron]}]
 set trees {}
@@ -84,16 +113,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lrange $order $start [expr {$start + $size - 1}]]
     incr start $size
 
-    # a chain must not end on the first stage of a synchronizer
+    # the chain must end on a register with a reset, so that scan_out is known after reset in functional mode,
+    # and never on the first stage of a synchronizer
     set last [expr {[llength $members] - 1}]
-    if {[string match *stage1_q* [[lindex $members $last 0] getName]]} {
+    lassign [lindex $members $last] last_flop last_tree
+    if {![chain_end_ok $last_flop]} {
         for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
-            if {![string match *stage1_q* [[lindex $members $other 0] getName]]} {
+            lassign [lindex $members $other] flop tree
+            if {$tree eq $last_tree && [chain_end_ok $flop]} {
                 set swap [lindex $members $other]
                 lset members $other [lindex $members $last]
                 lset members $last $swap
                 break
             }
+        }
+        if {![chain_end_ok [lindex $members $last 0]]} {
+            error "scan chain $chain has no register with a reset to end on"
         }
     }
 

@@ -11,7 +11,9 @@ set macro_masters {
     RM_IHPSG13_1P_256x64_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
 }
-set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef]
+set bond_pad bondpad_70x70
+set bond_pad_size 70.0
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef $platform/lef/$bond_pad.lef]
 foreach master $macro_masters {
     lappend cell_lefs $platform/lef/$master.lef
 }
@@ -263,7 +265,7 @@ proc write_final {stage} {
     save_stage $stage
     write_db $final.odb
     write_def $final.def
-    write_verilog $final.v
+    write_verilog -remove_cells $::bond_pad $final.v
     write_sdc $final.sdc
 
     # a port net needs no wire, since its pin lies on the pad's own pin shape, and every other net must have one

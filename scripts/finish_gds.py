@@ -9,10 +9,9 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 memories = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
             "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 lefs = [os.path.join(platform, "lef", name + ".lef")
-        for name in ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io"] + memories]
+        for name in ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70"] + memories]
 cell_layouts = [os.path.join(platform, "gds", name + ".gds")
-                for name in ["sg13g2_stdcell", "sg13g2_io"] + memories]
-bond_layout = os.path.join(platform, "gds", "bondpad_70x70.gds")
+                for name in ["sg13g2_stdcell", "sg13g2_io", "bondpad_70x70"] + memories]
 started = time.time()
 
 
@@ -55,25 +54,6 @@ missing = sorted((used & masters) - drawn)
 if missing:
     raise RuntimeError("no layout for %d cells, such as %s" % (len(missing), ", ".join(missing[:5])))
 note("merged the layouts of %d masters" % len(used & masters))
-
-# bond pads on the outer edge of every pad, flattened into the top cell
-bond_library = pya.Layout()
-bond_library.read(bond_layout)
-bond = layout.create_cell("bondpad_70x70_copy")
-bond.copy_tree(bond_library.top_cell())
-# the kit's bond pad has TopVia2 under its opening, where the kit's rules advise against it, and its
-# TopMetal2 meets the pad's own pin, so the vias are left out
-bond.flatten(True)
-bond.clear(layout.layer(133, 0))
-bond_offset = pya.DTrans(5.0, -70.0)
-bonds = 0
-for instance in list(top.each_inst()):
-    if instance.cell.name.startswith("sg13g2_IOPad"):
-        placed = top.insert(pya.DCellInstArray(bond.cell_index(), instance.dcplx_trans * bond_offset))
-        placed.flatten(-1)
-        bonds += 1
-layout.delete_cell(bond.cell_index())
-note("placed %d bond pads" % bonds)
 
 # the kit's seal ring at the die edge
 seal_path = os.path.splitext(out_path)[0] + "_sealring.gds"

@@ -2,7 +2,7 @@ import os
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-lefs = ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "RM_IHPSG13_1P_256x48_c2_bm_bist",
+lefs = ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70", "RM_IHPSG13_1P_256x48_c2_bm_bist",
         "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 
 config = pya.LEFDEFReaderConfiguration()

@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 workload = "test=virus"
+layout = "build/flow/final"
 
 [files]
 synth = "build/flow/synth/hinnoya_chip.v"
-def = "build/flow/final/hinnoya_chip.def"
-gds = "build/flow/final/hinnoya_chip.gds"
+def = "$layout/hinnoya_chip.def"
+gds = "$layout/hinnoya_chip.gds"
 
 # the kit's cells and its pads
 [platform]
@@ -15,6 +16,7 @@ lef = [
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
 
 # pad views at each corner's core supply
