@@ -8,7 +8,8 @@ CHECK_DEF ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.def build/flow
 CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.v build/flow/cts.v) build/flow/place.v)
 
 CLOCK_DEF ?= $(CHECK_DEF)
-CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF)).spef)
+CLOCK_SPEF ?= $(firstword $(wildcard $(basename $(CLOCK_DEF))_slow.spef $(basename $(CLOCK_DEF)).spef))
+CLOCK_MODES ?= func mbist scan
 HOLD_DEF ?= $(CHECK_DEF)
 HOLD_PATTERN ?= hold*
 SCAN_NETLIST ?= $(CHECK_NETLIST)
@@ -32,13 +33,18 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
+# each mode's constraints select other clocks at the test muxes, so the sinks are timed once a mode
 clock-report:
 	@mkdir -p $(CHECKS)
-	@CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(CHECK_STA) scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1; \
-	status=$$?; \
-	sed -n '/^clock insertion/,$$p' $(CHECKS)/clock_report.log; \
-	grep -q '^clock insertion' $(CHECKS)/clock_report.log || tail -3 $(CHECKS)/clock_report.log; \
-	[ $$status -eq 0 ]
+	@failed=0; \
+	for mode in $(CLOCK_MODES); do \
+		log=$(CHECKS)/clock_report_$$mode.log; \
+		CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/$$mode.sdc \
+			$(CHECK_STA) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+		sed -n '/^clock insertion/,$$p' $$log; \
+		grep -q '^clock insertion' $$log || { tail -3 $$log; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
 
 hold-buffers:
 	@mkdir -p $(CHECKS)

@@ -24,11 +24,51 @@ if {$parasitics ne ""} {
     estimate_parasitics -placement
 }
 
-# sinks: register clock pins and both clock pins of every memory
-set sinks [all_registers -clock_pins]
-foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
-    foreach pin [get_pins -of_objects $macro -filter "is_clock"] {
-        lappend sinks $pin
+# active edge of a clock pin, from its cell's clock-to-output arcs, else from the checks it clocks
+# a latch opens at its active edge, so GATE_N counts at the fall
+set edge_of {}
+proc active_edge {pin} {
+    set cell [[$pin instance] liberty_cell]
+    if {$cell eq "NULL"} {
+        return ""
+    }
+    set port [get_name [$pin port]]
+    set key "[$cell name]/$port"
+    if {![dict exists $::edge_of $key]} {
+        set edge ""
+        foreach roles {{{Reg Clk to Q} {Latch En to Q}} {setup hold}} {
+            foreach arc_set [$cell timing_arc_sets] {
+                if {[[$arc_set from] name] ne $port || [$arc_set role] ni $roles} {
+                    continue
+                }
+                set edge [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+                break
+            }
+            if {$edge ne ""} {
+                break
+            }
+        }
+        dict set ::edge_of $key $edge
+    }
+    return [dict get $::edge_of $key]
+}
+
+# sinks: clock pins of registers and latches, and every clock pin of the memories
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+}
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_masters [[$inst getMaster] getName] 1
+    }
+}
+foreach master [dict keys $macro_masters] {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"]] {
+        if {[active_edge $pin] ne ""} {
+            dict set sinks [get_full_name $pin] $pin
+        }
     }
 }
 
@@ -40,49 +80,74 @@ foreach clock [all_clocks] {
     }
 }
 
-# insertion from the port to the rising edge at each sink, late arrivals with the constraints' derates
-# sinks behind an inverter take the falling edge of the port, whose pad delay differs, so they are a group of their own
+# insertion from the port to each sink at its active edge, midway between the early and the late arrival, so
+# that the constraints' derates cancel
 # the timer finds arrivals only when a report asks for them, and the path queries below are no report
 sta::find_timing 1
 set unclocked {}
 set arrivals {}
-foreach pin $sinks {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || $path eq ""} {
+foreach pin [dict values $sinks] {
+    set edge [active_edge $pin]
+    if {$edge eq ""} {
         lappend unclocked [get_full_name $pin]
         continue
     }
-    set start [$path start_path]
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+        if {$path eq "NULL" || $path eq ""} {
+            break
+        }
+        set start [$path start_path]
+        lappend times [expr {([$path arrival] - [$start arrival]) * 1e9}]
+    }
+    if {[llength $times] < 2} {
+        lappend unclocked [get_full_name $pin]
+        continue
+    }
     set source [get_full_name [$start pin]]
     set clock [expr {[dict exists $clock_of $source] ? [dict get $clock_of $source] : $source}]
-    if {[$start edge] eq "v"} {
-        append clock " fall"
-    }
-    set insertion [expr {([$path arrival] - [$start arrival]) * 1e9}]
-    dict lappend arrivals $clock [list $insertion [get_full_name $pin]]
+    set pad_edge [expr {[$start edge] eq "v" ? "fall" : "rise"}]
+    set insertion [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+    dict lappend arrivals $clock [list $insertion [get_full_name $pin] $pad_edge]
 }
 
+proc spread {list} {
+    set sorted [lsort -real -index 0 $list]
+    lassign [lindex $sorted 0] earliest earliest_pin
+    lassign [lindex $sorted end] latest latest_pin
+    return [list [llength $list] $earliest $latest [expr {$latest - $earliest}] $earliest_pin $latest_pin]
+}
+
+# one figure a clock over all its sinks, then the sinks of each pad edge as detail
 puts ""
-puts "clock insertion and skew at the slow corner, [llength $sinks] sinks, [expr {$parasitics eq "" ? "placement estimate" : $parasitics}]"
-puts [format "%-14s %6s %9s %9s %9s %10s %8s  %s" clock sinks min_ns max_ns skew_ns limit_ns result latest]
+puts "clock insertion and skew at the slow corner, [file tail $constraints], [dict size $sinks] sinks,\
+    [expr {$parasitics eq "" ? "placement estimate" : $parasitics}]"
+puts [format "%-16s %6s %8s %8s %8s %10s %7s  %s" clock sinks min_ns max_ns skew_ns limit_ns result "earliest, latest"]
 set misses 0
 foreach clock [lsort [dict keys $arrivals]] {
     set list [dict get $arrivals $clock]
-    set sorted [lsort -real -index 0 $list]
-    lassign [lindex $sorted 0] earliest
-    lassign [lindex $sorted end] latest latest_pin
-    set skew [expr {$latest - $earliest}]
+    lassign [spread $list] count earliest latest skew earliest_pin latest_pin
     set result pass
     if {$latest > $insertion_limit || $skew > $skew_limit} {
         set result FAIL
         incr misses
     }
-    puts [format "%-14s %6d %9.3f %9.3f %9.3f %4.1f / %3.1f %8s  %s" \
-        $clock [llength $list] $earliest $latest $skew $insertion_limit $skew_limit $result $latest_pin]
+    puts [format "%-16s %6d %8.3f %8.3f %8.3f %4.1f / %3.1f %7s  %s, %s" \
+        $clock $count $earliest $latest $skew $insertion_limit $skew_limit $result $earliest_pin $latest_pin]
+    foreach pad_edge {rise fall} {
+        set part [lsearch -all -inline -index 2 $list $pad_edge]
+        if {[llength $part]} {
+            lassign [spread $part] count earliest latest skew earliest_pin latest_pin
+            puts [format "  %-14s %6d %8.3f %8.3f %8.3f %18s  %s, %s" \
+                "pad $pad_edge" $count $earliest $latest $skew "" $earliest_pin $latest_pin]
+        }
+    }
 }
 if {[llength $unclocked]} {
     incr misses
-    puts "FAIL [llength $unclocked] sinks reached by no clock, such as [lindex $unclocked 0]"
+    puts "FAIL [llength $unclocked] sinks reached by no clock at their active edge, such as [lindex $unclocked 0]"
 }
 if {[dict size $arrivals] == 0} {
     incr misses
