@@ -295,6 +295,7 @@ def write(out, pad_rows, has_bonds, die_rows, supply, def_path, def_digest, run_
             cells += ["%.2f" % row["bond"][0], "%.2f" % row["bond"][1]]
         rows.append(cells)
     lines += table(header, rows, [6, 26, 14, 8, 8, 10, 10] + ([10, 10] if has_bonds else []))
+    lines += ["", "The pads are read from %s (sha256 %s)." % (def_path, def_digest[:12])]
     lines += ["", ".. pads-end", "", ".. die-start", ""]
     lines += table(["Region", "x0 (um)", "y0 (um)", "x1 (um)", "y1 (um)"],
                    [[name] + ["%.2f" % value for value in box] for name, box in die_rows], [40, 15, 15, 15, 15])
@@ -308,13 +309,25 @@ def write(out, pad_rows, has_bonds, die_rows, supply, def_path, def_digest, run_
             rows.append(["``%s``" % name, net, data["edges"][name], "%.2f" % amps, "%.1f" % (100.0 * amps / total)])
         rows.append(["All six", net, "", "%.2f" % total, "100.0"])
     lines += table(["Pad", "Net", "Edge", "Current (mA)", "Share (%)"], rows, [30, 10, 10, 15, 15])
+    drops = {}
+    for net in CORE_NETS:
+        match = re.match(r"\s*([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV", supply["nets"][net]["drop"]["text"])
+        if not match:
+            fail("cannot read the %s drop of the ir check: %s" % (net, supply["nets"][net]["drop"]["text"]))
+        drops[net] = [float(value) for value in match.groups()]
+    verdicts = {"pass": "passed", "fail": "failed"}
+    if supply["status"] not in verdicts:
+        fail("the ir check of the run ended as %s" % supply["status"])
+    verdict = verdicts[supply["status"]]
     lines += [
         "",
-        "The core power of that run is %.2f mW less %.2f mW in the pads, %.2f mW, which at %.2f V gives %.2f mA."
-        % (supply["power"], supply["pad_power"], supply["power"] - supply["pad_power"], supply["volts"],
-           supply["core_milliamps"]),
-        "The ir check reads %s: %s for VDD and %s for VSS."
-        % (supply["status"], supply["nets"]["VDD"]["drop"]["text"], supply["nets"]["VSS"]["drop"]["text"]),
+        "The currents come from sign-off's ir check in %s. Its core power is %.2f mW less %.2f mW in the pads,"
+        % (run_name, supply["power"], supply["pad_power"]),
+        "%.2f mW, which at %.2f V gives %.2f mA. The check %s with a worst static drop of %.3f%% (%.2f mV) on VDD"
+        % (supply["power"] - supply["pad_power"], supply["volts"], supply["core_milliamps"], verdict,
+           drops["VDD"][0], drops["VDD"][2]),
+        "and %.3f%% (%.2f mV) on VSS against its limit of %.1f%%."
+        % (drops["VSS"][0], drops["VSS"][2], drops["VDD"][1]),
         "",
         ".. supply-end",
     ]
