@@ -1,0 +1,407 @@
+Hinnoya-RTA integration notes
+=============================
+
+Hinnoya-RTA is a bare die in IHP SG13G2, 2,645.12 um square, with a flat
+1,905.12 um square core inside a ring of 81 pads. The pads are the kit's
+80 x 180 um I/O cells, each with a 70 x 70 um bond pad on its outer side.
+There are 61 signal pads, six VDD and six VSS pads for the 1.2 V core, and
+four IOVDD and four IOVSS pads for the I/O supply. The chip is one node of a
+serial register ring. It takes a forwarded trace port from the
+microcontroller and drives eight trigger pins with their own forwarded clock.
+What the chip does at its pins is specified in the Hinnoya-RTA interface, and
+its design in the Hinnoya-RTA specification. These notes give what the package,
+the board and the tester need.
+
+Figures in these notes come from the runs named with them. Most come from the
+second whole sign-off run, on the layout of commit 47b5389. The design is not
+signed off yet, and the open items stand in the project's pending list.
+
+Die and pads
+------------
+
+Coordinates are in micrometres from the south-west corner of the die, with x
+to the east and y to the north. The core edges lie about 370 um inside the
+die edges, and the pad ring, the core power ring, the bond pads and the seal
+ring lie between them.
+
+.. include:: pinout.rst
+   :start-after: .. die-start
+   :end-before: .. die-end
+
+Every input pad is an sg13g2_IOPadIn and every output pad an
+sg13g2_IOPadOut16mA. Pads are named ``u_pad_<port>`` or ``u_pad_<port>_<bit>``.
+Supply pads are named after their net and edge (``u_pad_vdd_west0``).
+
+The table below lists every pad with the centre of its pad cell and of its
+bond pad. Pads are numbered counter-clockwise, seen from above, starting at the
+north end of the west edge. On the west edge the bond pads stand 83 to 84 um
+apart, which is the tightest pitch of the ring. The east quarter of the north
+edge holds only I/O filler.
+
+.. include:: pinout.rst
+   :start-after: .. pads-start
+   :end-before: .. pads-end
+
+The trace port fills the west edge and the west three quarters of the north
+edge, so that its capture registers stand in one bank at the north-west
+corner. The ring and the trigger port take the east edge. Clock, reset and
+test pins take the south edge, with clk near its middle.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 52
+
+   * - Net
+     - Pads
+     - Voltage (min, typ, max)
+     - Feeds
+   * - VDD, VSS
+     - 6 + 6
+     - 1.08, 1.20, 1.32 V
+     - Core cells and the 14 SRAM macros through a ring on TopMetal1 and
+       TopMetal2
+   * - IOVDD, IOVSS
+     - 4 + 4
+     - 3.0, 3.3, 3.6 V
+     - The I/O pad ring
+
+The voltages are those of the three sign-off corners and of the pad views
+that each corner reads (1.08 V at 125 C, 1.20 V at 25 C, 1.32 V at -40 C).
+No order of the core and I/O supplies at power-up is specified, and none was
+simulated.
+
+Core supply current
+~~~~~~~~~~~~~~~~~~~
+
+The table gives the current through each core supply pad at the power of the
+virus run, the bench run that keeps the trace port at its peak rate with every
+macro in use. It is made from the segment currents of sign-off's static IR
+analysis. A pad's current is the sum of the currents in the grid segments that
+cross the outline of its pad cell. The table is not written when the six pads
+of a net do not add up, within 1%, to the core power over the supply voltage.
+
+.. include:: pinout.rst
+   :start-after: .. supply-start
+   :end-before: .. supply-end
+
+The west pair carries the largest share, about 39%, because the merge stands
+against the west edge and draws the highest current density of the core,
+while that edge has only one supply pair.
+
+Note the following limits of these figures:
+
+* They rest on the average power of the whole virus run, 61.4 mW at the
+  typical corner, which includes configuration and drain phases. Over matched
+  windows the virus run draws 92.4 mW and the sustained workload 81.2 mW
+  (``make power-compare``, layout of commit 47b5389), so the pad currents in
+  the virus run's busiest window are higher than the table gives. Sign-off
+  does not take that window yet, and this stays open.
+* The SRAM power comes from their typical Liberty only, so the currents are
+  estimates.
+* Neither the current that the pads draw for themselves (9.0 mW in that run)
+  nor the IOVDD and IOVSS pads are analysed.
+
+The specification's limit of 1.6% applies at the virus power itself, because
+its target of 2% holds at 1.25 times that power.
+
+``make pinout`` writes the pad, die and supply tables of these notes from the
+final DEF and from the folder of a whole sign-off run (``PINOUT_RUN``), so a
+later run replaces the currents above. It stops when the layout's pads differ
+from the floorplan's pad lists in edge or order, and it was seen to stop on a
+pad list with two east pads swapped and on a current table cut short.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 62
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Relation
+   * - clk
+     - in, south
+     - 137 MHz (7.299 ns)
+     - Core clock from the board. Every register but the trace receiver
+       front end and the ring node runs on it.
+   * - trace_clk
+     - in, north
+     - 100 MHz (10 ns)
+     - Forwarded by the microcontroller with trace_ctl and trace_data.
+       Asynchronous to clk and to ring_clk.
+   * - ring_clk
+     - in, east
+     - 25 MHz (40 ns)
+     - Register ring clock. Asynchronous to clk, and system-synchronous with
+       the other ring nodes on the board.
+   * - trig_clk
+     - out, east
+     - 68.5 MHz (14.598 ns)
+     - clk divided by 2, forwarded with trig_out
+   * - clk in scan mode
+     - in, south
+     - 25 MHz (40 ns)
+     - Shift clock of all four chains. The test clock muxes replace trace_clk
+       and ring_clk with clk, and trig_clk runs at 80 ns.
+   * - clk in MBIST mode
+     - in, south
+     - 137 MHz (7.299 ns)
+     - The self-test runs at speed on clk. ring_clk carries the register
+       accesses that start and read it.
+
+The frequencies are maximums, because every port timing in these notes is
+derived at them. The crossings between clk, trace_clk and ring_clk are
+synchronized inside the chip, so their phases are free. The event FIFO is read
+on every clk cycle, so it overflows only if clk stops or runs far below its
+rate while trace messages arrive. The reset length below holds for a ring_clk
+down to 18.75 MHz.
+
+The clock tree reaches every register within 2.78 ns of the clk pin at the
+slow corner, and the trig_clk divider within 3.37 ns, with a skew of
+0.437 ns (``make clock-report`` on the layout of commit 47b5389).
+
+Forwarded trigger clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+trig_clk is made by a toggle flop on the falling edge of clk and leaves
+through the same pad type as trig_out, so the two see nearly the same pad
+delay. trig_out changes only at the rising edge of clk that comes 1.5 core
+cycles (10.95 ns) before a rising edge of trig_clk, and the board samples it
+at that trig_clk edge. A trigger pulse lasts one trig_clk period, and pulses in
+consecutive periods keep the pin high. trig_clk runs from the release of rst_n,
+and trig_out is low during every core reset.
+
+At the pins, trig_out must be valid 6.5 ns before the rising edge of trig_clk
+and held 0 ns after it, into 10 pF on every pin. The second whole sign-off run
+meets this with at least 4.139 ns of setup slack (trig_out[2], slow corner)
+and 1.419 ns of hold slack (trig_out[7], slow corner), in the func and mbist
+modes at all three corners. The board therefore sees trig_out settled at least
+10.6 ns before the trig_clk edge and held at least 1.4 ns after it, less
+the skew between its own traces.
+
+A finish that breaks a bound raises its pin within 175 ns of the trace_clk edge
+that samples its second beat (the Hinnoya-RTA interface, section Trigger
+port). The bench run +test=trigger_latency measured 154 ns.
+
+Board timing
+------------
+
+The timing assumes that the board drives every input, clocks included, as the
+kit's sg13g2_IOPadOut16mA output pad would, and that every output drives
+10 pF. These are the drivers and loads of the constraints of all three modes
+and of the sign-off configuration. The output pads' Liberty gives them a load
+limit of about 2 pF, but their delay tables reach 15 pF, and sign-off holds the
+10 pF load to that range without judging the pads' own slew. A load above
+10 pF is not timed.
+
+Budgets are at the pins and counted from the rising edge of the reference
+clock. The slacks are the worst over the func and mbist modes (scan mode for
+the scan rows) at the slow, typical and fast corners of the second whole
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 34 16 16
+
+   * - Pins
+     - Reference
+     - Budget
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - trace_ctl, trace_data
+     - trace_clk
+     - Change 1.0 to 4.5 ns after the edge
+     - 3.405 (slow)
+     - 1.092 (fast)
+   * - ring_in, ring_in_frame
+     - ring_clk
+     - Change 2 to 16 ns after the edge
+     - 22.217 (slow)
+     - 1.904 (fast)
+   * - ring_out, ring_out_frame
+     - ring_clk
+     - Valid 20 ns before the next edge, held 0 ns
+     - 12.722 (slow)
+     - 2.257 (fast)
+   * - trig_out
+     - trig_clk
+     - Valid 6.5 ns before the edge, held 0 ns
+     - 4.139 (slow)
+     - 1.419 (slow)
+   * - scan_in (scan mode)
+     - clk at 40 ns
+     - Change 2 to 16 ns after the edge
+     - 4.119 (fast)
+     - 1.051 (slow)
+   * - scan_out (scan mode)
+     - clk at 40 ns
+     - Valid 20 ns before the next edge, held 0 ns
+     - 11.298 (slow)
+     - 2.807 (fast)
+
+The remaining pins have no board timing. rst_n is asynchronous and meets only
+reset synchronizers, whose inputs are bounded to one core period. test_mode is
+static. Outside test the board must tie test_mode, scan_en and scan_in[3:0]
+low, because the functional and MBIST constraints hold them there. scan_out has
+no meaning outside scan mode and must not be read there.
+
+Reset
+-----
+
+rst_n is the only reset pin. It is asserted asynchronously in every domain and
+released in each through a synchronizer on that domain's clock. The minimum
+length and the first transfers after it are derived in the specification,
+section Minimum lengths, and stated in the Hinnoya-RTA interface, section
+Resets. In board terms they are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Requirement or result
+   * - rst_n low
+     - At least 160 ns with clk, trace_clk and ring_clk running
+   * - rst_n rises
+     - The chip reset is released 2 clk edges later, and trig_clk starts
+   * - First ring packet
+     - Its first bit may be sampled at the third ring_clk rising edge after
+       rst_n rises, counted from the first edge at least 5 ns after it. The
+       configuration registers answer it.
+   * - Core registers
+     - Refused until STATUS[1:0] reads 0, after the clear engine has zeroed
+       the tables
+   * - First trace beat
+     - Sampled 2.0 us after rst_n rises
+
+During reset ring_out and ring_out_frame are low, and the ring is cut at this
+node. The soft resets in CTRL, the link reset (ring_in_frame high for 128
+ring_clk cycles) and the reset that MBIST applies to the core need nothing from
+the board. Their effects are listed in the Hinnoya-RTA interface, section
+Resets.
+
+The bench runs +test=resets and +test=reset_min apply each reset alone, in
+mid-traffic and at its minimum length, and pass on the RTL and on the
+synthesized netlist in the second whole sign-off run.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks and pins
+   * - func
+     - 0
+     - 0
+     - scan_in[3:0] tied low. Clocks as in section Clocks.
+   * - scan
+     - 1
+     - 1 while shifting
+     - clk at up to 25 MHz, rst_n high. trace_clk and ring_clk are not used.
+   * - mbist
+     - 0
+     - 0
+     - As func. The test is started and read over the ring.
+
+Scan
+~~~~
+
+The chip holds four scan chains, from scan_in[n] to scan_out[n], balanced to
+within one flop. On the layout of commit 47b5389 each chain holds 1,636 flops
+(``make scan-shift``). A chain that passes from one clock tree to another does
+so through a lockup latch.
+
+The tester enters scan mode by holding test_mode at 1 for the whole test,
+which puts every register on clk and bypasses the reset synchronizers, so that
+rst_n drives every reset directly. It holds rst_n high, drives scan_en high and shifts with clk at up to 25 MHz,
+with scan_in changing 2 to 16 ns after each rising edge of clk and scan_out
+valid 20 ns before the next. The scan constraints hold scan_en at 1, so
+sign-off times the shift only.
+
+``make scan-shift`` shifts a pattern through every chain of the final netlist
+in the simulator and checks it at scan_out. No ATPG patterns are delivered.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+The self-test runs March C- on all 14 SRAM macros at once through their BIST
+ports. With test_mode and scan_en low and the clocks running, the tester:
+
+1. releases rst_n and waits for the first ring packet as in section Reset,
+2. writes 1 to MBIST_CTRL (0x014) bit 0 with a ring write packet,
+3. reads MBIST_STATUS (0x018) until bit 1 (done) is 1, which takes at least
+   2,560 core cycles (19 us),
+4. reads bit 2 (any fail) and bits 29:16, one per macro.
+
+The bit of each macro and the packet format are given in the Hinnoya-RTA
+interface, sections Registers and Packets. The core is held in reset while
+the test runs. The configuration registers are still served and the core
+registers are refused. After the test the clear engine zeroes every table,
+the bounds included, and the monitor table is cleared, so both must be written
+again before monitoring resumes.
+
+The bench run +test=mbist starts the test and reads its result over the ring,
+and it passes in the second whole sign-off run. It shows a passing test only, because no macro fault can be
+injected from the pins.
+
+Reserved corner
+---------------
+
+The 300 um square at the north-east corner of the core is reserved for the
+process and temperature monitor of the next revision. Its coordinates are in
+the die table above. It holds no cell and no row, and no shape on Metal1 to
+Metal5. The TopMetal1 and TopMetal2 straps of the core power grid pass over
+it, and the metal fill keeps out of it on every layer. The floorplan sets a
+placement blockage and a routing blockage on Metal1 to Metal5 over it, and
+both are in the final layout. ``make check`` confirms on the placed layout
+that no cell, row or supply shape on Metal1 to Metal5 lies in the corner.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off set from the final layout. The set is the
+one below. Where a view has no check of
+its own yet, this section will name its check once it is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - View
+     - Contents
+     - Checked by
+   * - GDS
+     - The routed chip with the kit's cells, pads, bond pads and SRAM
+       layouts, seal ring and metal fill
+     - Sign-off DRC and LVS. In the second whole run LVS was clean and DRC
+       found 943 markers of the kit's recommended pad exit-metal rule
+       (Pad.fR), which stay open.
+   * - Abstract LEF
+     - Outline, pins and obstructions of the chip
+     - Not yet checked
+   * - Liberty, slow, typical and fast
+     - Timing view of the chip at each sign-off corner
+     - Not yet checked
+   * - Netlist
+     - Final netlist after the ECO stage
+     - Sign-off's equivalence check against the synthesized netlist, with
+       scan_en at 0 and scan_out left out, and ``make scan-shift``
+   * - SPEF, slow, typical and fast
+     - Extracted wires of the final layout. The slow and fast files scale the
+       extracted capacitance by 1.12 and 0.88.
+     - Not yet checked
+   * - SDC, func, scan and mbist
+     - Constraints of each mode with the sourced files written in place and
+       the clocks propagated
+     - The source constraints pass sign-off's sdc, constrained and exceptions
+       checks. The written copies are not yet checked.
