@@ -186,7 +186,8 @@ the skew between its own traces.
 
 A finish that breaks a bound raises its pin within 175 ns of the trace_clk edge
 that samples its second beat (the Hinnoya-RTA interface, section Trigger
-port). The bench run +test=trigger_latency measured 154 ns.
+port). The bench run +test=trigger_latency measured 154 ns on the RTL in the
+second whole sign-off run.
 
 Board timing
 ------------
