@@ -123,6 +123,8 @@ from = ["rst_n"]
 modes = ["func", "mbist"]
 reason = "rst_n is asserted asynchronously and released through a reset synchronizer in each domain"
 
-# power of the virus run, fed at the supply pins that stand on the twelve core supply pads
+# power of the virus run over its steady window, fed at the supply pins that stand on the twelve core supply pads
 [power]
 workload = "$workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -808,6 +808,15 @@ module hinnoya_tb;
     last_message_time = $realtime;
   endtask
 
+  // power window: port at its peak with the configuration final, up to the last message
+  localparam real STEADY_SETTLE_NS = 2000.0;
+  real steady_from;
+
+  function automatic void steady_window(real from);
+    $display("FIGURE steady_from_ns %0.1f", from);
+    $display("FIGURE steady_to_ns %0.1f", $realtime);
+  endfunction
+
   // workload: sustained peak rate, then a drain of filled queues
   task automatic test_workload();
     logic [31:0] dropped;
@@ -827,7 +836,9 @@ module hinnoya_tb;
     end
     ring_wait();
     generator_start(32'h0001_0000);
+    steady_from = $realtime + STEADY_SETTLE_NS;
     traffic(3000, 8'hFF);
+    steady_window(steady_from);
     sync_cores(8'hFF, 64);
     wait_beats();
     wait_ns(2000.0);
@@ -896,9 +907,11 @@ module hinnoya_tb;
       begin
         wait_ns(1000.0);
         reg_write(REG_CTRL, 32'h0000_0003);
-        ring_sync();
+        ring_wait();
+        steady_from = $realtime + STEADY_SETTLE_NS;
       end
     join
+    steady_window(steady_from);
     drain_all();
     wait_retired(model.register_read(REG_RETIRED));
 
