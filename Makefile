@@ -149,3 +149,4 @@ clean:
 # project checks
 include scripts/checks.mk
 include scripts/docs.mk
+include scripts/cases.mk

@@ -1,0 +1,632 @@
+`timescale 1ns / 1ps
+
+module cases_tb;
+
+  localparam logic [15:0] REG_CTRL = 16'h004;
+  localparam logic [15:0] REG_STATUS = 16'h008;
+  localparam logic [15:0] REG_MBIST_CTRL = 16'h014;
+  localparam logic [15:0] REG_MBIST_STATUS = 16'h018;
+  localparam logic [15:0] REG_MSG_COUNT = 16'h020;
+  localparam logic [15:0] REG_FIFO_LOST = 16'h02C;
+  localparam logic [15:0] REG_DROPS = 16'h030;
+  localparam logic [15:0] REG_RETIRED = 16'h038;
+  localparam logic [15:0] REG_PARITY_ERRORS = 16'h04C;
+  localparam logic [15:0] REG_DROPS_CORE = 16'h060;
+  localparam logic [15:0] REG_QUEUE_LEVEL = 16'h080;
+
+  localparam logic [1:0] OP_READ = 2'b01;
+  localparam logic [1:0] OP_WRITE = 2'b10;
+  localparam logic [1:0] ST_DONE = 2'b01;
+
+  localparam int EV_SYNC = 6;
+
+  // chip pins
+  logic clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [3:0] scan_in;
+  wire [3:0] scan_out;
+  logic trace_clk;
+  logic [1:0] trace_ctl;
+  logic [31:0] trace_data;
+  logic ring_clk;
+  logic ring_in;
+  logic ring_in_frame;
+  wire ring_out;
+  wire ring_out_frame;
+  wire trig_clk;
+  wire [7:0] trig_out;
+
+  hinnoya_chip dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .trace_clk(trace_clk),
+    .trace_ctl(trace_ctl),
+    .trace_data(trace_data),
+    .ring_clk(ring_clk),
+    .ring_in(ring_in),
+    .ring_in_frame(ring_in_frame),
+    .ring_out(ring_out),
+    .ring_out_frame(ring_out_frame),
+    .trig_clk(trig_clk),
+    .trig_out(trig_out)
+  );
+
+  // results
+  string name;
+  int errors;
+  int checks;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("CASE FAIL at %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic void expect_value(string what, logic [31:0] got, logic [31:0] want);
+    checks++;
+    if (got !== want)
+      fail($sformatf("%s is 0x%0h, expected 0x%0h", what, got, want));
+  endfunction
+
+  function automatic void expect_true(string what, logic condition);
+    checks++;
+    if (condition !== 1'b1)
+      fail(what);
+  endfunction
+
+  task automatic finish_run();
+    if (checks == 0)
+      fail("no check was made");
+    $display("case %s: %0d checks, %0d failures", name, checks, errors);
+    if (errors != 0) begin
+      $error("case %s failed", name);
+      $display("CASE FAIL");
+    end else begin
+      $display("CASE PASS");
+    end
+    $finish;
+  endtask
+
+  // clocks
+  real clk_period;
+
+  initial begin
+    clk_period = 7.299;
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    trace_clk = 1'b0;
+    #1.37;
+    forever #5.0 trace_clk = ~trace_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.11;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    real limit_us;
+    limit_us = 2000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // trace port, one beat per trace_clk cycle, launched 2 ns after the edge
+  logic [33:0] beats [$];
+
+  always @(posedge trace_clk) begin
+    #2.0;
+    if (beats.size() != 0)
+      {trace_ctl, trace_data} = beats.pop_front();
+    else
+      {trace_ctl, trace_data} = 34'h0;
+  end
+
+  task automatic send(int core, int task_id, int code, logic [31:0] timestamp);
+    beats.push_back({2'b01, 17'h0, core[2:0], code[3:0], task_id[7:0]});
+    beats.push_back({2'b10, timestamp});
+  endtask
+
+  task automatic wait_beats();
+    while (beats.size() != 0 || trace_ctl != 2'b00)
+      @(posedge trace_clk);
+    @(posedge trace_clk);
+  endtask
+
+  // ring host, one packet at a time
+  function automatic logic [7:0] crc8(logic [57:0] bits);
+    logic [7:0] crc;
+    logic feedback;
+    crc = 8'h00;
+    for (int i = 0; i < 58; i++) begin
+      feedback = bits[i] ^ crc[7];
+      crc = {crc[6:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 8'h07;
+    end
+    return crc;
+  endfunction
+
+  logic [67:0] reply;
+  int reply_bits;
+
+  task automatic ring_receive();
+    int idle;
+    reply = '0;
+    reply_bits = 0;
+    idle = 0;
+    while (idle < 300) begin
+      @(negedge ring_clk);
+      if (ring_out_frame === 1'b1) begin
+        if (reply_bits < 68)
+          reply[reply_bits] = ring_out;
+        reply_bits++;
+      end else if (reply_bits != 0) begin
+        break;
+      end else begin
+        idle++;
+      end
+    end
+  endtask
+
+  task automatic ring_access(logic [1:0] op, logic [15:0] address, logic [31:0] data, output logic [31:0] result);
+    logic [57:0] head;
+    logic [67:0] bits;
+    head = {data, address, op, 8'h00};
+    bits = {2'b00, crc8(head), head};
+    @(posedge ring_clk);
+    fork
+      begin
+        for (int i = 0; i < 68; i++) begin
+          #2.0;
+          ring_in_frame = 1'b1;
+          ring_in = bits[i];
+          @(posedge ring_clk);
+        end
+        #2.0;
+        ring_in_frame = 1'b0;
+        ring_in = 1'b0;
+      end
+      ring_receive();
+    join
+    result = reply[57:26];
+    if (reply_bits != 68) begin
+      fail($sformatf("ring access to 0x%03h came back in %0d bits", address, reply_bits));
+    end else if (reply[7:0] !== 8'hFF || crc8(reply[57:0]) !== reply[65:58]) begin
+      fail($sformatf("ring access to 0x%03h came back with node 0x%02h or a bad CRC", address, reply[7:0]));
+    end else if (reply[67:66] !== ST_DONE) begin
+      fail($sformatf("ring access to 0x%03h has status %b", address, reply[67:66]));
+    end
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    ring_access(OP_WRITE, address, data, ignored);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    ring_access(OP_READ, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(string what, logic [15:0] address, logic [31:0] want);
+    logic [31:0] data;
+    reg_read(address, data);
+    expect_value(what, data, want);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    for (int i = 0; i < 40; i++) begin
+      reg_read(REG_STATUS, status);
+      if (status[2:0] == 3'b000)
+        return;
+    end
+    fail("STATUS never showed the core out of reset");
+  endtask
+
+  task automatic core_reset();
+    reg_write(REG_CTRL, 32'h0000_0102);
+    reg_write(REG_CTRL, 32'h0000_0002);
+    wait_core_ready();
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    #200.0;
+    rst_n = 1'b1;
+    #2100.0;
+    wait_core_ready();
+  endtask
+
+  // macros in the order of the MBIST_STATUS fail bits
+  string macro_names [14] = '{
+    "queue0", "queue1", "queue2", "queue3", "queue4", "queue5", "queue6", "queue7",
+    "tracker_a", "tracker_b", "response", "jitter", "log", "bounds"
+  };
+
+  function automatic string macro_path(int index);
+    if (index < 8)
+      return $sformatf("u_core.g_queue[%0d].u_core_queue.u_sram.u_macro", index);
+    case (index)
+      8: return "u_core.u_task_tracker.u_table_a.u_macro";
+      9: return "u_core.u_task_tracker.u_table_b.u_macro";
+      10: return "u_core.u_histogram.u_response.u_macro";
+      11: return "u_core.u_histogram.u_jitter.u_macro";
+      12: return "u_core.u_trigger_unit.u_log.u_macro";
+      default: return "u_core.u_trigger_unit.u_bounds.u_macro";
+    endcase
+  endfunction
+
+  function automatic int macro_width(int index);
+    return index < 8 ? 48 : 64;
+  endfunction
+
+  function automatic int macro_index(string macro);
+    foreach (macro_names[i])
+      if (macro_names[i] == macro)
+        return i;
+    return -1;
+  endfunction
+
+  // the stuck cell named by the plusargs
+  int stuck_macro;
+  int stuck_bit;
+  int stuck_value;
+
+  task automatic place_stuck_bit();
+    string macro;
+    macro = "none";
+    stuck_bit = 0;
+    stuck_value = 1;
+    void'($value$plusargs("stuck_macro=%s", macro));
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_value=%d", stuck_value));
+    stuck_macro = macro_index(macro);
+    if (macro == "none") begin
+      stuck_macro = -1;
+    end else if (stuck_macro < 0) begin
+      fail($sformatf("no macro is called %s", macro));
+    end else if (stuck_bit < 0 || stuck_bit >= macro_width(stuck_macro)) begin
+      fail($sformatf("bit %0d lies outside the words of %s", stuck_bit, macro));
+    end else begin
+      sram_fault::place(macro_path(stuck_macro), stuck_bit, 1'(stuck_value));
+      $display("stuck cell: bit %0d of every word of %s reads %0d", stuck_bit, macro_path(stuck_macro), stuck_value);
+    end
+  endtask
+
+  // events of every core at the port's peak until stopped
+  logic streaming;
+
+  task automatic stream();
+    logic [31:0] timestamp;
+    timestamp = 32'h0200_0000;
+    streaming = 1'b1;
+    while (streaming) begin
+      timestamp += $urandom_range(1, 16);
+      send($urandom_range(0, 7), $urandom_range(0, 255), $urandom_range(1, 5), timestamp);
+      while (beats.size() > 4)
+        @(posedge trace_clk);
+    end
+    beats.delete();
+  endtask
+
+  // one self-test started over the ring, judged at MBIST_STATUS and at the macro pins
+  task automatic run_mbist(logic [31:0] want, string label, logic detail);
+    logic [31:0] status;
+    real start;
+    real finish;
+    int polls;
+    macro_log::clear();
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    start = $realtime;
+    reg_read(REG_MBIST_STATUS, status);
+    expect_value({label, ": MBIST_STATUS just after the start"}, status[1:0], 2'b01);
+    polls = 1;
+    while (status[1] !== 1'b1 && polls < 60) begin
+      #1000.0;
+      reg_read(REG_MBIST_STATUS, status);
+      polls++;
+    end
+    finish = $realtime;
+    expect_value({label, ": MBIST_STATUS at the end"}, status, want);
+    $display("mbist %s: MBIST_STATUS 0x%08h, done seen %0.2f us after the start packet", label, status, (finish - start) / 1000.0);
+
+    for (int m = 0; m < 14; m++) begin
+      string path;
+      int operations;
+      int reads;
+      int enabled;
+      int expected;
+      path = "";
+      foreach (macro_log::operations[key])
+        if (key.len() >= macro_path(m).len() &&
+            key.substr(key.len() - macro_path(m).len(), key.len() - 1) == macro_path(m))
+          path = key;
+      if (path == "") begin
+        fail($sformatf("%s: no BIST access reached %s", label, macro_path(m)));
+        continue;
+      end
+      operations = macro_log::operations[path];
+      reads = macro_log::reads[path];
+      enabled = macro_log::enabled_cycles[path];
+      expected = m == 13 ? 640 : 2560;
+      checks++;
+      if (operations != expected || reads != expected / 2)
+        fail($sformatf("%s: %s took %0d BIST accesses (%0d reads), expected %0d", label, macro_names[m], operations, reads, expected));
+      checks++;
+      if (enabled < 2560)
+        fail($sformatf("%s: A_BIST_EN of %s was high for %0d cycles, less than the March C- length", label, macro_names[m], enabled));
+      if (detail && (m == 0 || m == 13))
+        $display("mbist %s: %s took %0d BIST accesses, %0d reads, A_BIST_EN high for %0d core cycles", label, macro_names[m], operations, reads, enabled);
+    end
+    expect_value({label, ": datasheet rule breaches at the macro pins"}, macro_log::rule_errors, 0);
+    streaming = 1'b0;
+    wait_core_ready();
+  endtask
+
+  task automatic case_mbist();
+    logic [31:0] want;
+    string macro;
+    power_up();
+    macro = "none";
+    void'($value$plusargs("stuck_macro=%s", macro));
+
+    // the first test starts while events flow, so the macros change port with requests under way
+    fork
+      stream();
+    join_none
+    #4000.0;
+
+    // every macro in turn, with both stuck values, then none again
+    if (macro == "all") begin
+      expect_value("macro models in place", sram_fault::models, 14);
+      stuck_bit = 5;
+      void'($value$plusargs("stuck_bit=%d", stuck_bit));
+      for (int m = 0; m < 14; m++) begin
+        int data_bit;
+        data_bit = (stuck_bit + 7 * m) % macro_width(m);
+        sram_fault::place(macro_path(m), data_bit, 1'(m % 2));
+        run_mbist(32'h6 | (32'h1 << (16 + m)), $sformatf("%s bit %0d stuck at %0d", macro_names[m], data_bit, m % 2), 1'b0);
+      end
+      sram_fault::remove();
+      run_mbist(32'h2, "no stuck cell", 1'b1);
+      return;
+    end
+
+    place_stuck_bit();
+    if (stuck_macro < 0) begin
+      want = 32'h2;
+      run_mbist(want, "no stuck cell", 1'b1);
+    end else begin
+      expect_true("the stuck macro model is in place", sram_fault::models >= 1);
+      want = 32'h6 | (32'h1 << (16 + stuck_macro));
+      run_mbist(want, $sformatf("%s bit %0d stuck at %0d", macro_names[stuck_macro], stuck_bit, stuck_value), 1'b1);
+    end
+  endtask
+
+  // events of every core, a stuck cell in one queue, and a sync per core to release them all
+  task automatic case_parity_errors();
+    int events;
+    int expected;
+    int stuck_core;
+    logic [31:0] timestamp;
+    logic [31:0] count;
+    power_up();
+    place_stuck_bit();
+    stuck_core = stuck_macro;
+    expect_true("the stuck cell lies in a queue", stuck_core >= 0 && stuck_core < 8);
+    expect_value("queue models in place", sram_fault::models, 14);
+    events = 400;
+    void'($value$plusargs("events=%d", events));
+
+    expected = 0;
+    timestamp = 32'h0010_0000;
+    for (int i = 0; i < events; i++) begin
+      int core;
+      int task_id;
+      int code;
+      logic [47:0] entry;
+      core = $urandom_range(0, 7);
+      task_id = $urandom_range(0, 255);
+      code = $urandom_range(1, 5);
+      timestamp += $urandom_range(1, 40);
+      entry = {1'b0, 2'b00, 1'b0, code[3:0], task_id[7:0], timestamp};
+      entry[47] = ^entry[46:0];
+      if (core == stuck_core && entry[stuck_bit] != 1'(stuck_value))
+        expected++;
+      send(core, task_id, code, timestamp);
+      while (beats.size() > 8)
+        @(posedge trace_clk);
+    end
+    timestamp += 64;
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, timestamp + c);
+    wait_beats();
+
+    for (int i = 0; i < 20; i++) begin
+      reg_read(REG_RETIRED, count);
+      if (count == events)
+        break;
+      #2000.0;
+    end
+    expect_value("RETIRED, bad entries included", count, events);
+    reg_expect("MSG_COUNT", REG_MSG_COUNT, events + 8);
+    reg_read(REG_PARITY_ERRORS, count);
+    expect_value("PARITY_ERRORS", count, expected);
+    expect_true("some entries were read back with bad parity", expected > 0);
+    $display("parity: %0d events, %0d of them stored with bit %0d of queue %0d flipped, PARITY_ERRORS %0d",
+             events, expected, stuck_bit, stuck_core, count);
+  endtask
+
+  // a clock far below its rating lets the port overrun the eight-word FIFO
+  task automatic message_burst(int count, inout logic [31:0] timestamp);
+    for (int i = 0; i < count; i++) begin
+      timestamp += 8;
+      send(i % 8, 0, EV_SYNC, timestamp);
+    end
+  endtask
+
+  task automatic case_fifo_lost();
+    real slow_period;
+    real rated_period;
+    logic [31:0] timestamp;
+    logic [31:0] count;
+    power_up();
+    slow_period = 1000.0;
+    void'($value$plusargs("slow_period_ns=%f", slow_period));
+    rated_period = clk_period;
+    timestamp = 32'h0000_1000;
+
+    // the port's peak at the rated clock
+    message_burst(40, timestamp);
+    wait_beats();
+    #500.0;
+    reg_expect("MSG_COUNT after 40 messages at the rated clock", REG_MSG_COUNT, 40);
+    reg_expect("FIFO_LOST at the rated clock", REG_FIFO_LOST, 0);
+
+    // Twelve messages between two slow edges fill the FIFO and lose four. The
+    // first word is read at the third edge, after the write pointer has passed
+    // both synchronizer stages, and the lost marker takes the free word. Three
+    // more messages then find the FIFO full again and make a second run.
+    @(negedge clk);
+    clk_period = slow_period;
+    repeat (2)
+      @(posedge clk);
+    #50.0;
+    message_burst(12, timestamp);
+    repeat (3)
+      @(posedge clk);
+    #200.0;
+    message_burst(3, timestamp);
+    wait_beats();
+    @(posedge clk);
+    #200.0;
+    @(negedge clk);
+    clk_period = rated_period;
+    #2000.0;
+
+    reg_read(REG_FIFO_LOST, count);
+    expect_value("FIFO_LOST after two runs of lost messages", count, 2);
+    reg_expect("MSG_COUNT, lost messages left out", REG_MSG_COUNT, 48);
+    $display("fifo_lost: clk period %0.1f ns, 15 messages at the port's peak, FIFO_LOST %0d", slow_period, count);
+  endtask
+
+  // the race probe, bound in only for that case, counts the cycles in which it happened
+  int race_core;
+  int race_hits;
+
+  task automatic fill(int count, inout logic [31:0] timestamp);
+    for (int i = 0; i < count; i++) begin
+      timestamp += 8;
+      send(race_core, 16 + i % 8, 1 + i % 5, timestamp);
+      while (beats.size() > 8)
+        @(posedge trace_clk);
+    end
+    wait_beats();
+    #1000.0;
+  endtask
+
+  task automatic case_queue_full_race();
+    int rounds;
+    int wanted;
+    int raised;
+    int window;
+    int played;
+    logic [31:0] timestamp;
+    logic [31:0] level;
+    race_core = 5;
+    rounds = 80;
+    wanted = 3;
+    void'($value$plusargs("race_core=%d", race_core));
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("raised=%d", wanted));
+    power_up();
+    expect_true("the synchronizer model is in place", sync_resolution::models > 0);
+    reg_write(REG_CTRL, 32'h0000_0002);
+    timestamp = 32'h0001_0000;
+    raised = 0;
+    played = 0;
+    window = 0;
+
+    for (int round = 0; round < rounds && raised < wanted; round++) begin
+      int hits_before;
+      played++;
+      core_reset();
+
+      // the head window takes the first events, the memory the next 255
+      if (round == 0) begin
+        fill(255, timestamp);
+        reg_read(REG_QUEUE_LEVEL + 16'(4 * race_core), level);
+        window = 255 - int'(level);
+        expect_true($sformatf("head window of %0d entries, 3 to 6", window), window >= 3 && window <= 6);
+        fill(window, timestamp);
+      end else begin
+        fill(255 + window, timestamp);
+      end
+      reg_expect("QUEUE_LEVEL one below full", REG_QUEUE_LEVEL + 16'(4 * race_core), 255);
+
+      hits_before = race_hits;
+      timestamp += 8;
+      send(race_core, 30, 1, timestamp);
+      timestamp += 8;
+      send(race_core, 31, 1, timestamp);
+      wait_beats();
+      #1000.0;
+      if (race_hits != hits_before)
+        raised++;
+
+      reg_expect("QUEUE_LEVEL after the pair", REG_QUEUE_LEVEL + 16'(4 * race_core), 256);
+      reg_expect("DROPS after the pair", REG_DROPS, 1);
+      reg_expect("DROPS of the core after the pair", REG_DROPS_CORE + 16'(4 * race_core), 1);
+      reg_expect("MSG_COUNT after the pair", REG_MSG_COUNT, 257 + window);
+    end
+
+    expect_true($sformatf("the race was raised in %0d of %0d rounds, at least %0d needed", raised, played, wanted), raised >= wanted);
+    $display("queue_full_race: core %0d, window %0d, %0d rounds, %0d with the pair in consecutive cycles; synchronizer changes resolved early %0d, late %0d",
+             race_core, window, played, raised, sync_resolution::early, sync_resolution::late);
+  endtask
+
+  initial begin
+    int seed;
+    errors = 0;
+    checks = 0;
+    race_core = -1;
+    race_hits = 0;
+    streaming = 1'b0;
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+    trace_ctl = 2'b00;
+    trace_data = 32'h0;
+    ring_in = 1'b0;
+    ring_in_frame = 1'b0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("case=%s", name))
+      name = "none";
+    $display("case %s, seed %0d", name, seed);
+
+    case (name)
+      "mbist": case_mbist();
+      "parity_errors": case_parity_errors();
+      "fifo_lost": case_fifo_lost();
+      "queue_full_race": case_queue_full_race();
+      default: fail($sformatf("unknown case %s", name));
+    endcase
+    finish_run();
+  end
+
+endmodule
