@@ -1,9 +1,15 @@
 CASES_OUT := build/cases
 CASES_SIM ?= tools/sim_run.sh
 
+# the netlist for the self-test runs, and the macro that the stuck copy replaces
+MBIST_NETLIST ?= build/flow/final/hinnoya_chip.v
+STUCK_INSTANCE := u_core.u_task_tracker.u_table_b.u_macro
+STUCK_CELL := RM_IHPSG13_1P_256x64_c2_bm_bist
+STUCK_PARAMETERS := .ADDR_BITS(8), .DATA_BITS(64)
+
 CASES := case-queue-full-race case-mbist-fault case-fifo-lost case-parity-errors
 
-.PHONY: cases $(CASES)
+.PHONY: cases $(CASES) mbist-netlist mbist-netlist-pass mbist-netlist-stuck
 
 # name, design, file list, plusargs
 define run_case
@@ -36,3 +42,26 @@ case-fifo-lost:
 
 case-parity-errors:
 	$(call run_case,parity_errors,rtl,tests/cases/case_models.f,tests/cases/parity_errors.args)
+
+# March C- on the netlist with the kit's macro models, then with the stuck model in place of one macro
+mbist-netlist:
+	@failed=""; \
+	for run in mbist-netlist-pass mbist-netlist-stuck; do \
+		echo "== $$run"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "netlist self-test runs failed:$$failed"; exit 1; fi; \
+	echo "netlist self-test runs passed"
+
+mbist-netlist-pass:
+	@test -f $(MBIST_NETLIST) || (echo "no netlist at $(MBIST_NETLIST)"; false)
+	$(call run_case,mbist_netlist,$(MBIST_NETLIST),tests/cases/netlist_models.f,tests/cases/mbist_netlist.args)
+
+mbist-netlist-stuck:
+	@test -f $(MBIST_NETLIST) || (echo "no netlist at $(MBIST_NETLIST)"; false)
+	@mkdir -p $(CASES_OUT)/mbist_netlist_stuck
+	@sed -E 's/^( *)$(STUCK_CELL) (\\$(subst .,\.,$(STUCK_INSTANCE)) )/\1sram_model #($(STUCK_PARAMETERS)) \2/' \
+		$(MBIST_NETLIST) > $(CASES_OUT)/mbist_netlist_stuck/netlist.v
+	@replaced=$$(grep -c '^ *sram_model #' $(CASES_OUT)/mbist_netlist_stuck/netlist.v); \
+	[ "$$replaced" -eq 1 ] || (echo "$$replaced instances of $(STUCK_INSTANCE) replaced, expected 1"; false)
+	$(call run_case,mbist_netlist_stuck,$(CASES_OUT)/mbist_netlist_stuck/netlist.v,tests/cases/netlist_stuck.f,tests/cases/mbist_netlist_stuck.args)

@@ -1,0 +1,2 @@
+-f tests/cases/netlist_models.f
+tests/benches/model_bind.sv
