@@ -128,3 +128,28 @@ reason = "rst_n is asserted asynchronously and released through a reset synchron
 workload = "$workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# behaviours that the bench at the pins cannot raise, each in its own directed case
+[[fault]]
+name = "queue_full_race"
+patch = "tests/faults/queue_full_race.patch"
+command = "make case-queue-full-race"
+says = "QUEUE_LEVEL after the pair"
+
+[[fault]]
+name = "mbist_fault"
+patch = "tests/faults/mbist_fault.patch"
+command = "make case-mbist-fault"
+says = "MBIST_STATUS at the end"
+
+[[fault]]
+name = "fifo_lost"
+patch = "tests/faults/fifo_lost.patch"
+command = "make case-fifo-lost"
+says = "FIFO_LOST after two runs"
+
+[[fault]]
+name = "parity_errors"
+patch = "tests/faults/parity_errors.patch"
+command = "make case-parity-errors"
+says = "PARITY_ERRORS is"
