@@ -367,7 +367,7 @@ module cases_tb;
       checks++;
       if (enabled < 2560)
         fail($sformatf("%s: A_BIST_EN of %s was high for %0d cycles, less than the March C- length", label, macro_names[m], enabled));
-      if (detail && (m == 0 || m == 13))
+      if (detail)
         $display("mbist %s: %s took %0d BIST accesses, %0d reads, A_BIST_EN high for %0d core cycles", label, macro_names[m], operations, reads, enabled);
     end
     expect_value({label, ": datasheet rule breaches at the macro pins"}, macro_log::rule_errors, 0);
