@@ -1,3 +1,4 @@
+tests/models/bondpad.sv
 tests/models/sram_fault.sv
 tests/models/sync_resolution.sv
 tests/models/sram_model.sv
