@@ -84,8 +84,10 @@ Mutants
 -------
 
 Mutant 9 (the compare of tracker table B stuck at 0) is caught by ``case-mbist-fault``, whose run with
-a stuck bit in tracker table B expects MBIST_STATUS 0x0200_0006. The planted fault above shows that run
-failing when the compare of every 256x64 wrapper is stuck.
+a stuck bit in tracker table B expects MBIST_STATUS 0x0200_0006. With the fail flag of that wrapper
+alone held at 0, which is the mutant's effect, the case failed on that run only::
+
+    CASE FAIL at 287083.1 ns: tracker_b bit 4 stuck at 1: MBIST_STATUS at the end is 0x2, expected 0x2000006
 
 Mutant 4 (settle count 2 instead of 3) stays a survivor. It raises bist_en one cycle earlier and ends
 the test one cycle earlier. The last functional request is sampled at the first edge after MBIST
