@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -cap_margin $design_margin -slew_margin $design_margin
+repair_loads
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

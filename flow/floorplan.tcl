@@ -85,7 +85,7 @@ foreach bterm [$block getBTerms] {
 
 # bond pads outside every pad, as the kit draws them
 # the bond pad command also moves each port onto its bond pad on TopMetal2 and adds supply ports, so the ports are
-# put back as they were, and the bond pads stay unconnected, since their only pin has no shape
+# put back as they were; each bond pad stays on its pad's net, since the two abut on every metal
 set ports {}
 foreach bterm [$block getBTerms] {
     set shapes {}
@@ -123,9 +123,6 @@ foreach bterm [$block getBTerms] {
 set bonds 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $bond_pad} {
-        foreach iterm [$inst getITerms] {
-            $iterm disconnect
-        }
         incr bonds
     }
 }

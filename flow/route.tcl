@@ -18,11 +18,11 @@ report_timing_to $build/reports/route_global_timing.rpt
 
 # repair on global routes
 global_route -start_incremental
-repair_design -cap_margin $design_margin -slew_margin $design_margin
+repair_loads
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 # a hold buffer can be a weak driver of a long wire, so load limits are repaired again and hold after them
-repair_design -cap_margin $design_margin -slew_margin $design_margin
+repair_loads
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt

@@ -217,18 +217,35 @@ proc report_timing_to {file} {
     report_design_area >> $file
 }
 
-# slew, load and fanout violations other than at the pads' board pins, whose loads lie beyond their own limits
+# slew, load and fanout violations other than at the pads' board pins and the ports, whose loads lie beyond
+# their own limits; a port's slew is the board driver's edge into its pad and bond pad, and takes no wire of ours
 proc limit_violations {file} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set ports [lmap port [get_ports *] {get_full_name $port}]
     set report [open $file]
     set count 0
     foreach line [split [read $report] "\n"] {
-        if {[string match *VIOLATED* $line] && ![string match u_pad_* [string trim $line]]} {
+        set pin [lindex [string trim $line] 0]
+        if {[string match *VIOLATED* $line] && ![string match u_pad_* $pin] && $pin ni $ports} {
             incr count
         }
     }
     close $report
     return $count
+}
+
+# scan_en is held constant in both modes, which hides its buffer tree from the load repair, so the repair
+# runs with it free
+proc repair_loads {} {
+    foreach mode {scan mbist} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design -cap_margin $::design_margin -slew_margin $::design_margin
+    foreach {mode value} {scan 1 mbist 0} {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
+    }
 }
 
 # decap away from row ends, then plain filler; the narrow fill cells close the gaps that no decap fits exactly
