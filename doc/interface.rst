@@ -150,9 +150,18 @@ clock.
    * - trig_out
      - trig_clk
      - Valid 6.5 ns before the rising edge of trig_clk, held 0 ns after it
-   * - scan_in, scan_en, scan_out
+   * - scan_in, rst_n, trace_ctl, trace_data, ring_in, ring_in_frame
      - clk at 40 ns
-     - As the ring pins, in scan mode only
+     - In scan mode, change 2 to 16 ns after the edge, sampled at the next
+       rising edge
+   * - scan_out, ring_out, ring_out_frame, trig_out
+     - clk at 40 ns
+     - In scan mode, change after the edge and are valid 20 ns before the next
+       rising edge
+   * - test_mode, scan_en
+     - none
+     - Static. The tester sets test_mode before the first shift and holds
+       scan_en high through a whole load or unload, so neither is timed
 
 Trace port
 ----------
