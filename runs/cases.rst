@@ -55,7 +55,8 @@ cases passed with seed 1 on the RTL at commit 6feb09b::
     fifo_lost: clk period 1000.0 ns, 15 messages at the port's peak, FIFO_LOST 2
     parity: 400 events, 24 of them stored with bit 32 of queue 3 flipped, PARITY_ERRORS 24
 
-The race case also ran with seeds 2 and 3, which needed 26 and 42 rounds for three races. With the
+Every case also passed with seeds 2 to 5, where the race case needed 26, 42, 17 and 42 rounds of at
+most 80 for its three races. With the
 RTL's own synchronizer wrapper in place of the model it failed, because the race never happened in 30
 rounds.
 
