@@ -112,6 +112,287 @@ set tree_options [list \
 clock_tree_synthesis -clk_nets [lrange $tree_nets 1 end] {*}$tree_options
 clock_tree_synthesis -clk_nets [list $tap_net] {*}$tree_options
 set_propagated_clock [all_clocks]
+
+# falling-edge sinks
+# the clk pad falls about 0.8 ns slower than it rises at the slow corner, and the tree builder balances the rising
+# edge alone, so the divider behind its inverter and the lockup latches would trail the other sinks by that much.
+# each is moved up its own branch, no further than the nearest mux or gate, to the net that brings it closest to
+# the middle of the other sinks of its clock
+set edge_of {}
+proc active_edge {pin} {
+    set cell [[$pin instance] liberty_cell]
+    set port [get_name [$pin port]]
+    set key "[$cell name]/$port"
+    if {![dict exists $::edge_of $key]} {
+        dict set ::edge_of $key ""
+        foreach roles {{{Reg Clk to Q} {Latch En to Q}} {setup hold}} {
+            foreach arc_set [$cell timing_arc_sets] {
+                if {[[$arc_set from] name] eq $port && [$arc_set role] in $roles} {
+                    dict set ::edge_of $key [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+                    break
+                }
+            }
+            if {[dict get $::edge_of $key] ne ""} {
+                break
+            }
+        }
+    }
+    return [dict get $::edge_of $key]
+}
+
+# late arrival at the slow corner, with the clock and the port edge it comes from
+proc clock_arrival {pin edge} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
+    if {$path eq "NULL" || $path eq ""} {
+        return {}
+    }
+    set start [$path start_path]
+    set pad_edge [expr {[$start edge] eq "v" ? "fall" : "rise"}]
+    return [list [expr {([$path arrival] - [$start arrival]) * 1e9}] [get_full_name [$start pin]] $pad_edge]
+}
+
+# arrival at a pin of the clock network for the edge that a given edge of the port brings there
+proc edge_arrival {pin pad_edge} {
+    foreach edge {rise fall} {
+        lassign [clock_arrival $pin $edge] time from edge_at_pad
+        if {$time ne "" && $edge_at_pad eq $pad_edge} {
+            return $time
+        }
+    }
+    return ""
+}
+
+# arrival at the driver of each net up a branch
+proc branch_arrivals {branch pad_edge} {
+    set arrivals {}
+    foreach candidate $branch {
+        lassign $candidate net driver
+        set time [edge_arrival $driver $pad_edge]
+        if {$time ne ""} {
+            dict set arrivals $net $time
+        }
+    }
+    return $arrivals
+}
+
+# nets up a branch from a pin that have room for one more load, the pin's own net first, and the cell at its head
+proc branch_of {pin} {
+    set branch {}
+    set net [$pin net]
+    while {1} {
+        set driver [net_pins $net output]
+        if {[llength $driver] != 1} {
+            return [list $branch ""]
+        }
+        if {[llength [net_pins $net input]] < $::fanout_limit || $net eq [$pin net]} {
+            lappend branch [list $net $driver]
+        }
+        set input [single_input [$driver instance]]
+        if {[llength $input] != 1} {
+            return [list $branch $driver]
+        }
+        set net [$input net]
+    }
+}
+
+proc move_load {pin net} {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $net]
+}
+
+proc net_pins {net direction} {
+    return [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+}
+
+proc single_input {inst} {
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} {
+        return ""
+    }
+    return [get_pins -of_objects $inst -filter "direction == input"]
+}
+
+proc clock_sinks {} {
+    set sinks [all_registers -clock_pins]
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set masters [[$inst getMaster] getName] 1
+        }
+    }
+    foreach master [dict keys $masters] {
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "direction == input"] {
+            if {[active_edge $pin] ne "" && $pin ni $sinks} {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+proc sink_arrivals {} {
+    set arrivals {}
+    foreach pin [clock_sinks] {
+        set edge [active_edge $pin]
+        set arrival [clock_arrival $pin $edge]
+        if {[llength $arrival]} {
+            lappend arrivals [list $pin $edge {*}$arrival]
+        }
+    }
+    return $arrivals
+}
+
+estimate_parasitics -placement
+sta::find_timing 1
+set rising {}
+set falling {}
+foreach sink [sink_arrivals] {
+    lassign $sink pin edge arrival source pad_edge
+    if {$pad_edge eq "rise"} {
+        dict lappend rising $source $arrival
+    } else {
+        lappend falling [list $pin $edge $source]
+    }
+}
+set targets {}
+dict for {source times} $rising {
+    set times [lsort -real $times]
+    dict set targets $source [expr {([lindex $times 0] + [lindex $times end]) / 2}]
+}
+
+# the pin that moves heads the sink's own chain of single-load buffers and inverters, and the candidate nets
+# are those up the branch that have room for one more load
+set moves {}
+foreach sink $falling {
+    lassign $sink pin edge source
+    if {![dict exists $targets $source]} {
+        continue
+    }
+    set load $pin
+    while {[llength [net_pins [$load net] input]] == 1} {
+        set driver [net_pins [$load net] output]
+        if {[llength $driver] != 1 || [llength [single_input [$driver instance]]] != 1} {
+            break
+        }
+        set load [single_input [$driver instance]]
+    }
+    lassign [branch_of $load] branch head
+    lappend moves [list $pin $edge $source $load $branch $head]
+}
+
+# two passes, the second with the wire to the new driver in the estimate
+for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    sta::find_timing 1
+    foreach move $moves {
+        lassign $move pin edge source load branch
+        lassign [clock_arrival $pin $edge] arrival
+        set target [dict get $targets $source]
+        set current [$load net]
+        set candidates [branch_arrivals $branch fall]
+        if {$arrival eq "" || ![dict exists $candidates $current]} {
+            continue
+        }
+        set here [dict get $candidates $current]
+        set best $current
+        set best_error [expr {abs($arrival - $target)}]
+        dict for {net there} $candidates {
+            set error [expr {abs($arrival - $here + $there - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        puts [format "falling-edge sink %s: %.3f ns against %.3f, %s from %s to %s" [get_full_name $pin] \
+            $arrival $target [get_full_name $load] [get_full_name $current] [get_full_name $best]]
+        if {$best ne $current} {
+            move_load $load $best
+        }
+    }
+}
+
+# test clock muxes
+# in scan mode clk reaches the sinks behind a test clock mux through its other input, so a falling-edge sink at the
+# top of that subtree still trails the rest of clk by most of the pad's fall delay. the scan input of such a mux is
+# moved up the clk tree to the net that gives clk the least spread in scan mode, predicted from the delays behind
+# the mux in this mode because only one mode is loaded here
+estimate_parasitics -placement
+sta::find_timing 1
+set arrivals [sink_arrivals]
+set muxes {}
+foreach move $moves {
+    lassign $move pin edge source load branch head
+    if {$head ne "" && [get_full_name [$head instance]] ni $muxes} {
+        lappend muxes [get_full_name [$head instance]]
+        set active ""
+        set scan_input ""
+        foreach input [get_pins -of_objects [$head instance] -filter "direction == input"] {
+            lassign [clock_arrival $input rise] time from
+            if {$from eq $source} {
+                set active $input
+            } elseif {[dict exists $targets $from]} {
+                set scan_input $input
+                set scan_source $from
+            }
+        }
+        if {$active eq "" || $scan_input eq ""} {
+            continue
+        }
+
+        # sinks behind the mux relative to its input, and the rest of the scan clock
+        set behind {}
+        set rest {}
+        set entry [dict create rise [edge_arrival $active rise] fall [edge_arrival $active fall]]
+        foreach sink $arrivals {
+            lassign $sink sink_pin sink_edge arrival from pad_edge
+            if {$from eq $source && [dict get $entry $pad_edge] ne ""} {
+                dict lappend behind $pad_edge [expr {$arrival - [dict get $entry $pad_edge]}]
+            } elseif {$from eq $scan_source} {
+                lappend rest $arrival
+            }
+        }
+        set rest [lsort -real $rest]
+        lassign [branch_of $scan_input] branch
+        set current [$scan_input net]
+        set best $current
+        set best_spread ""
+        foreach candidate $branch {
+            lassign $candidate net driver
+            set times [list [lindex $rest 0] [lindex $rest end]]
+            dict for {pad_edge delays} $behind {
+                set known [list [edge_arrival $scan_input $pad_edge] [edge_arrival $driver $pad_edge] \
+                    [edge_arrival [net_pins $current output] $pad_edge]]
+                if {"" in $known} {
+                    continue
+                }
+                set shift [expr {[lindex $known 0] + [lindex $known 1] - [lindex $known 2]}]
+                foreach delay $delays {
+                    lappend times [expr {$delay + $shift}]
+                }
+            }
+            set times [lsort -real $times]
+            set spread [expr {[lindex $times end] - [lindex $times 0]}]
+            if {$best_spread eq "" || $spread < $best_spread - 0.005} {
+                set best $net
+                set best_spread $spread
+            }
+        }
+        puts [format "test clock mux %s: %s from %s to %s, predicted scan spread %.3f ns" \
+            [get_full_name [$head instance]] [get_full_name $scan_input] [get_full_name $current] \
+            [get_full_name $best] $best_spread]
+        if {$best ne $current} {
+            move_load $scan_input $best
+        }
+    }
+}
+
+estimate_parasitics -placement
+foreach move $moves {
+    lassign $move pin edge source
+    puts [format "falling-edge sink %s: %.3f ns" [get_full_name $pin] [lindex [clock_arrival $pin $edge] 0]]
+}
+
 report_cts -out_file $build/reports/cts_tree.rpt
 
 # port budgets follow the tree once the constraints are read again
