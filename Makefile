@@ -132,11 +132,29 @@ test:
 
 ci: test place equiv early check
 
-# hand-off views: abstract LEF and a timing view for each corner, beside the final netlist, SPEF, SDC and GDS
+# hand-off views: the final layout, netlist and parasitics, each mode's constraints, the abstract, and a timing view
+# for each sign-off corner, each written in a session of its own
+VIEWS := $(BUILD)/views
+VIEW_FINAL ?= $(FINAL)
+VIEW_WORK := build/views/work
+VIEW_MODES := func scan mbist
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_ENV = VIEW_FINAL=$(VIEW_FINAL) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK)
+
 views: $(FINAL).gds flow/views.tcl
-	@mkdir -p $(LOGS)
-	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(LOGS)/views_slow.log 2>&1 || (tail -20 $(LOGS)/views_slow.log; false)
-	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(LOGS)/views_fast.log 2>&1 || (tail -20 $(LOGS)/views_fast.log; false)
+	@test $(VIEW_FINAL).gds -nt $(VIEW_FINAL).odb || { echo "$(VIEW_FINAL).gds is older than the final database"; exit 1; }
+	rm -rf $(VIEWS) $(VIEW_WORK)
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	cp $(VIEW_FINAL).gds $(VIEW_FINAL).v $(VIEWS)/
+	cp $(VIEW_FINAL)_slow.spef $(VIEWS)/hinnoya_chip_slow_1p08V_125C.spef
+	cp $(VIEW_FINAL).spef $(VIEWS)/hinnoya_chip_typ_1p20V_25C.spef
+	cp $(VIEW_FINAL)_fast.spef $(VIEWS)/hinnoya_chip_fast_1p32V_m40C.spef
+	$(VIEW_ENV) VIEW_MODES="$(VIEW_MODES)" $(PNR) flow/views.tcl > $(VIEW_WORK)/abstract.log 2>&1 \
+		|| (tail -20 $(VIEW_WORK)/abstract.log; false)
+	for corner in $(VIEW_CORNERS); do \
+		$(VIEW_ENV) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_WORK)/$$corner.log 2>&1 \
+			|| { tail -20 $(VIEW_WORK)/$$corner.log; exit 1; }; \
+	done
 
 # every stage from a clean build to GDS and the views, the whole sign-off and the project checks
 signoff: gds views
