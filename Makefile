@@ -166,5 +166,6 @@ clean:
 
 # project checks
 include scripts/checks.mk
+include scripts/views.mk
 include scripts/docs.mk
 include scripts/cases.mk

@@ -153,3 +153,25 @@ name = "parity_errors"
 patch = "tests/faults/parity_errors.patch"
 command = "make case-parity-errors"
 says = "PARITY_ERRORS is"
+
+# hand-off views, each damaged once built
+[[fault]]
+name = "view_lef_pin_moved"
+build = "sed -i '/^  PIN clk$/,/^ *RECT /s/RECT  [0-9.]* /RECT  1.0 /' build/flow/views/hinnoya_chip.lef"
+command = "make view-lef"
+says = "view_lef FAIL"
+needs = ["build/flow/final/hinnoya_chip.def"]
+
+[[fault]]
+name = "view_lib_fast_from_slow"
+build = "cp build/flow/views/hinnoya_chip_slow_1p08V_125C.lib build/flow/views/hinnoya_chip_fast_1p32V_m40C.lib"
+command = "make view-lib VIEW_CORNERS=fast_1p32V_m40C VIEW_SLEW=0"
+says = "view_lib FAIL"
+needs = ["build/flow/final/hinnoya_chip.odb", "build/flow/final/hinnoya_chip_fast.spef"]
+
+[[fault]]
+name = "view_sdc_multicycle_lost"
+build = "sed -i '/set_multicycle_path 2 -setup/d' build/flow/views/hinnoya_chip_func.sdc"
+command = "make view-sdc VIEW_MODES=func"
+says = "view_sdc FAIL"
+needs = ["build/flow/final/hinnoya_chip.odb"]
