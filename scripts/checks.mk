@@ -59,7 +59,7 @@ scan-shift:
 	@mkdir -p $(CHECKS)/scan_shift
 	@python3 scripts/scan_shift.py $(SCAN_NETLIST) $(CHECKS)/scan_shift/plusargs; \
 	traced=$$?; \
-	$(CHECK_SIM) $(CHECKS)/scan_shift/sim.log $(SCAN_NETLIST) scan_shift scripts/scan_shift.sv \
+	$(CHECK_SIM) $(CHECKS)/scan_shift/sim.log $(SCAN_NETLIST) scan_shift scripts/scan_shift.sv tests/models/bondpad.sv \
 		$$(cat $(CHECKS)/scan_shift/plusargs); \
 	simulated=$$?; \
 	sed -n '/^scan shift at/,$$p' $(CHECKS)/scan_shift/sim.log; \

@@ -98,6 +98,7 @@ def main():
     rows = []
     failures = []
     plusargs = []
+    places = []
     for chain in range(CHAINS):
         names = [f"u_pad_scan_out_{chain}", f"\\u_pad_scan_out_{chain}"]
         pad = next((name for name in names if name in instances), None)
@@ -129,11 +130,11 @@ def main():
                     break
                 chained.add(name)
                 last = last or name
-                elements.append(("flop", clock_phase(connections.get("CLK"))))
                 inverted ^= pin == "Q_N"
+                elements.append(("flop", clock_phase(connections.get("CLK")), name, inverted))
                 net = connections["SCD"]
             elif master.startswith("sg13g2_dllrq"):
-                elements.append(("latch", clock_phase(connections.get("GATE_N"))))
+                elements.append(("latch", clock_phase(connections.get("GATE_N")), name, inverted))
                 net = connections["D"]
             elif any(pattern.fullmatch(master) for pattern, _, _, _ in THROUGH):
                 inverted ^= master.startswith("sg13g2_inv")
@@ -145,16 +146,18 @@ def main():
         # cycles from scan_in to scan_out, in half cycles of clk from the input change after a rising edge
         half = 0
         unknown_clock = 0
-        for kind, phase in reversed(elements):
+        for kind, phase, name, to_output in reversed(elements):
             if phase is None:
                 unknown_clock += 1
                 phase = 0
             if kind == "flop":
                 half += 2 if half % 2 == phase else 1
+                # a flop holds the bit that entered this many cycles before, counting the current one
+                places.append((chain, (half + 1) // 2, inverted ^ to_output, to_output, phase, name.lstrip("\\")))
             elif (half + phase) % 2 == 0:
                 half += 1
         length = half // 2
-        flops = sum(1 for kind, _ in elements if kind == "flop")
+        flops = sum(1 for element in elements if element[0] == "flop")
         latches = len(elements) - flops
 
         if source != chain:
@@ -182,6 +185,12 @@ def main():
 
     with open(plusargs_path, "w") as handle:
         handle.write(" ".join(plusargs) + "\n")
+    if len(sys.argv) > 3:
+        with open(sys.argv[3], "w") as handle:
+            for row in rows:
+                handle.write(f"chain {row[0]} {row[3]}\n")
+            for chain, depth, from_input, to_output, phase, name in places:
+                handle.write(f"flop {chain} {depth} {int(from_input)} {int(to_output)} {phase} {name}\n")
     return 1 if failures else 0
 
 

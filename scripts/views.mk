@@ -48,3 +48,26 @@ view-sdc:
 			$(VIEW_CHECKS)/sdc_$${mode}_view.sdc || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# scan capture on the final netlist, against the synthesized netlist loaded with the same state and clocked once
+SCAN_CAPTURE ?= build/views/scan_capture
+SCAN_REFERENCE ?= build/flow/synth/hinnoya_chip.v
+
+.PHONY: scan-capture
+
+scan-capture:
+	@rm -rf $(SCAN_CAPTURE)
+	@mkdir -p $(SCAN_CAPTURE)
+	@set -e; \
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CAPTURE)/shift_plusargs $(SCAN_CAPTURE)/chains.txt; \
+	python3 scripts/scan_capture.py prepare $(SCAN_CAPTURE)/chains.txt $(SCAN_REFERENCE) $(SCAN_CAPTURE); \
+	$(CHECK_SIM) $(SCAN_CAPTURE)/netlist.log $(SCAN_NETLIST) scan_capture scripts/scan_capture.sv tests/models/bondpad.sv \
+		$$(cat $(SCAN_CAPTURE)/plusargs) +load=$(SCAN_CAPTURE)/load.mem +next=$(SCAN_CAPTURE)/next.mem \
+		+unload=$(SCAN_CAPTURE)/unload.txt || { tail -5 $(SCAN_CAPTURE)/netlist.log; echo "scan_capture FAIL"; false; }; \
+	grep '^scan capture at' $(SCAN_CAPTURE)/netlist.log; \
+	$(CHECK_SIM) $(SCAN_CAPTURE)/reference.log $(SCAN_CAPTURE)/reference.v scan_capture_reference \
+		scripts/scan_capture_reference.sv $$(cat $(SCAN_CAPTURE)/plusargs) +state=$(SCAN_CAPTURE)/reference_state.mem \
+		+captured=$(SCAN_CAPTURE)/reference_captured.txt \
+		|| { tail -5 $(SCAN_CAPTURE)/reference.log; echo "scan_capture FAIL"; false; }; \
+	grep '^reference capture of' $(SCAN_CAPTURE)/reference.log; \
+	python3 scripts/scan_capture.py compare $(SCAN_CAPTURE)/chains.txt $(SCAN_CAPTURE)

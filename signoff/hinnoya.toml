@@ -175,3 +175,10 @@ build = "sed -i '/set_multicycle_path 2 -setup/d' build/flow/views/hinnoya_chip_
 command = "make view-sdc VIEW_MODES=func"
 says = "view_sdc FAIL"
 needs = ["build/flow/final/hinnoya_chip.odb"]
+
+[[fault]]
+name = "scan_capture_gates_swapped"
+build = "perl -pi -e '$n += s/^ sg13g2_nand2_1 / sg13g2_nor2_1 / if $n < 100' build/flow/final/hinnoya_chip.v"
+command = "make scan-capture"
+says = "scan_capture FAIL"
+needs = ["build/flow/final/hinnoya_chip.v", "build/flow/synth/hinnoya_chip.v"]
