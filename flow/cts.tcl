@@ -455,4 +455,4 @@ puts $report $enable_summary
 close $report
 
 save_stage cts
-write_verilog $build/cts.v
+write_verilog -remove_cells $bond_pad $build/cts.v
