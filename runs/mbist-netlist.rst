@@ -2,7 +2,7 @@ MBIST on the final netlist
 ==========================
 
 ``make mbist-netlist`` runs the March C- self-test on the final netlist of the layout built from commit
-db080a0 (``build/flow/final/hinnoya_chip.v``, taken from ``MBIST_NETLIST``). The netlist is simulated
+a68a579 (``build/flow/final/hinnoya_chip.v``, taken from ``MBIST_NETLIST``). The netlist is simulated
 from unknown register states with the kit's cell, pad and SRAM models and no timing, through the
 simulator wrapper. The harness of the directed cases starts the test over the ring while events flow
 at the port's peak, polls MBIST_STATUS until it reads done and then waits for the core to leave reset.
@@ -23,10 +23,11 @@ Run                             MBIST_STATUS       Expected            BIST acce
 ``mbist-netlist-stuck``         0x0200_0006        0x0200_0006         2,560 (bounds 640)        2.8 s
 ==============================  =================  ==================  ========================  =========
 
-Both runs passed. In each, every 256-word macro took 2,560 BIST accesses (1,280 reads) and the 64x64
-bounds table 640 (320 reads), which is March C- with 10 operations on each of 256 and 64 words.
-A_BIST_EN stood high for 2,564 core cycles at every macro: two cycles without access after it rises,
-the 2,560 accesses, and two more cycles without access while the last read is compared. No breach of the A_BIST_EN rule was
+Both runs passed, with the same figures as on the layout before it, built from commit db080a0. In
+each, every 256-word macro took 2,560 BIST accesses (1,280 reads) and the 64x64 bounds table 640 (320
+reads), which is March C- with 10 operations on each of 256 and 64 words. A_BIST_EN stood high for
+2,564 core cycles at every macro: two cycles without access after it rises, the 2,560 accesses, and
+two more cycles without access while the last read is compared. No breach of the A_BIST_EN rule was
 seen. The stuck run sets the fail bit of tracker table B (bit 25) alone, with done and any fail.
 From the log of the stuck run::
 
