@@ -24,25 +24,23 @@ module power_compare;
   end
 
 `ifdef FIND_WINDOWS
-  // bins of 256 core cycles, each taken as one kind by the message rate at the port and the event rate of the merge
+  // windows besides the bench's steady one, found in bins of 256 core cycles
   // the port peak is one message per 20 ns (93.4 a bin) and the merge retires one event every other cycle (128 a bin)
   localparam int BIN = 256;
   localparam int PEAK_MESSAGES = 84;
   localparam int FULL_EVENTS = 115;
   localparam int IDLE_MESSAGES = 5;
-  localparam int IDLE_EVENTS = 5;
-  localparam int KINDS = 4;
+  localparam int KINDS = 2;
   localparam int FEWEST_BINS = 2;
-  localparam int MOST_BINS = 8;
+  localparam int MOST_DRAIN_BINS = 8;
 
-  string kind_names [KINDS] = '{"peak_full", "peak", "fill", "drain"};
+  string kind_names [KINDS] = '{"port", "drain"};
   int messages;
   int events;
   int cycle;
   real bin_start;
-  int stretch_kind;
-  real stretch_start;
-  int stretch_bins;
+  real stretch_start [KINDS];
+  int stretch_bins [KINDS];
   real best_start [KINDS];
   int best_bins [KINDS];
 
@@ -62,10 +60,10 @@ module power_compare;
     events = 0;
     cycle = 0;
     bin_start = 0.0;
-    stretch_kind = -1;
-    stretch_bins = 0;
-    for (int k = 0; k < KINDS; k++)
+    for (int k = 0; k < KINDS; k++) begin
+      stretch_bins[k] = 0;
       best_bins[k] = 0;
+    end
   end
 
   always @(posedge bench.trace_clk) begin
@@ -74,32 +72,28 @@ module power_compare;
   end
 
   always @(posedge bench.clk) begin
-    int kind;
+    logic member [KINDS];
     if (merge_valid && !merge_pseudo)
       events++;
     cycle++;
     if (cycle == BIN) begin
-      kind = -1;
-      if (messages >= PEAK_MESSAGES && events >= FULL_EVENTS)
-        kind = 0;
-      else if (messages >= PEAK_MESSAGES && events > IDLE_EVENTS)
-        kind = 1;
-      else if (messages >= PEAK_MESSAGES)
-        kind = 2;
-      else if (messages <= IDLE_MESSAGES && events >= FULL_EVENTS)
-        kind = 3;
-      if (kind != stretch_kind) begin
-        stretch_kind = kind;
-        stretch_start = bin_start;
-        stretch_bins = 0;
-      end
-      stretch_bins++;
-      if (kind >= 0 && stretch_bins > best_bins[kind]) begin
-        best_bins[kind] = stretch_bins;
-        best_start[kind] = stretch_start;
+      member[0] = messages >= PEAK_MESSAGES;
+      member[1] = messages <= IDLE_MESSAGES && events >= FULL_EVENTS;
+      for (int k = 0; k < KINDS; k++) begin
+        if (!member[k]) begin
+          stretch_bins[k] = 0;
+        end else begin
+          if (stretch_bins[k] == 0)
+            stretch_start[k] = bin_start;
+          stretch_bins[k]++;
+          if (stretch_bins[k] > best_bins[k]) begin
+            best_bins[k] = stretch_bins[k];
+            best_start[k] = stretch_start[k];
+          end
+        end
       end
       if ($test$plusargs("bins"))
-        $display("bin %0.1f ns: %0d messages, %0d events, kind %0d", bin_start, messages, events, kind);
+        $display("bin %0.1f ns: %0d messages, %0d events", bin_start, messages, events);
       messages = 0;
       events = 0;
       cycle = 0;
@@ -107,14 +101,14 @@ module power_compare;
     end
   end
 
-  // the longest stretch of each kind, cut to its middle bins to keep the dumps short; one bin alone is a change of kind
+  // the port stretch is taken whole, whatever the merge does in it, and a drain is cut to its middle bins
   final begin
     for (int k = 0; k < KINDS; k++) begin
       if (best_bins[k] >= FEWEST_BINS) begin
         int skip;
         int taken;
         real length;
-        taken = best_bins[k] < MOST_BINS ? best_bins[k] : MOST_BINS;
+        taken = k == 0 || best_bins[k] < MOST_DRAIN_BINS ? best_bins[k] : MOST_DRAIN_BINS;
         skip = (best_bins[k] - taken) / 2;
         length = BIN * bench.clk_period;
         $display("WINDOW %s %0.1f %0.1f", kind_names[k], best_start[k] + skip * length, best_start[k] + (skip + taken) * length);

@@ -69,7 +69,8 @@ foreach window $windows {
     report_power
 }
 
-# the virus with the port at its peak and the merge at full rate, against every window of the workload
+# the virus's steady window against every window of the workload
+# its whole stretch at the port's peak, merge held or not, must also pass the workload's steady window
 puts ""
 puts "power at the typical corner, [expr {$parasitics eq "" ? "placement estimate" : $parasitics}]"
 puts [format "%-10s %-10s %10s %10s %13s %10s" run window from_us to_us annotated_pct power_mw]
@@ -80,19 +81,18 @@ foreach run [dict keys $results] {
             [dict get $coverage $run $kind] $power]
     }
 }
-if {![dict exists $results virus peak_full]} {
-    lappend failures "the virus run has no window with the port at its peak and the merge at full rate"
-} elseif {![dict exists $results workload peak]} {
-    lappend failures "the workload run has no window with the port at its peak"
-} else {
-    set virus [dict get $results virus peak_full]
-    dict for {kind power} [dict get $results workload] {
-        set margin [expr {100.0 * ($virus - $power) / $power}]
-        set result [expr {$virus > $power ? "pass" : "FAIL"}]
-        puts [format "virus peak_full %.2f mW against workload %s %.2f mW: %+.1f%% %s" $virus $kind $power $margin $result]
-        if {$result ne "pass"} {
-            lappend failures "the workload draws more in its $kind window"
-        }
+foreach {virus_kind workload_kind} {steady steady steady port steady drain port steady} {
+    if {![dict exists $results virus $virus_kind] || ![dict exists $results workload $workload_kind]} {
+        lappend failures "no $virus_kind window of the virus run or no $workload_kind window of the workload run"
+        continue
+    }
+    set virus [dict get $results virus $virus_kind]
+    set power [dict get $results workload $workload_kind]
+    set margin [expr {100.0 * ($virus - $power) / $power}]
+    set result [expr {$virus > $power ? "pass" : "FAIL"}]
+    puts [format "virus %s %.2f mW against workload %s %.2f mW: %+.1f%% %s" $virus_kind $virus $workload_kind $power $margin $result]
+    if {$result ne "pass"} {
+        lappend failures "the workload's $workload_kind window draws more than the virus's $virus_kind window"
     }
 }
 foreach failure $failures {
