@@ -169,3 +169,4 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/docs.mk
 include scripts/cases.mk
+include scripts/power.mk
