@@ -1,0 +1,89 @@
+IR maps of the virus and the sustained workload
+===============================================
+
+The static drop of VDD and VSS was mapped for the power virus and for the sustained workload, each
+over its steady window (see *Virus and workload power over their steady windows*), on the routed
+layout of commit a68a579, whose ECO stage closed with 0.280 ns of setup slack, 0.144 ns of hold slack
+and no limit violation. ``make -j2 ir-maps IR_LAYOUT=DIR`` ran sign-off's power and IR checks once for
+each run, on a copy of that layout's final DEF (sha256 d5c58aa76f7b11e3), in 8 minutes on four threads
+each, and ``scripts/ir_map.py`` then drew the maps from the IR check's voltage tables in 12 seconds.
+Each pin of the voltage table falls into a 10 um bin, each bin shows its worst pin, and all four maps
+share one colour scale.
+
+Results
+-------
+
+The specification's limit of 2% holds at 1.25 times the virus power, so at the virus power itself a
+rail may drop 1.6% of 1.2 V, 19.2 mV. Both runs are judged against that figure.
+
+==========  ====  =========  =========  ======  =================  ===========  =========================
+Run         Net   Power      Worst      Worst   Worst point (um)   Margin       Map
+                  (mW)       (mV)       (%)                        (mV)
+==========  ====  =========  =========  ======  =================  ===========  =========================
+virus       VDD   92.13      7.66       0.638   1970, 2075         11.54        doc/ir_vdd_virus.png
+virus       VSS   92.13      4.51       0.376   1889, 1338         14.69        doc/ir_vss_virus.png
+workload    VDD   78.14      7.07       0.589   1942, 2075         12.13        doc/ir_vdd_workload.png
+workload    VSS   78.14      4.05       0.337   1222, 1965         15.15        doc/ir_vss_workload.png
+==========  ====  =========  =========  ======  =================  ===========  =========================
+
+The worst drop, on VDD in the virus window, uses 40% of the limit. Scaled to 1.25 times the virus
+power it would be 9.6 mV (0.80%) against the specification's 2%. The check's own items in the virus
+run give the same worst figures::
+
+    PASS  ir           2 of 2 items passed, 478 s
+    VDD  0.63825 % (at most 1.6), 7.66 mV at rebuffer11831 (1963.17, 2075.39)
+    VSS  0.37617 % (at most 1.6), 4.51 mV at clkbuf_7_52__f__00792_ (1884.44, 1337.82)
+
+In both runs the VDD drop is worst just outside the south-west corner of the reserved north-east
+corner. The keep-out is clear of Metal1 to Metal5, so the grid cannot come down inside it, and the
+rows that end at its west edge draw their current from one side only. The VSS drop stays below
+4.6 mV everywhere.
+
+.. image:: ../doc/ir_vdd_virus.png
+
+Pad currents at virus power
+---------------------------
+
+A pad's current is the sum of the currents in the grid segments that cross the outline of its pad cell
+extended out to the die edge, so that the bond pad is inside it. The six pads of each net agree within
+0.5% with the load current that the IR check feeds, 66.58 mA (79.9 mW of core power at 1.2 V). The
+pads' own 12.1 mW is left out by the check.
+
+================  ===========  ================  ===========
+VDD pad           Current      VSS pad           Current
+                  (mA)                           (mA)
+================  ===========  ================  ===========
+u_pad_vdd_west0   25.38        u_pad_vss_west0   25.24
+u_pad_vdd_east0   11.83        u_pad_vss_east0   18.88
+u_pad_vdd_east1   18.94        u_pad_vss_east1   16.89
+u_pad_vdd_north0  4.72         u_pad_vss_north0  3.26
+u_pad_vdd_south0  4.34         u_pad_vss_south0  2.52
+u_pad_vdd_south1  1.45         u_pad_vss_south1  0.07
+Sum               66.65        Sum               66.86
+================  ===========  ================  ===========
+
+The west pair carries 38% of the current, because the merge stands against the west edge, which has
+only one supply pair. The second south pair carries the least, 1.45 mA on VDD and 0.07 mA on VSS.
+
+Checks of the script
+--------------------
+
+``scripts/ir_map.py`` was seen to fail on each of these inputs, with exit code 1, all taken from the
+virus run on the layout of commit 47b5389:
+
+* a VDD current table cut to its first 450,000 rows: the pads carried 0.00 mA against 67.08 mA
+* one pin's voltage in the VDD table lowered to 1.15 V: the worst pin (50.0 mV) differed from the
+  solver's report (7.51 mV), and the drop exceeded the limit
+* a run folder without ``ir/VSS.log``
+* a limit of 0.5% instead of 1.6%
+* ``--highest workload``, since the workload draws less than the virus
+
+On the first layout with placed bond pads, before the pad outline was extended to the die edge, the
+current check failed with the pads carrying 75.0 mA against 66.6 mA, because the current that loops
+through each bond pad crossed the pad's outline twice.
+
+Not checked
+-----------
+
+The drop is static and rests on the SRAMs' typical Liberty only, so it is an estimate. Dynamic drop,
+current density and the I/O supplies (IOVDD and IOVSS) were not analysed.
