@@ -119,8 +119,11 @@ image: place
 	klayout -zz -rd def_path=$(BUILD)/place.def -rd image_path=doc/layout_placed.png -rd width=800 \
 		-r scripts/layout_image.py
 
-# the routed layout for the README: Metal3 and Metal4 wires and the memories' obstructions
+# the routed layout for the README: the floorplan from the instances' outlines, and the Metal3 and Metal4 wires
+# with the memories' obstructions
 picture: $(FINAL).gds
+	klayout -zz -rd def_path=$(FINAL).def -rd image_path=doc/floorplan.png -rd width=640 \
+		-r scripts/floorplan_image.py
 	klayout -zz -rd def_path=$(FINAL).def -rd image_path=doc/layout.png -rd width=640 \
 		-rd "layers=Metal3 Metal4 Metal4.OBS" -r scripts/layout_image.py
 
