@@ -105,10 +105,29 @@ ps between the port and the pad's output (0.2265 to 0.2537 ns at the slow
 corner), while the pad cell's own delay moves by 2 ps over its whole slew
 range. The view's setup table does not follow: for ``ring_in`` it gives 0.8425
 ns both at no slew and at 0.24 ns on clock and data, where the timer gives
-0.8425 and 0.8696 ns, so the view writer leaves that growth out. OpenSTA on
-the same DEF and SPEF gives the timer's delays to within 0.3% on the
-``ring_out`` path. This stays open: the setup arcs of the views are up to 29
-ps optimistic for a driver with 0.3 ns of slew, and exact for an ideal one.
+0.8425 and 0.8696 ns, so the view writer leaves that growth out. This stays
+open: against the router's timer the setup arcs of the views are up to 29 ps
+optimistic for a driver with 0.3 ns of slew, and exact for an ideal one.
+
+The same check was run once more with OpenSTA, which sign-off uses, on the
+final DEF and the same SPEF (a copy of the check script that reads the DEF,
+not kept). OpenSTA does not let the port wire's delay grow with the slew
+(0.2266 and 0.2267 ns at ``ring_in``), and agrees with the views' setup arcs,
+but its clock tree latencies differ from the router's timer by up to 21 ps,
+which shows in the views' hold and delay arcs. The views thus follow the
+router's timer on hold and delays and OpenSTA on setup, and stand within 30 ps
+of either.
+
+====================  =======  =======  =======  =======
+View against          Corner   Setup    Hold     Delay
+====================  =======  =======  =======  =======
+router's timer        slow     29.4 ps  0.0 ps   8.5 ps
+router's timer        typical  27.5 ps  2.3 ps   10.6 ps
+router's timer        fast     25.2 ps  0.1 ps   9.6 ps
+OpenSTA on the DEF    slow     2.2 ps   20.7 ps  26.6 ps
+OpenSTA on the DEF    typical  2.0 ps   17.4 ps  24.1 ps
+OpenSTA on the DEF    fast     0.8 ps   7.7 ps   15.0 ps
+====================  =======  =======  =======  =======
 
 ====================================  =======  =======  =======
 Worst driven setup difference         slow     typical  fast
