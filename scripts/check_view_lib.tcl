@@ -21,7 +21,7 @@ read_liberty $platform/lib/sg13g2_io_$pad_corner.lib
 foreach master $macro_masters {
     read_liberty $platform/lib/${master}_$memory_corner.lib
 }
-read_db $final.odb
+read_def $final.def
 
 # the functional view's constraints without the board's driving cells, as the view was written
 set source [open $::env(VIEW_SDC)]

@@ -2,6 +2,7 @@ VIEW_CHECKS ?= build/views/checks
 VIEW_DEF ?= $(VIEW_FINAL).def
 VIEW_LEF ?= $(VIEWS)/hinnoya_chip.lef
 VIEW_SLEW ?= 0.3
+VIEW_TIMER ?= $(PNR)
 
 .PHONY: view-checks view-lef view-lib view-sdc
 
@@ -17,7 +18,8 @@ view-checks:
 view-lef:
 	@python3 scripts/check_view_lef.py $(VIEW_LEF) $(VIEW_DEF)
 
-# each corner's timing view against the timer on the final database with that corner's extracted wires
+# each corner's timing view against the timer on the final layout with that corner's extracted wires
+# VIEW_TIMER="$(CHECK_STA)" runs the same comparison in sign-off's timer
 view-lib:
 	@mkdir -p $(VIEW_CHECKS)
 	@failed=0; \
@@ -25,7 +27,7 @@ view-lib:
 		case $$corner in slow*) suffix=_slow ;; fast*) suffix=_fast ;; *) suffix= ;; esac; \
 		VIEW_FINAL=$(VIEW_FINAL) VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_FINAL)$$suffix.spef VIEW_SLEW=$(VIEW_SLEW) \
 			VIEW_SDC=$(VIEWS)/hinnoya_chip_func.sdc VIEW_TIMES=$(VIEW_CHECKS)/times_$$corner.txt \
-			$(PNR) scripts/check_view_lib.tcl > $(VIEW_CHECKS)/times_$$corner.log 2>&1 \
+			$(VIEW_TIMER) scripts/check_view_lib.tcl > $(VIEW_CHECKS)/times_$$corner.log 2>&1 \
 			|| { tail -5 $(VIEW_CHECKS)/times_$$corner.log; echo "view_lib FAIL: the timer stopped at $$corner"; failed=1; continue; }; \
 		python3 scripts/check_view_lib.py $(VIEWS)/hinnoya_chip_$$corner.lib \
 			$(VIEW_CHECKS)/times_$$corner.txt $$corner || failed=1; \

@@ -167,7 +167,7 @@ name = "view_lib_fast_from_slow"
 build = "cp build/flow/views/hinnoya_chip_slow_1p08V_125C.lib build/flow/views/hinnoya_chip_fast_1p32V_m40C.lib"
 command = "make view-lib VIEW_CORNERS=fast_1p32V_m40C VIEW_SLEW=0"
 says = "view_lib FAIL"
-needs = ["build/flow/final/hinnoya_chip.odb", "build/flow/final/hinnoya_chip_fast.spef"]
+needs = ["build/flow/final/hinnoya_chip.def", "build/flow/final/hinnoya_chip_fast.spef"]
 
 [[fault]]
 name = "view_sdc_multicycle_lost"
