@@ -43,8 +43,8 @@ Checks
 ------
 
 ``make view-checks`` runs the three checks below on the final layout and the
-built views. Each takes the layout through ``VIEW_FINAL`` and the views
-through ``VIEWS``.
+built views, with the router's timer. Each takes the layout through
+``VIEW_FINAL`` and the views through ``VIEWS``.
 
 ============  ================================================================  ==========
 Target        Compared against the layout                                       Run time
@@ -52,7 +52,7 @@ Target        Compared against the layout                                       
 ``view-lef``  die size, and every pin's name, direction, use, layers and        0.3 s
               shapes against the DEF, exactly
 ``view-lib``  every setup, hold and clock-to-output arc of each corner's view   about 2 min
-              against the timer on the final database with that corner's
+              against the timer on the final DEF with that corner's
               extracted wires, both ways (no arc without a timed path and no
               path without an arc), and each value within 0.5% or 5 ps
 ``view-sdc``  each mode's view and the signed-off file, both read by the timer  6 s
@@ -110,13 +110,13 @@ open: against the router's timer the setup arcs of the views are up to 29 ps
 optimistic for a driver with 0.3 ns of slew, and exact for an ideal one.
 
 The same check was run once more with OpenSTA, which sign-off uses, on the
-final DEF and the same SPEF (a copy of the check script that reads the DEF,
-not kept). OpenSTA does not let the port wire's delay grow with the slew
-(0.2266 and 0.2267 ns at ``ring_in``), and agrees with the views' setup arcs,
-but its clock tree latencies differ from the router's timer by up to 21 ps,
-which shows in the views' hold and delay arcs. The views thus follow the
-router's timer on hold and delays and OpenSTA on setup, and stand within 30 ps
-of either.
+final DEF and the same SPEF (``make view-lib VIEW_TIMER='$(CHECK_STA)'``).
+OpenSTA does not let the port wire's delay grow with the slew (0.2266 and
+0.2267 ns at ``ring_in``), and agrees with the views' setup arcs, but its
+clock tree latencies differ from the router's timer by up to 21 ps, which
+shows in the views' hold and delay arcs. The views thus follow the router's
+timer on hold and delays and OpenSTA on setup, and stand within 30 ps of
+either.
 
 ====================  =======  =======  =======  =======
 View against          Corner   Setup    Hold     Delay
@@ -150,7 +150,7 @@ Faults
 
 Each check was seen to fail on a damaged view, through the ``[[fault]]``
 entries of the sign-off configuration
-(``signoff run signoff/hinnoya.toml --only faults``, 8 of 8 passed in 88 s):
+(``signoff run signoff/hinnoya.toml --only faults``, 8 of 8 passed in 91 s):
 
 ============================  ========================================  ================================================
 Fault                         Damage                                    What the check printed
