@@ -13,7 +13,7 @@ its design in the Hinnoya-RTA specification. These notes give what the package,
 the board and the tester need.
 
 Figures in these notes come from the runs named with them. Most come from the
-second whole sign-off run, on the layout of commit 47b5389. The design is not
+third whole sign-off run, on the layout of commit a68a579. The design is not
 signed off yet, and the open items stand in the project's pending list.
 
 Die and pads
@@ -93,16 +93,14 @@ while that edge has only one supply pair.
 
 Note the following limits of these figures:
 
-* They rest on the average power of the whole virus run, 61.4 mW at the
-  typical corner, which includes configuration and drain phases. Over matched
-  windows the virus run draws 92.4 mW and the sustained workload 81.2 mW
-  (``make power-compare``, layout of commit 47b5389), so the pad currents in
-  the virus run's busiest window are higher than the table gives. Sign-off
-  does not take that window yet, and this stays open.
+* They rest on the virus run's steady window, in which the port runs at its
+  peak and the merge at its full rate, 92.1 mW at the typical corner. The
+  sustained workload draws 78.1 mW over its own steady window
+  (runs/ir-maps.rst).
 * The SRAM power comes from their typical Liberty only, so the currents are
   estimates.
-* Neither the current that the pads draw for themselves (9.0 mW in that run)
-  nor the IOVDD and IOVSS pads are analysed.
+* Neither the current that the pads draw for themselves nor the IOVDD and
+  IOVSS pads are analysed.
 
 The specification's limit of 1.6% applies at the virus power itself, because
 its target of 2% holds at 1.25 times that power.
@@ -161,9 +159,13 @@ on every clk cycle, so it overflows only if clk stops or runs far below its
 rate while trace messages arrive. The reset length below holds for a ring_clk
 down to 18.75 MHz.
 
-The clock tree reaches every register within 2.78 ns of the clk pin at the
-slow corner, and the trig_clk divider within 3.37 ns, with a skew of
-0.437 ns (``make clock-report`` on the layout of commit 47b5389).
+The clock tree reaches every sink, at the edge that acts on it, within
+2.84 ns of the clk pin at the slow corner, with a skew of 0.43 ns over the
+three modes. Its sinks are every register and latch, both clock pins of every
+SRAM, and the trig_clk divider (``make clock-report`` on the layout of commit
+a68a579). The figures rest on sign-off's extraction, which counts the pad's
+Liberty capacitance at each clock pin. An estimated 0.2 pF of bond pad plate
+adds about 0.07 ns to the insertion and 0.02 ns to the skew.
 
 Forwarded trigger clock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,17 +179,17 @@ consecutive periods keep the pin high. trig_clk runs from the release of rst_n,
 and trig_out is low during every core reset.
 
 At the pins, trig_out must be valid 6.5 ns before the rising edge of trig_clk
-and held 0 ns after it, into 10 pF on every pin. The second whole sign-off run
-meets this with at least 4.139 ns of setup slack (trig_out[2], slow corner)
-and 1.419 ns of hold slack (trig_out[7], slow corner), in the func and mbist
+and held 0 ns after it, into 10 pF on every pin. The third whole sign-off run
+meets this with at least 4.091 ns of setup slack (trig_out[7], slow corner)
+and 1.965 ns of hold slack (trig_out[0], slow corner), in the func and mbist
 modes at all three corners. The board therefore sees trig_out settled at least
-10.6 ns before the trig_clk edge and held at least 1.4 ns after it, less
+10.5 ns before the trig_clk edge and held at least 1.9 ns after it, less
 the skew between its own traces.
 
 A finish that breaks a bound raises its pin within 175 ns of the trace_clk edge
 that samples its second beat (the Hinnoya-RTA interface, section Trigger
 port). The bench run +test=trigger_latency measured 154 ns on the RTL in the
-second whole sign-off run.
+third whole sign-off run.
 
 Board timing
 ------------
@@ -202,7 +204,7 @@ limit of about 2 pF, but their delay tables reach 15 pF, and sign-off holds the
 
 Budgets are at the pins and counted from the rising edge of the reference
 clock. The slacks are the worst over the func and mbist modes (scan mode for
-the scan rows) at the slow, typical and fast corners of the second whole
+the scan rows) at the slow, typical and fast corners of the third whole
 sign-off run.
 
 .. list-table::
@@ -217,33 +219,33 @@ sign-off run.
    * - trace_ctl, trace_data
      - trace_clk
      - Change 1.0 to 4.5 ns after the edge
-     - 3.405 (slow)
-     - 1.092 (fast)
+     - 3.315 (slow)
+     - 1.117 (fast)
    * - ring_in, ring_in_frame
      - ring_clk
      - Change 2 to 16 ns after the edge
-     - 22.217 (slow)
-     - 1.904 (fast)
+     - 21.950 (slow)
+     - 2.041 (fast)
    * - ring_out, ring_out_frame
      - ring_clk
      - Valid 20 ns before the next edge, held 0 ns
-     - 12.722 (slow)
-     - 2.257 (fast)
+     - 12.716 (slow)
+     - 2.293 (fast)
    * - trig_out
      - trig_clk
      - Valid 6.5 ns before the edge, held 0 ns
-     - 4.139 (slow)
-     - 1.419 (slow)
+     - 4.091 (slow)
+     - 1.965 (slow)
    * - scan_in (scan mode)
      - clk at 40 ns
      - Change 2 to 16 ns after the edge
-     - 4.119 (fast)
-     - 1.051 (slow)
+     - 3.928 (fast)
+     - 1.093 (slow)
    * - scan_out (scan mode)
      - clk at 40 ns
      - Valid 20 ns before the next edge, held 0 ns
-     - 11.298 (slow)
-     - 2.807 (fast)
+     - 11.084 (slow)
+     - 2.871 (fast)
 
 The remaining pins have no board timing. rst_n is asynchronous and meets only
 reset synchronizers, whose inputs are bounded to one core period. test_mode is
@@ -288,7 +290,7 @@ Resets.
 
 The bench runs +test=resets and +test=reset_min apply each reset alone, in
 mid-traffic and at its minimum length, and pass on the RTL and on the
-synthesized netlist in the second whole sign-off run.
+synthesized netlist in the third whole sign-off run.
 
 Test modes
 ----------
@@ -318,8 +320,9 @@ Scan
 ~~~~
 
 The chip holds four scan chains, from scan_in[n] to scan_out[n], balanced to
-within one flop. On the layout of commit 47b5389 each chain holds 1,636 flops
-(``make scan-shift``). A chain that passes from one clock tree to another does
+within one flop. On the layout of commit a68a579 each chain holds 1,636 flops
+(``make scan-shift``) and ends on a register with a reset, so that scan_out is
+known after reset in functional mode. A chain that passes from one clock tree to another does
 so through a lockup latch.
 
 The tester enters scan mode by holding test_mode at 1 for the whole test,
@@ -330,7 +333,11 @@ valid 20 ns before the next. The scan constraints hold scan_en at 1, so
 sign-off times the shift only.
 
 ``make scan-shift`` shifts a pattern through every chain of the final netlist
-in the simulator and checks it at scan_out. No ATPG patterns are delivered.
+in the simulator and checks it at scan_out. ``make scan-capture`` loads a
+pattern at 25 MHz, captures once and unloads, and compares the unloaded bits
+with the synthesized netlist loaded with the same state and clocked once
+(runs/scan-netlist.rst). No ATPG patterns are delivered, and no fault coverage
+is given.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -352,8 +359,10 @@ the bounds included, and the monitor table is cleared, so both must be written
 again before monitoring resumes.
 
 The bench run +test=mbist starts the test and reads its result over the ring,
-and it passes in the second whole sign-off run. It shows a passing test only, because no macro fault can be
-injected from the pins.
+and it passes in the third whole sign-off run. ``make case-mbist-fault`` places
+a stuck cell in each macro in turn in the RTL, and ``make mbist-netlist`` places
+one in tracker table B of the final netlist. Each reports exactly that macro as
+failed (runs/cases.rst, runs/mbist-netlist.rst).
 
 Reserved corner
 ---------------
@@ -370,9 +379,14 @@ that no cell, row or supply shape on Metal1 to Metal5 lies in the corner.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off set from the final layout. The set is the
-one below. Where a view has no check of
-its own yet, this section will name its check once it is written.
+``make views`` builds the hand-off set from the final layout into
+build/flow/views, and ``make view-checks`` compares the abstract, the timing
+views and the constraints with the layout (runs/views.rst). Each timing view
+is written in a session of its own with one corner loaded, from the
+functional constraints with the board's driving cell left out, so the user
+adds its own driver. The views put the wire and bond pad of each port's net
+into the pin's capacitance (2.08 pF on inputs and 1.84 pF on outputs on the
+layout of commit a68a579), so a user adds it to the board load.
 
 .. list-table::
    :header-rows: 1
@@ -381,28 +395,39 @@ its own yet, this section will name its check once it is written.
    * - View
      - Contents
      - Checked by
-   * - GDS
+   * - GDS (hinnoya_chip.gds)
      - The routed chip with the kit's cells, pads, bond pads and SRAM
        layouts, seal ring and metal fill
-     - Sign-off DRC and LVS. In the second whole run LVS was clean and DRC
-       found 943 markers of the kit's recommended pad exit-metal rule
-       (Pad.fR), which stay open.
-   * - Abstract LEF
-     - Outline, pins and obstructions of the chip
-     - Not yet checked
-   * - Liberty, slow, typical and fast
-     - Timing view of the chip at each sign-off corner
-     - Not yet checked
-   * - Netlist
-     - Final netlist after the ECO stage
+     - Sign-off DRC and LVS, both clean in the third whole run
+   * - Abstract LEF (hinnoya_chip.lef)
+     - Die size, every pin's shapes, obstructions
+     - ``make view-lef``: die size and every pin's name, direction, use,
+       layers and shapes equal the DEF. Obstructions are not checked.
+   * - Liberty at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+     - Timing view of the chip at each sign-off corner, with the 5% derates
+       in its setup and hold arcs
+     - ``make view-lib``: every setup, hold and clock-to-output arc against
+       the router's timer on the final DEF with that corner's wires, within
+       0.5% or 5 ps. With no input slew every arc agrees within 11 ps. With
+       0.3 ns of input slew 74 of 404 setup values ask 25 to 29 ps less than
+       that timer, which stays open. OpenSTA agrees with the setup arcs
+       within 2 ps.
+   * - Netlist (hinnoya_chip.v)
+     - Final netlist after the ECO stage, without the bond pads
      - Sign-off's equivalence check against the synthesized netlist, with
-       scan_en at 0 and scan_out left out, and ``make scan-shift``
-   * - SPEF, slow, typical and fast
+       scan_en at 0 and scan_out left out, ``make scan-shift``,
+       ``make scan-capture`` and ``make mbist-netlist``
+   * - SPEF at the three corners
      - Extracted wires of the final layout. The slow and fast files scale the
        extracted capacitance by 1.12 and 0.88.
-     - Not yet checked
-   * - SDC, func, scan and mbist
-     - Constraints of each mode with the sourced files written in place and
-       the clocks propagated
-     - The source constraints pass sign-off's sdc, constrained and exceptions
-       checks. The written copies are not yet checked.
+     - Copies of the flow's extraction, not compared
+   * - SDC for func, scan and mbist
+     - The signed-off constraints of each mode with the sourced files written
+       in place and the clocks propagated
+     - ``make view-sdc``: clocks, port delays, loads, drivers, case analysis,
+       exceptions and derates equal those of the signed-off file, read back by
+       the timer
+
+Each check was seen to fail once on a damaged view (a moved pin, the slow view
+copied over the fast one, a lost multicycle path), through sign-off's faults
+check.

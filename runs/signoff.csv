@@ -1,5 +1,7 @@
 name,figure,value
 hinnoya,bench_merge_cycles_per_event,2
+hinnoya,bench_steady_from_ns,582283
+hinnoya,bench_steady_to_ns,607806
 hinnoya,bench_trigger_latency_ns,154.03
 hinnoya,bench_workload_dropped,0
 hinnoya,cell_area_um2,786141
@@ -11,7 +13,7 @@ hinnoya,hold_slack_ns,0.139442
 hinnoya,max_delays_ns,7.299
 hinnoya,multicycles,3
 hinnoya,period_ns,7.299
-hinnoya,power_mw,61.3725
+hinnoya,power_mw,92.1263
 hinnoya,setup_slack_ns,0.399451
 hinnoya,synth_cells,33441
 hinnoya,timed_endpoints,53508

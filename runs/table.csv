@@ -18,3 +18,8 @@ route-final,detailed route,-0.015,-0.015,0.025,0.9% of die above detailed-route 
 eco-final,eco,0.356,0.000,0.140,,0,786141,sign-off setup 0.399 and hold 0.139 ns; slack and electrical pass; hold buffers 2.4% of cell area
 gds-final,gds,,,,,,,bond pads; seal ring; fill densities in the kit's ranges with Metal2 at 39.6%
 gds-drc-fixes,gds,0.399,,0.139,,943,786141,sign-off drc on the final GDS; only the recommended Pad.fR exit-metal markers of the flattened bond pads remain
+clock-skew-before,route,-0.364,-1.186,0.039,,486,,placement of da9f31d with the previous clock stage; clk skew 1.067 ns routed; router markers are bond pad shorts
+clock-skew-after,route,-0.023,-0.041,0.035,,486,,same placement with falling-edge sinks moved up the tree; clk skew 0.427 func and 0.453 scan routed; sign-off clock_skew_ns 0.450
+bond-pads-route,detailed route,-0.707,,0.043,,0,,layout of a68a579; bond pads on their pads' nets; 0 router markers; two histogram write-data paths left to the ECO
+bond-pads-eco,eco,0.280,0.000,0.144,,0,791140,scan_en tree repaired with its strap free; 0 limit violations
+signoff-third,sign-off,0.347,,0.142,,0,791140,30 of 31 checks pass; record failed on the new power window and was renewed; DRC clean

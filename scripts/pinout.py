@@ -188,6 +188,13 @@ def reserved_region(layout):
     return found[0]
 
 
+def out_to_edge(box, edge, die):
+    reach = list(box)
+    side = {"west": 0, "south": 1, "east": 2, "north": 3}[edge]
+    reach[side] = die[side]
+    return reach
+
+
 def pad_currents(run, net, pads, core_milliamps):
     path = os.path.join(run, "ir", net + ".current.csv")
     if not os.path.exists(path):
@@ -252,7 +259,9 @@ def supply_rows(run, sizes, pad_lists):
     result = {"power": power, "pad_power": pad_power, "volts": volts, "core_milliamps": core_milliamps,
               "status": checks["ir"].get("status"), "nets": {}}
     for net in CORE_NETS:
-        pads = {name: row["box"] for name, row in rows.items() if row["port"] == net}
+        # each footprint runs out to the die edge, so that current through the bond pad and back is not counted twice
+        pads = {name: out_to_edge(row["box"], row["edge"], layout["die"]) for name, row in rows.items()
+                if row["port"] == net}
         if not pads:
             fail("the run's layout has no %s pad" % net)
         currents, segments = pad_currents(run, net, pads, core_milliamps)
