@@ -88,7 +88,8 @@ First review
      - serious
      - The 64x64's BIST requests and comparator are gated by address bits
        7:6 being zero.
-     - +test=mbist on the RTL, and on the final netlist at sign-off
+     - +test=mbist on the RTL, and on the final netlist at sign-off,
+       make mbist-netlist
    * - 8
      - The 600 um queue band holds a 596.48 um macro with 1.76 um to spare on
        a side, the table band needs 824 um against 790, and with only halos
@@ -286,8 +287,8 @@ been reviewed separately.
      - serious
      - The queue is full at 256 events, or at 255 with a write held in the
        demux register.
-     - make model (cycle level). Not covered at the chip ports, where the
-       synchronizer's timing cannot be forced.
+     - make model (cycle level), make case-queue-full-race (a synchronizer
+       model that resolves a cycle early or late)
    * - 27
      - Core 0 sends a sync at T and falls silent while the others run on.
        After 2^32 ticks its old last_seen looks recent, the minimum rule
