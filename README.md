@@ -8,78 +8,96 @@ checks per-task bounds, logs violations and pulses eight trigger pins. A serial 
 it, and a March C- self-test reaches all 14 SRAM macros. The chip is one flat level in IHP SG13G2 with its
 own ring of 81 pads, and its core clock runs at 137 MHz.
 
-![Routed chip, Metal3 and Metal4](doc/layout.png)
+![Floorplan: SRAM strips (orange), logic (green), pads (blue), bond pads (brown), clock channel (grey), reserved corner (red)](doc/floorplan.png)
+
+The picture shows the routed layout: the eight event queues in the west stack and the six tables in the
+east stack, the vertical clock channel between them, the merge band by the west edge, and the 300 um
+corner at the north-east of the core that is kept clear for the next revision's monitor. The wires of
+Metal3 and Metal4 are in [doc/layout.png](doc/layout.png) and the IR drop maps in doc/ir_*.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the behaviour at the pins and registers is
-[doc/interface.rst](doc/interface.rst), the review findings are in
+[doc/interface.rst](doc/interface.rst), the notes for package, board and tester are
+[doc/integration.rst](doc/integration.rst), the review findings are in
 [doc/design_review.rst](doc/design_review.rst) and the ordering model's results in
 [doc/model.rst](doc/model.rst).
 
 ## Status
 
-The design is **not signed off**. The routed, filled chip with its seal ring passed 28 of the
-sign-off command's 29 checks in its second whole run, in all three modes (func, scan, mbist) at the
-slow, typical and fast corners; DRC fails on one recommended rule at the bond pads. The design is one
-flat level, so its timing is flat timing.
+The design is **not signed off**. The figures below come from the third whole sign-off run
+(runs/signoff-third.rst) on the layout built from commit a68a579, and from `make own-checks` on the same
+layout. That run passed 30 of 31 checks in all three modes (func, scan, mbist) at the slow, typical and
+fast corners, DRC and LVS included; the one failure was the record of figures, which moved with the new
+power window and was renewed.
 
-Closed: timing in every mode and corner with extracted parasitics and 5% OCV, clock insertion and skew,
-hold-buffer area, IR drop, LVS, routing, antennas, the power grid, equivalence and RTL-to-netlist
-comparison, crossings, gate simulation of every bench run, coverage, mutants, throughput and the
-virus-over-workload power comparison.
+Closed: timing in every mode and corner with extracted parasitics and 5% OCV, clock insertion and skew
+over every sink, hold-buffer area, IR drop over the virus run's steady window, the virus drawing more
+than the sustained workload in sign-off's own power check, DRC with the kit's bond pad cell, LVS,
+routing, antennas, the power grid, equivalence and RTL-to-netlist comparison, crossings, gate simulation
+of every bench run, coverage, mutants, throughput, outputs known after reset, scan shift and capture
+and MBIST on the final netlist, and the four behaviours that no run at the pins can raise (queue-full
+race, an MBIST fail, FIFO_LOST, PARITY_ERRORS), each in a directed simulation (`make cases`,
+runs/cases.rst).
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- DRC: 943 markers of the kit's recommended 7 um pad exit metal (Pad.fR), because the bond pads are
-  added to the GDS as flat shapes; they are to be placed in the database instead.
-- The reset check (`make xprop-reset`): scan_out[0] stays unknown after reset in functional mode,
-  because scan chain 0 ends on a head window register that has no reset.
-- Four behaviours that no run at the pins can raise: the queue-full race that the ordering model
-  found, a macro fault for MBIST, the FIFO-lost counter and a parity error. The models and a faulty
-  copy of the kit's SRAM model outside the repository cover the first two.
-- The IR activity is taken from the whole virus run, not from its peak window (see below).
-- Four mutants survive that no test at the pins reaches: an MBIST settle count one cycle shorter (the
-  test length is not specified), a fail compare stuck at 0 (needs a faulty macro), and two pulse
-  registers without reset that reload on the first clock of a reset.
+- The hand-off timing views (`make view-lib`): with 0.3 ns of slew at an input, 74 of 404 setup values
+  ask 25 to 29 ps less than the router's timer, which lets the delay of a port's wire grow with the
+  slew now that the bond pad's plates hang on that net. With no input slew every arc agrees within
+  11 ps, and OpenSTA agrees with the setup arcs within 2 ps (runs/views.rst).
 
-RTL freeze is declared at commit d3f21e2. Later RTL changes need a reason from a report, a review or a
-failing test. At freeze the routed layout holds 0.786 mm2 of standard cells and 1.083 mm2 of macros,
-which at 53% utilization give the 1,905.12 um square core of the first floorplan and a 2,645.12 um die
-(derived in the specification, section Floorplan).
+Weaknesses that stay listed:
+
+- Four mutants survive the sign-off mutants check, which runs the bench only. The MBIST fail compare
+  stuck at 0 is caught by `make case-mbist-fault`. An MBIST settle count one cycle shorter still meets
+  the macro's A_BIST_EN rule and ends the test one cycle earlier, which neither the specification's
+  lower bound of 2,560 cycles nor the ring can resolve. Two pulse registers without reset reload on the
+  first clock of a reset.
+- The flow's own extraction counts the pad's and the bond pad's pin plates on every port net (1.64 pF
+  on clk against sign-off's 0.24 pF), so `make clock-report` reads sign-off's extraction. With an
+  estimated 0.2 pF of bond pad at each clock pin it reads 2.91 ns of insertion and 0.45 ns of skew.
+- Power and IR rest on the SRAMs' typical Liberty only, so they are estimates; glitch power, the pads'
+  own current and the I/O supply are not analysed.
+- The directed cases run on the RTL only, and their SRAM and synchronizer models take the place of the
+  originals because the simulator keeps the last of two module definitions.
+
+RTL freeze is declared at commit d3f21e2, and the RTL has not changed since. At freeze the routed layout
+held 0.786 mm2 of standard cells and 1.083 mm2 of macros, which at 53% utilization give the 1,905.12 um
+square core and a 2,645.12 um die (derived in the specification, section Floorplan).
 
 ## Targets and results
 
-Figures come from the second whole sign-off run (runs/signoff-second.rst) and from `make own-checks`,
-both on the layout built from commit 47b5389; the bench figures also from commit b9c099f.
-
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at 1.08 V 125 C | 137 MHz, 0.22 ns uncertainty | +0.399 ns worst slack (func, mbist) | sign-off slack |
-| Hold, fast and slow corners | 50 ps uncertainty | +0.139 ns worst slack (fast); scan +0.367 ns at slow | sign-off slack |
-| Trace, ring and trigger port budgets | 4.5/1.0, 16/2 and 20, 6.5 ns into 10 pF | met in every mode | sign-off slack, sdc |
-| Scan shift at 25 MHz, four chains | balanced within one flop | 4 x 1,636 flops, shift passes | sign-off slack, `make scan-shift` |
-| Clock insertion from the clk pad | 3.5 ns | 2.78 ns (3.37 ns at the falling-edge trig_clk divider) | `make clock-report` |
-| Clock skew | 0.6 ns | 0.437 ns | `make clock-report` |
-| Utilization, core less the reserved corner | 53% | 52.8% (51.5% over the whole core) | sign-off placement, specification |
-| Static IR drop at virus power | 1.6% (2% at 1.25 times) | 0.489% (5.9 mV) | sign-off ir |
-| Hold buffers | under 10% of cell area | 2.42% | `make hold-buffers` |
-| Virus power over sustained workload | larger | 92.4 mW against 81.2 mW (drain), 78.4 mW (peak) | `make power-compare` |
+| Core clock, setup at 1.08 V 125 C | 137 MHz, 0.22 ns uncertainty | +0.347 ns worst slack (func, mbist) | sign-off slack |
+| Hold, fast and slow corners | 50 ps uncertainty | +0.142 ns worst slack (fast, every mode) | sign-off slack |
+| Trace port, forwarded 100 MHz | 4.5 ns max, 1.0 ns min input delay | +3.315 ns setup, +1.117 ns hold | sign-off slack |
+| Ring port, 25 MHz | 16 ns input with 2 ns hold, 20 ns output | +21.950 / +2.041 ns in, +12.716 / +2.293 ns out | sign-off slack |
+| Trigger port at half the core clock | 6.5 ns output delay into 10 pF | +4.091 ns setup, +1.965 ns hold | sign-off slack |
+| Scan shift at 25 MHz, four chains | balanced within one flop | 4 x 1,636 registers; shift and capture pass | sign-off slack, `make scan-shift`, `make scan-capture` |
+| MBIST at speed | all 14 macros at 137 MHz | mbist mode meets setup and hold; on the final netlist 0x0000_0002, and 0x0200_0006 with one stuck macro | sign-off slack, `make mbist-netlist` |
+| Clock insertion from the clk pad | 3.5 ns | 2.843 ns over every sink (scan mode) | `make clock-report` |
+| Clock skew | 0.6 ns | 0.364 ns func, 0.427 ns scan, 0.434 ns trace_clk | `make clock-report`; sign-off's clock_skew_ns 0.434 |
+| Core | square, 53% utilization | 1,905.12 um square; 53.0% of the core less the reserved corner (51.6% of the whole core) | sign-off placement |
+| Static IR drop | 2% per rail at 1.25 times virus power (1.6% at virus power) | 0.638% (7.66 mV) VDD, 0.376% VSS at 92.1 mW | sign-off ir, runs/ir-maps.rst |
+| Virus power over sustained workload | larger | 92.1 mW against 78.1 mW over their steady windows | sign-off power, runs/power-windows.rst |
+| Hold buffers | under 10% of cell area | 2.87% (1,966 cells) | `make hold-buffers` |
 | Merge throughput | 2.01 cycles per event | 2.00 | bench, +test=workload |
 | Events dropped at the port's peak | 0 | 0 | bench, +test=workload |
 | Merge output to trigger pin | 10 core cycles | 154 ns from beat 1 at the pins, within the specification's 175 ns | bench, +test=trigger_latency |
 | Cells | about 32,000 | 33,441 after synthesis (31,191 logic cells), head window of three | sign-off size |
 | Coverage | 90% lines and branches | 97.6% lines, 97.2% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
-| DRC and LVS | clean | LVS clean; DRC 943 markers of Pad.fR | sign-off drc, lvs |
+| DRC and LVS | clean, no waiver | clean | sign-off drc, lvs |
+| Outputs after reset | none unknown | every output known 4.2 ns after rst_n falls | `make xprop-reset` |
 | North-east 300 um keep-out, pin sides, macro orientation, layers | as specified | pass | `make check` |
+| Die | 2,645.12 um square at RTL freeze | 6,996,660 um2 | sign-off goals |
 
-The sign-off command's own clock_skew_ns figure reads 0.95 ns under its own definition, which this
-project did not break down; its clocks check passed. The IR drop of the sustained workload, from
-`signoff run signoff/hinnoya.toml -D workload=test=workload --only power,ir` on the same layout, is
-0.494% (5.9 mV). Sign-off's power and IR take each run whole, and over whole runs the workload averages
-62.2 mW against the virus's 61.4 mW, because both runs spend time on configuration and drains; only the
-matched windows of `make power-compare` show the virus above the workload, so this stays open. The IR
-maps of both runs are the per-segment voltage and current tables that the ir check writes
-(`ir/VDD.voltage.csv`, `ir/VSS.voltage.csv` in its output folder).
+Sign-off's power and IR checks take each bench run over the steady window that it prints, with the port
+at its peak and the configuration final, up to the last message (runs/power-windows.rst). The IR drop of
+the sustained workload over its window is 0.589% (7.07 mV). The hand-off views (GDS with seal ring and
+fill, final netlist, SPEF and Liberty at the slow, typical and fast corners, abstract LEF, and the SDC of
+the func, scan and mbist modes) are built by `make views` into build/flow/views and compared with the
+layout by `make view-checks`.
 
 ## Building and testing
 
@@ -92,16 +110,21 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the bench through the sign-off command (lock, design, bench, coverage, mutants), the flow through
-placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the
-floorplan check. Other targets:
+placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the
+placed layout and the floorplan check. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth floorplan scan pdn place cts route eco` | the flow stage by stage, each from its predecessor's database |
-| `make gds` | cells, memories and pads merged, fill and seal ring |
-| `make views` | the hand-off abstract LEF and slow and fast timing views in build/flow/views (not yet checked against the layout); the final netlist, SPEF, SDC and GDS are in build/flow/final |
-| `make own-checks` | clock insertion and skew, hold-buffer area, scan shift, outputs after reset, virus against workload power |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the own checks |
+| `make gds` | cells, memories, pads and bond pads merged, fill and seal ring |
+| `make views` | the hand-off views in build/flow/views |
+| `make own-checks` | clock insertion and skew, hold-buffer area, scan shift and capture, outputs after reset, virus against workload power, MBIST on the final netlist, the directed cases and the view checks |
+| `make signoff` | every level from a clean checkout to GDS and views, then the whole sign-off and the own checks |
+| `make cases` | directed RTL cases: queue-full race, a stuck macro cell under MBIST, FIFO_LOST, PARITY_ERRORS |
+| `make mbist-netlist` | March C- on the final netlist with the kit's macro models and with one stuck macro |
+| `make ir-maps` | power and IR of the virus and the workload over their steady windows, and the four IR maps in doc/ |
+| `make pinout` | the pinout, die and supply pad current tables of the integration notes (doc/pinout.rst) |
+| `make picture` | the floorplan and routed pictures in doc/ |
 | `make model` | the two Murphi models of the ordering (outside CI) |
 
 Open items stand in [signoff/pending](signoff/pending), and [runs/](runs/) keeps the run table and a
