@@ -4,17 +4,17 @@ hinnoya,bench_steady_from_ns,582283
 hinnoya,bench_steady_to_ns,607806
 hinnoya,bench_trigger_latency_ns,154.03
 hinnoya,bench_workload_dropped,0
-hinnoya,cell_area_um2,786141
+hinnoya,cell_area_um2,791140
 hinnoya,core_area_um2,3.62948e+06
 hinnoya,die_area_um2,6.99666e+06
 hinnoya,excepted_endpoints,644
 hinnoya,exceptions,22
-hinnoya,hold_slack_ns,0.139442
+hinnoya,hold_slack_ns,0.141608
 hinnoya,max_delays_ns,7.299
 hinnoya,multicycles,3
 hinnoya,period_ns,7.299
 hinnoya,power_mw,92.1263
-hinnoya,setup_slack_ns,0.399451
+hinnoya,setup_slack_ns,0.347148
 hinnoya,synth_cells,33441
 hinnoya,timed_endpoints,53508
-hinnoya,wire_length_um,4.01823e+06
+hinnoya,wire_length_um,4.04139e+06
