@@ -23,3 +23,4 @@ clock-skew-after,route,-0.023,-0.041,0.035,,486,,same placement with falling-edg
 bond-pads-route,detailed route,-0.707,,0.043,,0,,layout of a68a579; bond pads on their pads' nets; 0 router markers; two histogram write-data paths left to the ECO
 bond-pads-eco,eco,0.280,0.000,0.144,,0,791140,scan_en tree repaired with its strap free; 0 limit violations
 signoff-third,sign-off,0.347,,0.142,,0,791140,30 of 31 checks pass; record failed on the new power window and was renewed; DRC clean
+release-1.0,sign-off,0.347,,0.142,,0,791140,clean checkout of 7291b4f; make signoff and --release both SIGNOFF PASS; own check view-lib open

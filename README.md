@@ -23,11 +23,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the behaviour at the pins and
 
 ## Status
 
-The design is **not signed off**. The figures below come from the third whole sign-off run
-(runs/signoff-third.rst) on the layout built from commit a68a579, and from `make own-checks` on the same
-layout. That run passed 30 of 31 checks in all three modes (func, scan, mbist) at the slow, typical and
-fast corners, DRC and LVS included; the one failure was the record of figures, which moved with the new
-power window and was renewed.
+Release 1.0 is the tag v1.0. From a clean checkout of commit 7291b4f, `make signoff` and then
+`signoff run signoff/hinnoya.toml --release` both gave **SIGNOFF PASS** on 2026-12-23, with all 31
+checks passed in the three modes (func, scan, mbist) at the slow, typical and fast corners
+(runs/release-1.0.rst). The design is still **not signed off**, because one of the project's own checks,
+the comparison of the hand-off timing views with the layout, fails (see Open below). The figures below
+come from those runs and from `make own-checks` on the same layout, whose DEF is identical to that of the
+third whole sign-off run (runs/signoff-third.rst), built from commit a68a579.
 
 Closed: timing in every mode and corner with extracted parasitics and 5% OCV, clock insertion and skew
 over every sink, hold-buffer area, IR drop over the virus run's steady window, the virus drawing more
