@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 was built from a clean checkout of commit 7291b4f, with an empty build folder, on
+Release 1.0 is commit 7291b4f. It was built from a clean checkout of that commit, with an empty build folder, on
 2026-12-23. ``make signoff`` rebuilt every stage from synthesis to the ECO in 2.5 minutes and the GDS and
 the hand-off views by 14 minutes. Its final DEF has the same sha256 (d5c58aa7...) as the layout of
 the third whole run, built from commit a68a579, whose flow scripts it shares. It then ran the whole sign-off and the own checks,

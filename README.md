@@ -23,7 +23,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the behaviour at the pins and
 
 ## Status
 
-Release 1.0 is the tag v1.0. From a clean checkout of commit 7291b4f, `make signoff` and then
+Release 1.0 is commit 7291b4f. From a clean checkout of that commit, `make signoff` and then
 `signoff run signoff/hinnoya.toml --release` both gave **SIGNOFF PASS** on 2026-12-23, with all 31
 checks passed in the three modes (func, scan, mbist) at the slow, typical and fast corners
 (runs/release-1.0.rst). The design is still **not signed off**, because one of the project's own checks,
