@@ -152,6 +152,27 @@ proc set_wire_values {} {
         }
     }
     close $lef
+
+    # a copy of the extraction rules with the slow corner's capacitance, from which the estimates of every stage
+    # are drawn: the platform's layer values put Metal5, which carries the long nets over the SRAM strips, at half
+    # of what extraction finds there
+    set ::estimate_rules $::build/lib/rcx_patterns_slow.rules
+    set source [open $::platform/rcx_patterns.rules]
+    set target [open $::estimate_rules w]
+    set section ""
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {^Metal\s+\d+\s+(\S+)} $line -> kind]} {
+            set section $kind
+        }
+        if {$section ne "RESOVER" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+            lassign $line distance coupling total resistance
+            set scale $::capacitance_scale(slow)
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$total * $scale}] $resistance]
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
 }
 
 # both modes timed after the clock tree, each at the slow and the fast corner
