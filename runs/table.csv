@@ -24,3 +24,7 @@ bond-pads-route,detailed route,-0.707,,0.043,,0,,layout of a68a579; bond pads on
 bond-pads-eco,eco,0.280,0.000,0.144,,0,791140,scan_en tree repaired with its strap free; 0 limit violations
 signoff-third,sign-off,0.347,,0.142,,0,791140,30 of 31 checks pass; record failed on the new power window and was renewed; DRC clean
 release-1.0,sign-off,0.347,,0.142,,0,791140,clean checkout of 7291b4f; make signoff and --release both SIGNOFF PASS; own check view-lib open
+release-1.0-rebuilt-route,detailed route,-0.707,-1.117,0.043,,0,,layout of 7291b4f rebuilt; global route after repair +0.272; the two histogram write-data paths lose 1 ns to Metal5 capacitance that the estimate halved
+rule-estimates-route,detailed route,0.218,0.000,0.048,,0,,estimates from the extraction rules at the slow corner's capacitance; global route after repair +0.170
+rule-estimates-eco,eco,0.218,0.000,0.133,,0,,no setup repair needed; 608 hold buffers to the 0.1 ns margin
+rule-estimates-slack,sign-off slack,0.518,,0.121,,,,signoff run --only slack electrical clocks on the layout of 74ecccf; clock skew 0.488 ns
