@@ -200,7 +200,9 @@ kit's sg13g2_IOPadOut16mA output pad would, and that every output drives
 and of the sign-off configuration. The output pads' Liberty gives them a load
 limit of about 2 pF, but their delay tables reach 15 pF, and sign-off holds the
 10 pF load to that range without judging the pads' own slew. A load above
-10 pF is not timed.
+10 pF is not timed. On top of the board's load every signal pin carries the
+bond pad's plate, 0.165 pF (section Hand-off views), which sign-off's figures
+below leave out.
 
 Budgets are at the pins and counted from the rising edge of the reference
 clock. The slacks are the worst over the func and mbist modes (scan mode for
@@ -381,12 +383,21 @@ Hand-off views
 
 ``make views`` builds the hand-off set from the final layout into
 build/flow/views, and ``make view-checks`` compares the abstract, the timing
-views and the constraints with the layout (runs/views.rst). Each timing view
-is written in a session of its own with one corner loaded, from the
+views and the constraints with the layout (record Hand-off views). Each timing
+view is written in a session of its own with one corner loaded, from the
 functional constraints with the board's driving cell left out, so the user
-adds its own driver. The views put the wire and bond pad of each port's net
-into the pin's capacitance (2.08 pF on inputs and 1.84 pF on outputs on the
-layout of commit a68a579), so a user adds it to the board load.
+adds its own driver.
+
+A port net has no wire, since the port's pin lies on the pad's pin. Its load is
+the bond pad's plate, with the pad's Liberty capacitance added on an input.
+The plate is 0.165 pF before the corner's scaling (0.185 pF slow, 0.145 pF
+fast), from the bond pad's Metal2 plate over the substrate and the rims of its
+six plates, as derived in the record Hand-off views, section Port nets. The
+flow's SPEF files put it at the pad's pin. Sign-off's extraction leaves it out
+and gives a port net no parasitics at all. Each pin of a timing view carries
+its net's load as its capacitance (0.43 pF on inputs and 0.18 pF on outputs at
+the slow corner, in the trial on the layout of commit 74ecccf), so a user adds
+it to the board load.
 
 .. list-table::
    :header-rows: 1
@@ -408,19 +419,22 @@ layout of commit a68a579), so a user adds it to the board load.
        in its setup and hold arcs
      - ``make view-lib``: every setup, hold and clock-to-output arc against
        the router's timer on the final DEF with that corner's wires, within
-       0.5% or 5 ps. With no input slew every arc agrees within 11 ps. With
-       0.3 ns of input slew 74 of 404 setup values ask 25 to 29 ps less than
-       that timer, which stays open. OpenSTA agrees with the setup arcs
-       within 2 ps.
+       0.5% or 5 ps. In the trial on the layout of commit 74ecccf all 404
+       values of each corner pass, with no input slew and with 0.3 ns. OpenSTA
+       agrees with the setup arcs within 5 ps, and asks up to 21 ps more
+       hold at ring_in and ring_in_frame and gives ring_out up to 20 ps
+       later, through its slew at the ring_clk test mux. This stays open.
    * - Netlist (hinnoya_chip.v)
      - Final netlist after the ECO stage, without the bond pads
      - Sign-off's equivalence check against the synthesized netlist, with
        scan_en at 0 and scan_out left out, ``make scan-shift``,
        ``make scan-capture`` and ``make mbist-netlist``
    * - SPEF at the three corners
-     - Extracted wires of the final layout. The slow and fast files scale the
-       extracted capacitance by 1.12 and 0.88.
-     - Copies of the flow's extraction, not compared
+     - Extracted wires of the final layout, and each port net with no wire
+       and the bond pad's plate at the pad's pin. The slow and fast files
+       scale the capacitance by 1.12 and 0.88.
+     - Copies of the flow's extraction. In the trial its port nets equal
+       sign-off's extraction but for the plate.
    * - SDC for func, scan and mbist
      - The signed-off constraints of each mode with the sourced files written
        in place and the clocks propagated

@@ -110,6 +110,8 @@ set hold_buffer_percent 10
 # the slow corner is extracted with 12% more wire capacitance and the fast corner with 12% less
 set capacitance_scale(slow) 1.12
 set capacitance_scale(fast) 0.88
+# the bond pad's stack of plates to the substrate, in pF, which the port nets carry at the pad's pin
+set bond_pad_capacitance 0.165
 
 # routing
 # routed wires come out longer than their global routes, so load limits keep a margin
@@ -324,11 +326,60 @@ proc write_final {stage} {
 
 # extracted wires, with the capacitance of each corner scaled as sign-off scales it
 proc extract_corners {stem} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[llength [$net getBTerms]] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            error "port net [$net getName] has a wire, which its parasitics would leave out"
+        }
+    }
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
     write_spef $stem.spef
     set file [open $stem.spef]
     set parasitics [read $file]
     close $file
+
+    # the extractor prices each of the bond pad's six stacked pin plates as a wide wire and joins them to the
+    # port's pin through 60 ohms, so a port net is written again as sign-off extracts it, with no wire and its
+    # pins joined, and the bond pad's plate is put at the pad's pin
+    set nets {}
+    foreach net [split [string map [list "\n\n*D_NET " "\n\n\x00*D_NET "] $parasitics] "\x00"] {
+        if {[string first "\n*P " $net] < 0} {
+            lappend nets $net
+            continue
+        }
+        regexp {^\*D_NET (\S+)} $net -> name
+        set connections [lsearch -all -inline -regexp [split $net "\n"] {^\*[PI] }]
+        set pins {}
+        set pad ""
+        set plate 0
+        foreach line $connections {
+            regexp {^(\S+) (\S+) \S+(?: \*D (\S+))?} $line -> kind pin master
+            lappend pins $pin
+            if {$kind eq "*I" && $master eq $::bond_pad} {
+                set plate $::bond_pad_capacitance
+            } elseif {$kind eq "*I"} {
+                if {$pad ne ""} {
+                    error "port net $name reaches more than one cell"
+                }
+                set pad $pin
+            }
+        }
+        if {$pad eq ""} {
+            error "port net $name reaches no pad"
+        }
+        set lines [list "*D_NET $name $plate" *CONN {*}$connections *CAP "1 $pad $plate" *RES]
+        set count 0
+        foreach pin $pins {
+            if {$pin ne $pad} {
+                lappend lines "[incr count] $pin $pad 0.001"
+            }
+        }
+        lappend nets "[join $lines "\n"]\n*END\n\n"
+    }
+    set parasitics [join $nets ""]
+    set file [open $stem.spef w]
+    puts -nonewline $file $parasitics
+    close $file
+
     foreach corner $::corner_names {
         set scaled [regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $::capacitance_scale($corner) PF"]
         set file [open ${stem}_$corner.spef w]

@@ -35,9 +35,33 @@ that it sources written in place, followed by ``set_propagated_clock
 cell only, so that the same file serves every corner. The timing views hold
 the 5% derates in their setup and hold arcs, and leave them out of their
 delay arcs, to which the user applies its own derates. Clock uncertainty is
-in none of them. The view puts the wire and bond pad of each port's net into
-the pin's capacitance (2.08 pF on inputs and 1.84 pF on outputs on this
-layout), so a user adds it to the board load.
+in none of them. Each pin's capacitance in a timing view is the load of its
+port's net, which is the pad's own pin and the bond pad's plate on an input,
+and the plate alone on an output (0.43 and 0.18 pF at the slow corner). A user
+adds it to the board load.
+
+Port nets
+---------
+
+A port's pin lies on its pad's pin shape, so a port net has no wire. Its pins
+are the port, the pad's pin and the bond pad's pin. The flow writes every port
+net into its SPEF files by rule, with the three pins joined through 0.001 ohm
+and the bond pad's plate as one capacitance at the pad's pin. Sign-off's
+extraction writes no port net, because it extracts routed wires only, and its
+timer sees the pad's Liberty capacitance alone (0.19 to 0.24 pF on an input
+pad at the slow corner, none on an output pad). The flow's port nets thus equal
+sign-off's but for the plate, which is a real load that sign-off's extraction
+leaves out.
+
+The bond pad is a stack of 70 x 70 um plates on Metal2 to TopMetal2, joined by
+vias. Only the Metal2 plate faces the substrate, because every plate above it
+faces a plate of its own net. With the technology LEF's values its area gives
+4,900 um² x 1.81e-5 pF/um² = 0.089 pF. The rims of the six plates add at most
+280 um x 2.71e-4 pF/um = 0.076 pF, the perimeter times the sum of the six
+layers' edge capacitances. The flow takes the sum, 0.165 pF
+(``bond_pad_capacitance`` in the layout settings), which the corners scale as
+they scale the wires, to 0.185 pF at the slow corner and 0.145 pF at the fast
+one.
 
 Checks
 ------
@@ -66,91 +90,193 @@ that a setup value is the period less the slack and a hold value is the
 negated slack, and reads a clock-to-output delay as the arrival at the port.
 It reads the values at two conditions: the board's (no input slew, the
 constraints' 10 pF) and a driven one (0.3 ns of slew at every input and 4 pF,
-both between table points). On the table points the view and the timer agree
-to 0.01 ps. Linear interpolation between the points of a curved constraint
-table was seen to cost up to 4 ps at 0.3 ns, which the 5 ps bound covers,
-while the faults that a view can carry (a wrong corner, a missing derate, a
-lost bond pad load) move values by 100 ps and more. The forwarded ``trig_clk``
-output, minimum period, pulse width and clock tree arcs are not compared.
-Delay bounds on ports (``set_max_delay`` from ``rst_n`` and to ``scan_out``)
-and the multicycle paths to ``trig_out`` are taken out before timing, because
-a Liberty arc can carry no such bound and the view gives the clocked check in
-its place.
+both between table points). A delay is read at that load plus the pin's
+capacitance in the view, as a user of the view adds it. On the table points the
+view and the timer agree to 0.01 ps. Between them the view's linear
+interpolation costs up to 4.3 ps on a curved constraint table at 0.3 ns of
+slew, which the 5 ps bound covers, and up to 7.8 ps on a delay of about 9 ns,
+which the 0.5% bound covers (see Results). The faults that a view can carry (a
+wrong corner, a missing derate) move values by 100 ps and more. The forwarded
+``trig_clk`` output, minimum period, pulse width and clock tree arcs are not
+compared. Delay bounds on ports (``set_max_delay`` from ``rst_n`` and to
+``scan_out``) and the multicycle paths to ``trig_out`` are taken out before
+timing, because a Liberty arc can carry no such bound and the view gives the
+clocked check in its place.
 
 Results
 -------
 
-Run on the layout routed from commit a68a579, with each bond pad on its pad's
-net, ``make views`` in 10 s, then ``make view-checks`` in about 2 minutes:
+The current figures come from a trial of the port nets' extraction on the
+layout routed from commit 74ecccf. Its final database was copied from the
+flow, extracted in a session of its own with the changed procedure, and the
+views were built from the trial's SPEF files. For the figures before the
+change, the same views were built from the SPEF files that the flow had written
+for that layout. ``make view-checks`` passed on the trial views: view-lef with
+65 pins and 81 shapes equal, view-lib at all three corners, and view-sdc with
+203, 184 and 189 lines equal in the func, scan and mbist modes. The final
+figures will come from the next layout, which the flow builds with the changed
+extraction.
 
-========  =======  ========================  ==========================  ===============
-Check     Corner   Worst at the board        Worst driven                Result
-========  =======  ========================  ==========================  ===============
-view-lef  all      65 pins, 81 shapes equal                              pass
-view-lib  slow     2.2 ps (delay)            29.4 ps (setup, ``rst_n``)  fail, 74 of 404
-view-lib  typical  0.9 ps (delay)            27.5 ps (setup)             fail, 74 of 404
-view-lib  fast     1.9 ps (delay)            25.2 ps (setup)             fail, 74 of 404
-view-sdc  func     203 lines equal                                       pass
-view-sdc  scan     184 lines equal                                       pass
-view-sdc  mbist    189 lines equal                                       pass
-========  =======  ========================  ==========================  ===============
+Before the change the flow's extractor gave each port net 1.64 pF at nominal
+capacitance, where sign-off's extraction gives none. It priced each of the
+bond pad's six stacked pin plates as a wide wire, 1.62 pF in all, and joined the
+port's Metal5 pin to the bond pad through 60 ohms where the two shapes meet
+edge to edge. Taken apart in the router, the bond pad alone gave 1.62 pF, the
+port's pin alone 0.021 pF and the pad's pin nothing. The net of ``clk`` in the
+flow's nominal SPEF, with the names of the name map written out, read:
 
-Every failing value is a setup arc at the driven condition, where the view
-asks less setup than the timer. Hold, the clock-to-output delays and every arc
-at the board's condition agree within 11 ps. The timer on the extracted
-database shows the cause. With the bond pads, each input's net carries about 2
-pF behind the wire's resistance, and on late paths the timer lets that wire's
-delay grow with the slew at the port: 0.24 ns of slew at ``ring_in`` adds 27
-ps between the port and the pad's output (0.2265 to 0.2537 ns at the slow
-corner), while the pad cell's own delay moves by 2 ps over its whole slew
-range. The view's setup table does not follow: for ``ring_in`` it gives 0.8425
-ns both at no slew and at 0.24 ns on clock and data, where the timer gives
-0.8425 and 0.8696 ns, so the view writer leaves that growth out. This stays
-open: against the router's timer the setup arcs of the views are up to 29 ps
-optimistic for a driver with 0.3 ns of slew, and exact for an ideal one.
+.. code-block:: text
 
-The same check was run once more with OpenSTA, which sign-off uses, on the
-final DEF and the same SPEF (``make view-lib VIEW_TIMER='$(CHECK_STA)'``).
-OpenSTA does not let the port wire's delay grow with the slew (0.2266 and
-0.2267 ns at ``ring_in``), and agrees with the views' setup arcs, but its
-clock tree latencies differ from the router's timer by up to 21 ps, which
-shows in the views' hold and delay arcs. The views thus follow the router's
-timer on hold and delays and OpenSTA on setup, and stand within 30 ps of
-either.
+   *D_NET clk 1.63857
+   *CAP
+   1 clk 0.0458957
+   2 clk:1 0.361964
+   3 IO_BOND_u_pad_clk:pad 0.625451
+   4 u_pad_clk:pad 0.605262
+   *RES
+   1 clk clk:1 2.39939
+   2 clk:1 IO_BOND_u_pad_clk:pad 60
+   3 IO_BOND_u_pad_clk:pad u_pad_clk:pad 0.0609956
 
-====================  =======  =======  =======  =======
-View against          Corner   Setup    Hold     Delay
-====================  =======  =======  =======  =======
-router's timer        slow     29.4 ps  0.0 ps   8.5 ps
-router's timer        typical  27.5 ps  2.3 ps   10.6 ps
-router's timer        fast     25.2 ps  0.1 ps   9.6 ps
-OpenSTA on the DEF    slow     2.2 ps   20.7 ps  26.6 ps
-OpenSTA on the DEF    typical  2.0 ps   17.4 ps  24.1 ps
-OpenSTA on the DEF    fast     0.8 ps   7.7 ps   15.0 ps
-====================  =======  =======  =======  =======
+With 1.6 pF behind 60 ohms, the router's timer let the port wire's delay grow
+with the slew at the port, from 74 ps with no slew to 101 ps with 0.24 ns on
+``ring_in`` at the slow corner, and the view writer leaves that growth out.
+That was the 25 to 29 ps by which the setup arcs fell short at the driven
+condition. After the change the port wire has no delay, and the same net
+reads:
 
-====================================  =======  =======  =======
-Worst driven setup difference         slow     typical  fast
-====================================  =======  =======  =======
-port nets without bond pads           0.7 ps   4.3 ps   1.0 ps
-bond pads on the port nets (a68a579)  29.4 ps  27.5 ps  25.2 ps
-====================================  =======  =======  =======
+.. code-block:: text
 
-Two faults of the earlier views script were mended on the way. It timed the
-slow view with the nominal parasitics rather than the slow corner's, and it
-wrote the views from the MBIST constraints with the slow pad library named in
-every driving cell. It also wrote no typical view, mode constraints or
-copies of the layout. The first run of the delay check, on the layout with
-bond pads, read each delay at the board load alone and was 130 to 380 ps off,
-until the check added the pin capacitance that the view moves out of the
-layout (1.84 pF on each output), as any user of the view does.
+   *D_NET clk 0.165
+   *CONN
+   *P clk I
+   *I u_pad_clk:pad B *D sg13g2_IOPadIn
+   *I IO_BOND_u_pad_clk:pad I *D bondpad_70x70
+   *CAP
+   1 u_pad_clk:pad 0.165
+   *RES
+   1 clk u_pad_clk:pad 0.001
+   2 IO_BOND_u_pad_clk:pad u_pad_clk:pad 0.001
+
+The load of each port net at the slow corner, pins and wire as OpenSTA's
+``report_net`` gives it on the final DEF, is the same on every net of a kind:
+
+=========================================  ===========  ======  =====  ===========
+Port nets                                  Sign-off's   Before  After  After less
+                                           extraction                  the plate
+=========================================  ===========  ======  =====  ===========
+46 inputs (``clk``, ``ring_in``,           0.244 pF     2.079   0.429  0.244
+``trace_data[0]`` and the others)
+15 outputs (``trig_out[0]``, ``ring_out``  0 pF         1.835   0.185  0.000
+and the others)
+=========================================  ===========  ======  =====  ===========
+
+Less the plate, every port net equals sign-off's to 0.1 fF. The 44,657 other
+nets are the same, node by node, in the flow's SPEF before and after the
+change. They stand 7.7% above sign-off's extraction at the median (from 0.91
+to 2.38 times its capacitance), which the change does not touch.
+
+The worst difference of the views from each timer, in picoseconds, with the
+number of values outside 0.5% or 5 ps of 404:
+
+=======  ======  =====  =====  =====  ======  =====  =====  =======
+Run      Corner  Board                Driven
+-------  ------  -------------------  --------------------  -------
+\                Setup  Hold   Delay  Setup   Hold   Delay  Failing
+=======  ======  =====  =====  =====  ======  =====  =====  =======
+before   slow    0.0    0.0    2.4    29.4    0.0    8.7    74
+after    slow    0.0    0.0    7.8    0.7     0.7    5.4    0
+before   typ     0.0    0.0    0.8    27.5    2.4    10.5   74
+after    typ     0.0    0.0    3.1    4.3     3.9    2.7    0
+before   fast    0.0    0.0    2.0    25.2    0.1    9.5    74
+after    fast    0.0    0.0    2.2    1.0     0.9    2.2    0
+=======  ======  =====  =====  =====  ======  =====  =====  =======
+
+These are the figures of ``make view-lib``, with the router's timer. Run with
+OpenSTA, which sign-off uses, on the same DEF and SPEF files
+(``make view-lib VIEW_TIMER='$(CHECK_STA)'``), the check gives:
+
+=======  ======  =====  =====  =====  ======  =====  =====  =======
+Run      Corner  Board                Driven
+-------  ------  -------------------  --------------------  -------
+\                Setup  Hold   Delay  Setup   Hold   Delay  Failing
+=======  ======  =====  =====  =====  ======  =====  =====  =======
+before   slow    0.8    21.2   16.2   0.7     21.2   26.6   100
+after    slow    0.6    21.2   15.3   0.8     21.2   18.8   125
+before   typ     0.8    15.4   9.6    1.9     17.9   24.5   48
+after    typ     0.7    15.5   14.2   4.7     15.4   14.6   10
+before   fast    0.6    7.7    6.0    0.5     7.6    14.9   14
+after    fast    0.4    7.6    6.6    1.3     8.5    6.9    8
+=======  ======  =====  =====  =====  ======  =====  =====  =======
+
+OpenSTA never let the port wire's delay grow with the slew, and it agreed with
+the setup arcs before the change as well. Every value that fails against it
+after the change is a hold value at a ``ring_clk`` or ``trace_clk`` input, but
+for two ``ring_clk`` delays at the typical corner. The two timers, each on the
+trial's SPEF, differ as follows (OpenSTA less the router's timer, both
+conditions, in picoseconds):
+
+==============================  =====  =======  =====  ==============
+Values                          Slow   Typical  Fast   Slow, before
+==============================  =====  =======  =====  ==============
+setup, every clock              0.8    0.7      0.6    30.1
+hold, ``ring_clk`` inputs       21.2   15.5     7.6    21.2
+hold, ``trace_clk`` inputs      6.0    4.2      2.8    6.1
+delay, ``ring_clk`` outputs     20.0   14.8     7.3    20.5
+delay, ``clk`` outputs          2.2    1.4      0.5    5.6
+==============================  =====  =======  =====  ==============
+
+The rest lies in the clock paths through the two test clock muxes,
+``u_ring_clock_mux`` and ``u_trace_clock_mux`` in ``u_clock_reset``.
+``test_mode`` holds their select pins at 0 by case analysis, and both timers
+disable the arcs from the select pin. OpenSTA still takes those arcs into the
+late slew at the mux's output, and the select pins' tie net has an edge of 2.0
+to 2.2 ns there (1.05 ns in the router's timer). At the slow corner the late
+rising slew at the output of the ``ring_clk`` mux is 0.150 ns in OpenSTA and
+0.107 ns in the router's timer, and the buffer behind it is 20 ps slower, which
+delays every ``ring_clk`` sink.
+The early slews agree, and so do the setup values. With the select arcs
+disabled by hand in OpenSTA, the late slew came to 0.107 ns and the hold slack
+at ``ring_in`` to 0.8214 ns, against 0.8217 ns in the router's timer. This
+stays open: against sign-off's timer the views ask up to 21 ps too little hold
+at ``ring_in`` and ``ring_in_frame`` and give ``ring_out`` and
+``ring_out_frame`` up to 20 ps early.
+
+Against the router's timer, two differences of the view writer remain. The
+writer thins the load points of an output's delay table to 0.18, 3, 7, 12 and
+15 pF, or to 0.18, 3, 12 and 15 pF, where the pad's own table has 1, 3, 7, 9,
+12 and 15 pF. At the board's 10 pF plus the pin's 0.18 pF a delay is then
+interpolated between 7 and 12 pF, or 3 and 12 pF, and read up to 7.8 ps high
+(``scan_out[2]`` rising at the slow corner, 8.838 ns in the view against
+8.831 ns in the timer). With 1.84 pF of pin capacitance before the change the
+load lay at 11.8 pF, next to the 12 pF point, which hid this. The setup and
+hold arcs at 0.3 ns of slew are interpolated between the slew points 0.24 and
+0.48 ns, which costs up to 4.3 ps (``trace_data[23]`` falling at the typical
+corner).
+
+``make clock-report`` reads the flow's slow SPEF beside the layout again. In
+the func mode at the slow corner it gives ``clk`` an insertion of 2.527 to
+2.996 ns with 0.469 ns of skew on the trial, against 2.485 to 2.953 ns and
+0.468 ns on sign-off's extraction of the same layout, and 2.953 to 3.422 ns on
+the flow's SPEF before the change. With the plate taken out of the trial's SPEF
+it gives 2.486 to 2.955 ns, so the plate adds 0.041 ns to the insertion and
+nothing to the skew. Under the board's driving cell, as in the clock report,
+the ``ring_clk`` sinks come 11 ps later in OpenSTA than in the router's timer
+(1.279 to 1.328 ns against 1.268 to 1.317 ns), from the mux above. Without a
+driving cell and with the 5% late derate, as in the view check, they come 21 ps
+later.
+
+The trial ran neither the eco stage, whose repairs read the same extraction,
+nor any other stage of the flow. Sign-off's extraction came from a run with
+``--only slack`` on the copied layout.
 
 Faults
 ------
 
-Each check was seen to fail on a damaged view, through the ``[[fault]]``
-entries of the sign-off configuration
-(``signoff run signoff/hinnoya.toml --only faults``, 8 of 8 passed in 91 s):
+Each check was seen to fail on a damaged view of the layout of commit a68a579,
+through the ``[[fault]]`` entries of the sign-off configuration
+(``signoff run signoff/hinnoya.toml --only faults``, 8 of 8 passed in 91 s).
+The faults were not run again on the trial.
 
 ============================  ========================================  ================================================
 Fault                         Damage                                    What the check printed
@@ -160,8 +286,8 @@ Fault                         Damage                                    What the
 ``view_sdc_multicycle_lost``  ``set_multicycle_path 2 -setup`` removed  ``exceptions: missing from the view``
 ============================  ========================================  ================================================
 
-The timing fault is judged with no input slew (``VIEW_SLEW=0``), where the
-clean views pass.
+The timing fault is judged with no input slew (``VIEW_SLEW=0``), because the
+clean views of that layout failed at the driven condition.
 
 Not checked
 -----------

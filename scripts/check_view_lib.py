@@ -3,8 +3,9 @@ import re
 import sys
 from bisect import bisect_right
 
-# a value passes within 0.5% or 5 ps of the timer's: on the tables' points the two agree to 0.01 ps, and linear
-# interpolation between points of a curved constraint table costs up to 4 ps at 0.3 ns of slew
+# a value passes within 0.5% or 5 ps of the timer's: on the tables' points the two agree to 0.01 ps, linear
+# interpolation between points of a curved constraint table costs up to 4.3 ps at 0.3 ns of slew, and a delay read
+# between the load points that the view writer keeps costs up to 8 ps of about 9 ns
 RELATIVE = 0.005
 ABSOLUTE = 0.005
 
@@ -202,7 +203,7 @@ def main():
         if table_name not in tables:
             failures.append(f"{pin}: {kind} arc from {related} has no {table_name} table")
             continue
-        # the view puts the wire and bond pad of an output's net into the pin, and a user adds it to the load
+        # the view puts the load of an output's net, the bond pad's plate, into the pin, and a user adds it to the load
         point = {
             "related_pin_transition": slew,
             "constrained_pin_transition": slew,

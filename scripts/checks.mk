@@ -7,13 +7,8 @@ CHECK_STA := openroad -no_splash -no_init -exit
 CHECK_DEF ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.def build/flow/cts.def) build/flow/place.def)
 CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.v build/flow/cts.v) build/flow/place.v)
 
-# the clock report reads sign-off's slow extraction where a whole run has left one, because the flow's extractor
-# also counts the pad's and the bond pad's pin plates on every port net (1.2 pF more on clk), which the pad's
-# Liberty already holds in part and which slows the board's edge into the clk pad by about 0.5 ns
-SIGNOFF_OUT ?= build/signoff/hinnoya
 CLOCK_DEF ?= $(CHECK_DEF)
-CLOCK_SPEF ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	$(basename $(CLOCK_DEF))_slow.spef $(basename $(CLOCK_DEF)).spef))
+CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF))_slow.spef)
 CLOCK_MODES ?= func mbist scan
 HOLD_DEF ?= $(CHECK_DEF)
 HOLD_PATTERN ?= hold*
