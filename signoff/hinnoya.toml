@@ -165,7 +165,7 @@ needs = ["build/flow/final/hinnoya_chip.def"]
 [[fault]]
 name = "view_lib_fast_from_slow"
 build = "cp build/flow/views/hinnoya_chip_slow_1p08V_125C.lib build/flow/views/hinnoya_chip_fast_1p32V_m40C.lib"
-command = "make view-lib VIEW_CORNERS=fast_1p32V_m40C VIEW_SLEW=0"
+command = "make view-lib VIEW_CORNERS=fast_1p32V_m40C"
 says = "view_lib FAIL"
 needs = ["build/flow/final/hinnoya_chip.def", "build/flow/final/hinnoya_chip_fast.spef"]
 
