@@ -160,12 +160,12 @@ rate while trace messages arrive. The reset length below holds for a ring_clk
 down to 18.75 MHz.
 
 The clock tree reaches every sink, at the edge that acts on it, within
-2.84 ns of the clk pin at the slow corner, with a skew of 0.43 ns over the
+3.00 ns of the clk pin at the slow corner, with a skew of 0.48 ns over the
 three modes. Its sinks are every register and latch, both clock pins of every
 SRAM, and the trig_clk divider (``make clock-report`` on the layout of commit
-a68a579). The figures rest on sign-off's extraction, which counts the pad's
-Liberty capacitance at each clock pin. An estimated 0.2 pF of bond pad plate
-adds about 0.07 ns to the insertion and 0.02 ns to the skew.
+6518f19). The figures read the flow's extraction, which puts the bond pad's plate
+of 0.165 pF at each clock pin. The plate adds 0.04 ns to the insertion and
+nothing to the skew.
 
 Forwarded trigger clock
 ~~~~~~~~~~~~~~~~~~~~~~~
