@@ -113,9 +113,25 @@ views were built from the trial's SPEF files. For the figures before the
 change, the same views were built from the SPEF files that the flow had written
 for that layout. ``make view-checks`` passed on the trial views: view-lef with
 65 pins and 81 shapes equal, view-lib at all three corners, and view-sdc with
-203, 184 and 189 lines equal in the func, scan and mbist modes. The final
-figures will come from the next layout, which the flow builds with the changed
-extraction.
+203, 184 and 189 lines equal in the func, scan and mbist modes.
+
+The flow then built the layout of commit b2ac399 with the changed extraction,
+and ``make views`` and ``make view-checks`` on it passed every check: view-lef
+with 65 pins and 81 shapes equal, view-sdc with 203, 184 and 189 lines equal,
+and view-lib with no value outside its bound. The worst differences of
+view-lib against the router's timer, in picoseconds, were:
+
+=======  =====  =====  =====  ======  =====  =====  =======
+Corner   Board                Driven
+-------  -------------------  --------------------  -------
+\        Setup  Hold   Delay  Setup   Hold   Delay  Failing
+=======  =====  =====  =====  ======  =====  =====  =======
+slow     0.0    0.0    7.8    0.7     0.7    5.4    0
+typ      0.0    0.0    3.1    4.3     3.9    2.7    0
+fast     0.0    0.0    2.2    1.0     0.9    2.2    0
+=======  =====  =====  =====  ======  =====  =====  =======
+
+The figures below, before and after the change, are those of the trial.
 
 Before the change the flow's extractor gave each port net 1.64 pF at nominal
 capacitance, where sign-off's extraction gives none. It priced each of the
