@@ -46,26 +46,33 @@ stage repairs hold on extracted wires of both corners.
 Worst slack by stage
 --------------------
 
-Both layouts were built from the same RTL and floorplan. Placement is timed before the clock tree, the
+All three layouts were built from the same RTL and floorplan. Placement is timed before the clock tree, the
 clock tree stage on placement estimates, global route before and after its repair, the detailed route and
 the ECO on the flow's extraction, and sign-off on its own.
 
-==============================  ======================  ======================
-Stage                           Release 1.0 (ns)        Rule estimates (ns)
-==============================  ======================  ======================
-Placement, setup / hold         -0.728 / -0.623         -0.719 / -0.654
-Clock tree                      +0.700 / +0.100         +0.894 / +0.100
-Global route, before repair     +0.002 / -0.075         -1.342 / -0.126
-Global route, after repair      +0.272 / +0.101         +0.170 / +0.100
-Detailed route                  -0.707 / +0.043         +0.218 / +0.048
-ECO                             +0.280 / +0.144         +0.218 / +0.133
-Sign-off                        +0.347 / +0.142         +0.518 / +0.121
-==============================  ======================  ======================
+==============================  ===============  ===============  ===============
+Stage                           Release 1.0      Rule estimates   Release 1.0.1
+==============================  ===============  ===============  ===============
+Placement, setup / hold         -0.728 / -0.623  -0.719 / -0.654  -0.719 / -0.654
+Clock tree                      +0.700 / +0.100  +0.894 / +0.100  +0.894 / +0.100
+Global route, before repair     +0.002 / -0.075  -1.342 / -0.126  -1.342 / -0.126
+Global route, after repair      +0.272 / +0.101  +0.170 / +0.100  +0.170 / +0.100
+Detailed route                  -0.707 / +0.043  +0.218 / +0.048  +0.420 / +0.048
+ECO                             +0.280 / +0.144  +0.218 / +0.133  +0.416 / +0.133
+Sign-off                        +0.347 / +0.142  +0.518 / +0.121  +0.518 / +0.122
+==============================  ===============  ===============  ===============
 
-The detailed route now lands 0.05 ns above the global route's worst setup slack, where it fell 0.98 ns
-before, and the ECO stage repairs no setup path. It still adds hold buffers up to the 0.1 ns margin of the
-flow (608 in the ECO, against 397 before), since hold falls by 0.05 ns from the global to the detailed
+The middle column is the layout of commit 74ecccf and the right one that of commit b2ac399, which adds
+the port nets as sign-off extracts them (runs/views.rst) and went through the fourth whole sign-off run.
+The stages up to global route are the same in both, because the port nets' extraction first acts in the
+routed stages. With rule estimates the detailed route lands 0.05 to 0.25 ns above the global route's worst
+setup slack, where it fell 0.98 ns before, and the ECO stage repairs no setup path. The 0.25 ns of release
+1.0.1 lie on a merge path (``winner_entry_q[9]``), whose long Metal4 and Metal5 nets the estimate put 20
+to 50% above their extraction (0.127 pF estimated against 0.085 pF extracted on the worst) with the same lengths and layers in
+both routes. Why the rules overestimate these nets was not traced further. The error lies on the safe
+side and costs only the repair's extra buffers. The ECO stage still adds hold buffers up to the 0.1 ns
+margin of the flow (603 in the ECO, against 397 before), since hold falls by 0.05 ns from the global to the detailed
 route. The clock tree stage reads 1 to 2 ns better than the global route before repair, because placement
-estimates take straight wires. The sign-off figures of the right-hand column come from ``signoff run
---only slack,electrical,clocks`` on that layout (commit 74ecccf), in which clock skew read 0.488 ns. The
-layout of release 1.0.1 adds the port-net extraction and is recorded in its own run.
+estimates take straight wires. The sign-off figures of the middle column come from ``signoff run
+--only slack,electrical,clocks`` on that layout, and those of the right one from the fourth whole
+sign-off run (runs/signoff-fourth.rst).

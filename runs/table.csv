@@ -28,3 +28,6 @@ release-1.0-rebuilt-route,detailed route,-0.707,-1.117,0.043,,0,,layout of 7291b
 rule-estimates-route,detailed route,0.218,0.000,0.048,,0,,estimates from the extraction rules at the slow corner's capacitance; global route after repair +0.170
 rule-estimates-eco,eco,0.218,0.000,0.133,,0,,no setup repair needed; 608 hold buffers to the 0.1 ns margin
 rule-estimates-slack,sign-off slack,0.518,,0.121,,,,signoff run --only slack electrical clocks on the layout of 74ecccf; clock skew 0.488 ns
+port-nets-route,detailed route,0.420,0.000,0.048,,0,,layout of b2ac399; port nets extracted as sign-off does with the bond pad plate at the pad pin; global route after repair +0.170
+port-nets-eco,eco,0.416,0.000,0.133,,0,779481,no setup repair; 603 hold buffers to the 0.1 ns margin; 0 limit violations
+signoff-fourth,sign-off,0.518,,0.122,,0,779481,SIGNOFF PASS 30 checks; record written with --record; every own check passes including view-lib
