@@ -13,8 +13,8 @@ its design in the Hinnoya-RTA specification. These notes give what the package,
 the board and the tester need.
 
 Figures in these notes come from the runs named with them. Most come from the
-third whole sign-off run, on the layout of commit a68a579. The design is not
-signed off yet, and the open items stand in the project's pending list.
+fourth whole sign-off run, on the layout of commit b2ac399, which is the
+layout of release 1.0.1.
 
 Die and pads
 ------------
@@ -87,15 +87,15 @@ of a net do not add up, within 1%, to the core power over the supply voltage.
    :start-after: .. supply-start
    :end-before: .. supply-end
 
-The west pair carries the largest share, about 39%, because the merge stands
+The west pair carries the largest share, about 38%, because the merge stands
 against the west edge and draws the highest current density of the core,
 while that edge has only one supply pair.
 
 Note the following limits of these figures:
 
 * They rest on the virus run's steady window, in which the port runs at its
-  peak and the merge at its full rate, 92.1 mW at the typical corner. The
-  sustained workload draws 78.1 mW over its own steady window
+  peak and the merge at its full rate, 91.6 mW at the typical corner. The
+  sustained workload draws 77.6 mW over its own steady window
   (runs/ir-maps.rst).
 * The SRAM power comes from their typical Liberty only, so the currents are
   estimates.
@@ -179,9 +179,9 @@ consecutive periods keep the pin high. trig_clk runs from the release of rst_n,
 and trig_out is low during every core reset.
 
 At the pins, trig_out must be valid 6.5 ns before the rising edge of trig_clk
-and held 0 ns after it, into 10 pF on every pin. The third whole sign-off run
-meets this with at least 4.091 ns of setup slack (trig_out[7], slow corner)
-and 1.965 ns of hold slack (trig_out[0], slow corner), in the func and mbist
+and held 0 ns after it, into 10 pF on every pin. The fourth whole sign-off run
+meets this with at least 4.102 ns of setup slack (trig_out[7], fast corner)
+and 1.876 ns of hold slack (trig_out[2], slow corner), in the func and mbist
 modes at all three corners. The board therefore sees trig_out settled at least
 10.5 ns before the trig_clk edge and held at least 1.9 ns after it, less
 the skew between its own traces.
@@ -189,7 +189,7 @@ the skew between its own traces.
 A finish that breaks a bound raises its pin within 175 ns of the trace_clk edge
 that samples its second beat (the Hinnoya-RTA interface, section Trigger
 port). The bench run +test=trigger_latency measured 154 ns on the RTL in the
-third whole sign-off run.
+fourth whole sign-off run.
 
 Board timing
 ------------
@@ -206,8 +206,8 @@ below leave out.
 
 Budgets are at the pins and counted from the rising edge of the reference
 clock. The slacks are the worst over the func and mbist modes (scan mode for
-the scan rows) at the slow, typical and fast corners of the third whole
-sign-off run.
+the scan rows) at the slow, typical and fast corners of the fourth whole
+sign-off run (layout of commit b2ac399).
 
 .. list-table::
    :header-rows: 1
@@ -221,33 +221,33 @@ sign-off run.
    * - trace_ctl, trace_data
      - trace_clk
      - Change 1.0 to 4.5 ns after the edge
-     - 3.315 (slow)
-     - 1.117 (fast)
+     - 3.328 (slow)
+     - 1.072 (fast)
    * - ring_in, ring_in_frame
      - ring_clk
      - Change 2 to 16 ns after the edge
-     - 21.950 (slow)
-     - 2.041 (fast)
+     - 21.573 (slow)
+     - 2.262 (fast)
    * - ring_out, ring_out_frame
      - ring_clk
      - Valid 20 ns before the next edge, held 0 ns
-     - 12.716 (slow)
-     - 2.293 (fast)
+     - 13.088 (slow)
+     - 2.105 (fast)
    * - trig_out
      - trig_clk
      - Valid 6.5 ns before the edge, held 0 ns
-     - 4.091 (slow)
-     - 1.965 (slow)
+     - 4.102 (fast)
+     - 1.876 (slow)
    * - scan_in (scan mode)
      - clk at 40 ns
      - Change 2 to 16 ns after the edge
-     - 3.928 (fast)
-     - 1.093 (slow)
+     - 3.992 (fast)
+     - 0.980 (slow)
    * - scan_out (scan mode)
      - clk at 40 ns
      - Valid 20 ns before the next edge, held 0 ns
-     - 11.084 (slow)
-     - 2.871 (fast)
+     - 10.168 (slow)
+     - 2.952 (fast)
 
 The remaining pins have no board timing. rst_n is asynchronous and meets only
 reset synchronizers, whose inputs are bounded to one core period. test_mode is
@@ -292,7 +292,7 @@ Resets.
 
 The bench runs +test=resets and +test=reset_min apply each reset alone, in
 mid-traffic and at its minimum length, and pass on the RTL and on the
-synthesized netlist in the third whole sign-off run.
+synthesized netlist in the fourth whole sign-off run.
 
 Test modes
 ----------
@@ -322,7 +322,7 @@ Scan
 ~~~~
 
 The chip holds four scan chains, from scan_in[n] to scan_out[n], balanced to
-within one flop. On the layout of commit a68a579 each chain holds 1,636 flops
+within one flop. On the layout of commit b2ac399 each chain holds 1,636 flops
 (``make scan-shift``) and ends on a register with a reset, so that scan_out is
 known after reset in functional mode. A chain that passes from one clock tree to another does
 so through a lockup latch.
@@ -361,7 +361,7 @@ the bounds included, and the monitor table is cleared, so both must be written
 again before monitoring resumes.
 
 The bench run +test=mbist starts the test and reads its result over the ring,
-and it passes in the third whole sign-off run. ``make case-mbist-fault`` places
+and it passes in the fourth whole sign-off run. ``make case-mbist-fault`` places
 a stuck cell in each macro in turn in the RTL, and ``make mbist-netlist`` places
 one in tracker table B of the final netlist. Each reports exactly that macro as
 failed (runs/cases.rst, runs/mbist-netlist.rst).
@@ -409,7 +409,7 @@ it to the board load.
    * - GDS (hinnoya_chip.gds)
      - The routed chip with the kit's cells, pads, bond pads and SRAM
        layouts, seal ring and metal fill
-     - Sign-off DRC and LVS, both clean in the third whole run
+     - Sign-off DRC and LVS, both clean in the fourth whole run
    * - Abstract LEF (hinnoya_chip.lef)
      - Die size, every pin's shapes, obstructions
      - ``make view-lef``: die size and every pin's name, direction, use,

@@ -87,3 +87,21 @@ Not checked
 
 The drop is static and rests on the SRAMs' typical Liberty only, so it is an estimate. Dynamic drop,
 current density and the I/O supplies (IOVDD and IOVSS) were not analysed.
+
+Layout of release 1.0.1
+-----------------------
+
+``make -j2 ir-maps`` ran again on the layout of commit b2ac399 (release 1.0.1), in 7 minutes, and
+redrew the four maps in doc/. Power and drop fell a little with the changed layout:
+
+==========  ====  =========  =========  ======  =================  ===========
+Run         Net   Power      Worst      Worst   Worst point (um)   Margin
+                  (mW)       (mV)       (%)                        (mV)
+==========  ====  =========  =========  ======  =================  ===========
+virus       VDD   91.55      6.66       0.555   1807, 1577         12.54
+virus       VSS   91.55      4.65       0.388   1674, 1187         14.55
+workload    VDD   77.62      5.94       0.495   1948, 2060         13.26
+workload    VSS   77.62      4.08       0.340   1231, 1927         15.12
+==========  ====  =========  =========  ======  =================  ===========
+
+The worst drop, on VDD in the virus window, uses 35% of the limit.
