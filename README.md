@@ -23,29 +23,24 @@ The specification is [doc/plan.rst](doc/plan.rst), the behaviour at the pins and
 
 ## Status
 
-Release 1.0 is commit 7291b4f. From a clean checkout of that commit, `make signoff` and then
-`signoff run signoff/hinnoya.toml --release` both gave **SIGNOFF PASS** on 2026-12-23, with all 31
-checks passed in the three modes (func, scan, mbist) at the slow, typical and fast corners
-(runs/release-1.0.rst). The design is still **not signed off**, because one of the project's own checks,
-the comparison of the hand-off timing views with the layout, fails (see Open below). The figures below
-come from those runs and from `make own-checks` on the same layout, whose DEF is identical to that of the
-third whole sign-off run (runs/signoff-third.rst), built from commit a68a579.
+The layout of commit b2ac399 went through the fourth whole sign-off run (runs/signoff-fourth.rst):
+**SIGNOFF PASS**, with all 30 checks that have something to judge passed in the three modes (func, scan,
+mbist) at the slow, typical and fast corners, and `make own-checks` passed every check on the same
+layout. Its flow differs from that of release 1.0 in two ways: the layout stages draw their estimates
+from the extraction rules (runs/route-estimates.rst), and the flow extracts each port net as sign-off
+does, with the bond pad's plate at the pad's pin (runs/views.rst). The release runs from a clean
+checkout are recorded in runs/release-1.0.1.rst. Release 1.0 is commit 7291b4f (runs/release-1.0.rst).
 
 Closed: timing in every mode and corner with extracted parasitics and 5% OCV, clock insertion and skew
 over every sink, hold-buffer area, IR drop over the virus run's steady window, the virus drawing more
 than the sustained workload in sign-off's own power check, DRC with the kit's bond pad cell, LVS,
 routing, antennas, the power grid, equivalence and RTL-to-netlist comparison, crossings, gate simulation
 of every bench run, coverage, mutants, throughput, outputs known after reset, scan shift and capture
-and MBIST on the final netlist, and the four behaviours that no run at the pins can raise (queue-full
+and MBIST on the final netlist, the four behaviours that no run at the pins can raise (queue-full
 race, an MBIST fail, FIFO_LOST, PARITY_ERRORS), each in a directed simulation (`make cases`,
-runs/cases.rst).
+runs/cases.rst), and the hand-off views against the layout (`make view-checks`).
 
-Open (each stands in [signoff/pending](signoff/pending)):
-
-- The hand-off timing views (`make view-lib`): with 0.3 ns of slew at an input, 74 of 404 setup values
-  ask 25 to 29 ps less than the router's timer, which lets the delay of a port's wire grow with the
-  slew now that the bond pad's plates hang on that net. With no input slew every arc agrees within
-  11 ps, and OpenSTA agrees with the setup arcs within 2 ps (runs/views.rst).
+Open: nothing stands in [signoff/pending](signoff/pending).
 
 Weaknesses that stay listed:
 
@@ -54,9 +49,16 @@ Weaknesses that stay listed:
   the macro's A_BIST_EN rule and ends the test one cycle earlier, which neither the specification's
   lower bound of 2,560 cycles nor the ring can resolve. Two pulse registers without reset reload on the
   first clock of a reset.
-- The flow's own extraction counts the pad's and the bond pad's pin plates on every port net (1.64 pF
-  on clk against sign-off's 0.24 pF), so `make clock-report` reads sign-off's extraction. With an
-  estimated 0.2 pF of bond pad at each clock pin it reads 2.91 ns of insertion and 0.45 ns of skew.
+- Against sign-off's timer the timing views ask up to 21 ps too little hold at ring_in and ring_in_frame
+  and give ring_out up to 20 ps early, because that timer counts the disabled select arcs of the test
+  clock muxes into the late slew of ring_clk (runs/views.rst). Against the router's timer, which writes
+  them, every view value agrees within 0.5% or 5 ps.
+- The flow's extraction of internal nets stands 7.7% above sign-off's at the median, and the global
+  route's estimate overestimates the long upper-layer nets of the merge band by 20 to 50%; both err on
+  the safe side.
+- The utilization of the routed layout is 52.6% of the core less the reserved corner, against the 53%
+  from which the core was sized at RTL freeze, because the rule-based estimates let the repairs add
+  11,700 um2 fewer cells than in release 1.0.
 - Power and IR rest on the SRAMs' typical Liberty only, so they are estimates; glitch power, the pads'
   own current and the I/O supply are not analysed.
 - The directed cases run on the RTL only, and their SRAM and synchronizer models take the place of the
@@ -70,19 +72,19 @@ square core and a 2,645.12 um die (derived in the specification, section Floorpl
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at 1.08 V 125 C | 137 MHz, 0.22 ns uncertainty | +0.347 ns worst slack (func, mbist) | sign-off slack |
-| Hold, fast and slow corners | 50 ps uncertainty | +0.142 ns worst slack (fast, every mode) | sign-off slack |
-| Trace port, forwarded 100 MHz | 4.5 ns max, 1.0 ns min input delay | +3.315 ns setup, +1.117 ns hold | sign-off slack |
-| Ring port, 25 MHz | 16 ns input with 2 ns hold, 20 ns output | +21.950 / +2.041 ns in, +12.716 / +2.293 ns out | sign-off slack |
-| Trigger port at half the core clock | 6.5 ns output delay into 10 pF | +4.091 ns setup, +1.965 ns hold | sign-off slack |
+| Core clock, setup at 1.08 V 125 C | 137 MHz, 0.22 ns uncertainty | +0.518 ns worst slack (func, mbist) | sign-off slack |
+| Hold, fast and slow corners | 50 ps uncertainty | +0.122 ns worst slack (fast, every mode) | sign-off slack |
+| Trace port, forwarded 100 MHz | 4.5 ns max, 1.0 ns min input delay | +3.328 ns setup, +1.072 ns hold | sign-off slack |
+| Ring port, 25 MHz | 16 ns input with 2 ns hold, 20 ns output | +21.573 / +2.262 ns in, +13.088 / +2.105 ns out | sign-off slack |
+| Trigger port at half the core clock | 6.5 ns output delay into 10 pF | +4.102 ns setup, +1.876 ns hold | sign-off slack |
 | Scan shift at 25 MHz, four chains | balanced within one flop | 4 x 1,636 registers; shift and capture pass | sign-off slack, `make scan-shift`, `make scan-capture` |
 | MBIST at speed | all 14 macros at 137 MHz | mbist mode meets setup and hold; on the final netlist 0x0000_0002, and 0x0200_0006 with one stuck macro | sign-off slack, `make mbist-netlist` |
-| Clock insertion from the clk pad | 3.5 ns | 2.843 ns over every sink (scan mode) | `make clock-report` |
-| Clock skew | 0.6 ns | 0.364 ns func, 0.427 ns scan, 0.434 ns trace_clk | `make clock-report`; sign-off's clock_skew_ns 0.434 |
-| Core | square, 53% utilization | 1,905.12 um square; 53.0% of the core less the reserved corner (51.6% of the whole core) | sign-off placement |
-| Static IR drop | 2% per rail at 1.25 times virus power (1.6% at virus power) | 0.638% (7.66 mV) VDD, 0.376% VSS at 92.1 mW | sign-off ir, runs/ir-maps.rst |
-| Virus power over sustained workload | larger | 92.1 mW against 78.1 mW over their steady windows | sign-off power, runs/power-windows.rst |
-| Hold buffers | under 10% of cell area | 2.87% (1,966 cells) | `make hold-buffers` |
+| Clock insertion from the clk pad | 3.5 ns | 2.996 ns over every sink (every mode) | `make clock-report` |
+| Clock skew | 0.6 ns | 0.469 ns func and mbist, 0.483 ns scan, 0.280 ns trace_clk | `make clock-report`; sign-off's clock_skew_ns 0.488 |
+| Core | square, 53% utilization | 1,905.12 um square; 52.6% of the core less the reserved corner (51.3% of the whole core) | sign-off placement |
+| Static IR drop | 2% per rail at 1.25 times virus power (1.6% at virus power) | 0.555% (6.66 mV) VDD, 0.388% VSS at 91.6 mW | sign-off ir, runs/ir-maps.rst |
+| Virus power over sustained workload | larger | 91.6 mW against 77.6 mW over their steady windows | sign-off power, runs/ir-maps.rst |
+| Hold buffers | under 10% of cell area | 2.67% (1,825 cells) | `make hold-buffers` |
 | Merge throughput | 2.01 cycles per event | 2.00 | bench, +test=workload |
 | Events dropped at the port's peak | 0 | 0 | bench, +test=workload |
 | Merge output to trigger pin | 10 core cycles | 154 ns from beat 1 at the pins, within the specification's 175 ns | bench, +test=trigger_latency |
@@ -96,7 +98,7 @@ square core and a 2,645.12 um die (derived in the specification, section Floorpl
 
 Sign-off's power and IR checks take each bench run over the steady window that it prints, with the port
 at its peak and the configuration final, up to the last message (runs/power-windows.rst). The IR drop of
-the sustained workload over its window is 0.589% (7.07 mV). The hand-off views (GDS with seal ring and
+the sustained workload over its window is 0.495% (5.94 mV). The hand-off views (GDS with seal ring and
 fill, final netlist, SPEF and Liberty at the slow, typical and fast corners, abstract LEF, and the SDC of
 the func, scan and mbist modes) are built by `make views` into build/flow/views and compared with the
 layout by `make view-checks`.
