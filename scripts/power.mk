@@ -19,3 +19,32 @@ ir-maps: ir-virus ir-workload
 	python3 scripts/ir_map.py --def $(IR_LAYOUT)/hinnoya_chip.def --images $(IR_IMAGES) --limit-pct $(IR_LIMIT_PCT) \
 		--run virus=$(IR_OUT)/ir-virus --run workload=$(IR_OUT)/ir-workload --highest virus \
 		--summary $(IR_OUT)/ir_maps.json
+
+# power of each run by group and by unit, in the router's timer, from sign-off's activity, corner and parasitics
+BREAKDOWN_LAYOUT ?= build/flow/final
+BREAKDOWN_OUT ?= build/power/breakdown
+BREAKDOWN_WORKLOAD ?= $(BREAKDOWN_OUT)/signoff-workload
+BREAKDOWN_VIRUS ?= $(BREAKDOWN_OUT)/signoff-virus
+BREAKDOWN_CORNER := typ_1p20V_25C
+
+breakdown_env = BREAKDOWN_LAYOUT=$(BREAKDOWN_LAYOUT) BREAKDOWN_RUN=$(1) BREAKDOWN_OUT=$(BREAKDOWN_OUT)/$(1) \
+	BREAKDOWN_SIGNOFF=$(2) BREAKDOWN_SPEF=$(2)/parasitics/$(BREAKDOWN_CORNER).spef \
+	BREAKDOWN_ACTIVITY=$(2)/activity/activity.tcl
+
+.PHONY: power-breakdown
+
+$(BREAKDOWN_WORKLOAD)/report.json: $(BREAKDOWN_LAYOUT)/hinnoya_chip.def
+	signoff run signoff/hinnoya.toml --only power -j 4 -D layout=$(BREAKDOWN_LAYOUT) -D workload=test=workload \
+		--out $(BREAKDOWN_WORKLOAD) || { rm -f $@; false; }
+
+$(BREAKDOWN_VIRUS)/report.json: $(BREAKDOWN_LAYOUT)/hinnoya_chip.def
+	signoff run signoff/hinnoya.toml --only power -j 4 -D layout=$(BREAKDOWN_LAYOUT) --out $(BREAKDOWN_VIRUS) \
+		|| { rm -f $@; false; }
+
+power-breakdown: $(BREAKDOWN_WORKLOAD)/report.json $(BREAKDOWN_VIRUS)/report.json scripts/power_breakdown.tcl
+	@mkdir -p $(BREAKDOWN_OUT)
+	$(call breakdown_env,workload,$(BREAKDOWN_WORKLOAD)) $(PNR) scripts/power_breakdown.tcl \
+		> $(BREAKDOWN_OUT)/workload.log 2>&1 || (tail -20 $(BREAKDOWN_OUT)/workload.log; false)
+	$(call breakdown_env,virus,$(BREAKDOWN_VIRUS)) $(PNR) scripts/power_breakdown.tcl \
+		> $(BREAKDOWN_OUT)/virus.log 2>&1 || (tail -20 $(BREAKDOWN_OUT)/virus.log; false)
+	cat $(BREAKDOWN_OUT)/workload/breakdown.txt $(BREAKDOWN_OUT)/virus/breakdown.txt
