@@ -23,13 +23,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the behaviour at the pins and
 
 ## Status
 
-The layout of commit b2ac399 went through the fourth whole sign-off run (runs/signoff-fourth.rst):
-**SIGNOFF PASS**, with all 30 checks that have something to judge passed in the three modes (func, scan,
-mbist) at the slow, typical and fast corners, and `make own-checks` passed every check on the same
-layout. Its flow differs from that of release 1.0 in two ways: the layout stages draw their estimates
-from the extraction rules (runs/route-estimates.rst), and the flow extracts each port net as sign-off
-does, with the bond pad's plate at the pad's pin (runs/views.rst). The release runs from a clean
-checkout are recorded in runs/release-1.0.1.rst. Release 1.0 is commit 7291b4f (runs/release-1.0.rst).
+The chip is **signed off** at release 1.0.1, commit 4a71115. From a clean checkout of that commit,
+`make signoff` and then `signoff run signoff/hinnoya.toml --release` both gave **SIGNOFF PASS** on
+2026-12-23, with all 31 checks passed in the three modes (func, scan, mbist) at the slow, typical and
+fast corners, and every own check passed (runs/release-1.0.1.rst). The figures below come from those
+runs and from the fourth whole sign-off run on the identical layout (runs/signoff-fourth.rst), built
+from commit b2ac399. Its flow differs from that of release 1.0 (commit 7291b4f, runs/release-1.0.rst) in
+two ways: the layout stages draw their estimates from the extraction rules (runs/route-estimates.rst),
+and the flow extracts each port net as sign-off does, with the bond pad's plate at the pad's pin
+(runs/views.rst). The power of both runs is broken down by group and unit in runs/power-breakdown.rst.
 
 Closed: timing in every mode and corner with extracted parasitics and 5% OCV, clock insertion and skew
 over every sink, hold-buffer area, IR drop over the virus run's steady window, the virus drawing more
