@@ -255,3 +255,8 @@ are bounds from the toggle rates, because the activity holds no enables. Glitch 
 both timers. Memory power rests on the SRAMs' typical Liberty only, so every figure is an estimate.
 Sign-off reads copies of the memory views with one DOUT arc changed to combinational, while the
 breakdown reads the kit's, and the memories agree within 0.002 mW.
+
+The same breakdown on the layout of release 1.0.1 (commit b2ac399, ``make power-breakdown
+BREAKDOWN_OUT=build/power/breakdown101``) gave the same totals to 0.001 mW: 63.086 mW against sign-off's
+77.618 mW for the workload, with every group unchanged, since the two layouts differ only in the port
+nets' extraction.

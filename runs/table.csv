@@ -31,3 +31,4 @@ rule-estimates-slack,sign-off slack,0.518,,0.121,,,,signoff run --only slack ele
 port-nets-route,detailed route,0.420,0.000,0.048,,0,,layout of b2ac399; port nets extracted as sign-off does with the bond pad plate at the pad pin; global route after repair +0.170
 port-nets-eco,eco,0.416,0.000,0.133,,0,779481,no setup repair; 603 hold buffers to the 0.1 ns margin; 0 limit violations
 signoff-fourth,sign-off,0.518,,0.122,,0,779481,SIGNOFF PASS 30 checks; record written with --record; every own check passes including view-lib
+release-1.0.1,sign-off,0.518,,0.122,,0,779481,clean checkout of 4a71115; make signoff and --release both SIGNOFF PASS; every own check passes
