@@ -38,7 +38,7 @@ link_design
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # the chip's own clock gates stay even where a mode holds them open
-set_dont_touch [get_cells -hierarchical *u_clock_gate.u_cell]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 synthesize -stages $out/stages
 write_netlist $out/$top.v
