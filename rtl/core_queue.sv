@@ -3,6 +3,7 @@ module core_queue #(
 ) (
   input clk,
   input rst_n,
+  input scan_en,
   input wr_valid,
   input [47:0] wr_entry,
   output logic full,
@@ -60,19 +61,57 @@ module core_queue #(
   );
 
   // pointers and level
-  always_ff @(posedge clk or negedge rst_n) begin
+  // each gate is also open while the reset is low, so that a simulation that starts in reset still
+  // clocks the reset into these registers
+  logic write_clk;
+  logic read_clk;
+  logic count_clk;
+
+  clock_gate u_write_clock_gate (
+    .clk(clk),
+    .enable(!rst_n || write),
+    .test_enable(scan_en),
+    .gclk(write_clk)
+  );
+
+  clock_gate u_read_clock_gate (
+    .clk(clk),
+    .enable(!rst_n || read),
+    .test_enable(scan_en),
+    .gclk(read_clk)
+  );
+
+  clock_gate u_count_clock_gate (
+    .clk(clk),
+    .enable(!rst_n || write || read),
+    .test_enable(scan_en),
+    .gclk(count_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr <= '0;
-      rd_ptr <= '0;
-      count <= '0;
     end else begin
-      if (write) begin
-        wr_ptr <= wr_ptr + 8'd1;
-        count <= count + 9'd1;
-      end else if (read) begin
-        rd_ptr <= rd_ptr + 8'd1;
-        count <= count - 9'd1;
-      end
+      wr_ptr <= wr_ptr + 8'd1;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_ptr <= '0;
+    end else begin
+      rd_ptr <= rd_ptr + 8'd1;
+    end
+  end
+
+  // a write and a read never fall in the same cycle
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (write) begin
+      count <= count + 9'd1;
+    end else begin
+      count <= count - 9'd1;
     end
   end
 

@@ -1,4 +1,5 @@
 module event_cdc (
+  input scan_en,
   input wr_clk,
   input wr_rst_n,
   input wr_valid,
@@ -60,9 +61,19 @@ module event_cdc (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      storage[wr_bin[2:0]] <= wr_data;
+  // words, one clock gate each
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk(wr_clk),
+      .enable(write && wr_bin[2:0] == 3'(entry)),
+      .test_enable(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= wr_data;
     end
   end
 

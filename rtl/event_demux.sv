@@ -1,6 +1,7 @@
 module event_demux (
   input clk,
   input rst_n,
+  input scan_en,
   input fifo_valid,
   input [48:0] fifo_data,
   output logic fifo_ready,
@@ -112,20 +113,49 @@ module event_demux (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_seen <= '0;
       seen <= '0;
-      newest <= '0;
       newest_valid <= 1'b0;
     end else begin
-      for (int c = 0; c < 8; c++) begin
-        if (message && core == 3'(c)) begin
-          last_seen[32 * c +: 32] <= ts;
-        end
-      end
       seen <= ((clear_seen ? 8'd0 : seen) & ~stale) | (message ? core_bit : 8'd0);
       newest_valid <= message || (newest_valid && !clear_seen);
-      if (take_newest) begin
-        newest <= ts;
+    end
+  end
+
+  // the gates are open while the reset is low, so that a simulation that starts in reset still
+  // clocks the reset into these registers
+  logic newest_clk;
+
+  clock_gate u_newest_clock_gate (
+    .clk(clk),
+    .enable(!rst_n || take_newest),
+    .test_enable(scan_en),
+    .gclk(newest_clk)
+  );
+
+  always_ff @(posedge newest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest <= '0;
+    end else begin
+      newest <= ts;
+    end
+  end
+
+  // last_seen of each core
+  for (genvar c = 0; c < 8; c++) begin : g_core
+    logic core_clk;
+
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(!rst_n || message && core == 3'(c)),
+      .test_enable(scan_en),
+      .gclk(core_clk)
+    );
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_seen[32 * c +: 32] <= '0;
+      end else begin
+        last_seen[32 * c +: 32] <= ts;
       end
     end
   end

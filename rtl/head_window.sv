@@ -3,6 +3,7 @@ module head_window #(
 ) (
   input clk,
   input rst_n,
+  input scan_en,
   input fill_valid,
   input [47:0] fill_entry,
   input pop,
@@ -32,13 +33,32 @@ module head_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WINDOW; i++) begin
-      if (fill_valid && (fill_index == COUNT_BITS'(i))) begin
-        slot[i] <= fill_entry;
-      end else if (pop && (i < WINDOW - 1)) begin
-        slot[i] <= slot[(i < WINDOW - 1) ? i + 1 : i];
-      end
+  // slots, one clock gate each
+  for (genvar i = 0; i < WINDOW; i++) begin : g_slot
+    logic fill;
+    logic load;
+    logic [47:0] next;
+    logic slot_clk;
+
+    assign fill = fill_valid && (fill_index == COUNT_BITS'(i));
+
+    if (i < WINDOW - 1) begin : g_shift
+      assign load = fill || pop;
+      assign next = fill ? fill_entry : slot[i + 1];
+    end else begin : g_last
+      assign load = fill;
+      assign next = fill_entry;
+    end
+
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gclk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot[i] <= next;
     end
   end
 

@@ -83,6 +83,7 @@ module hinnoya_core #(
   );
 
   event_cdc u_event_cdc (
+    .scan_en(scan_en),
     .wr_clk(trace_clk_int),
     .wr_rst_n(trace_rst_n),
     .wr_valid(trace_wr_valid),
@@ -113,6 +114,7 @@ module hinnoya_core #(
   event_demux u_event_demux (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .fifo_valid(fifo_valid),
     .fifo_data(fifo_data),
     .fifo_ready(fifo_ready),
@@ -158,6 +160,7 @@ module hinnoya_core #(
     ) u_core_queue (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .wr_valid(q_wr_valid[core]),
       .wr_entry(q_wr_entry),
       .full(queue_full[core]),
@@ -213,6 +216,7 @@ module hinnoya_core #(
   ) u_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .merge_enable(merge_enable),
     .clear_active(clear_active),
     .holdoff(holdoff),
@@ -299,6 +303,7 @@ module hinnoya_core #(
   task_tracker u_task_tracker (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .clear_write(clear_write),
     .clear_index(clear_index),
     .ev_valid(ev_valid),
@@ -361,6 +366,7 @@ module hinnoya_core #(
   trigger_unit u_trigger_unit (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .clear_write(clear_write),
     .clear_bounds(clear_bounds),
     .clear_index(clear_index),
@@ -408,6 +414,7 @@ module hinnoya_core #(
   histogram u_histogram (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .clear_write(clear_write),
     .clear_index(clear_index),
     .hist_valid(hist_valid),

@@ -1,6 +1,7 @@
 module histogram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear_write,
   input  logic [7:0]  clear_index,
   input  logic        hist_valid,
@@ -190,20 +191,68 @@ module histogram (
       tbl_done <= access_response_s7 || access_jitter_s7;
     end
 
-  always_ff @(posedge clk) begin
-    if (update_response) begin
-      write_response_address <= response_address_s7;
-      write_response_data <= next_response;
-    end
-    if (update_jitter) begin
-      write_jitter_address <= jitter_address_s7;
-      write_jitter_data <= next_jitter;
-    end
+  // written words and table answer
+  logic answer;
+  logic response_clk;
+  logic response_data_clk;
+  logic jitter_clk;
+  logic jitter_data_clk;
+  logic answer_clk;
+
+  assign answer = access_response_s7 || access_jitter_s7;
+
+  clock_gate u_response_clock_gate (
+    .clk          (clk),
+    .enable       (update_response),
+    .test_enable  (scan_en),
+    .gclk         (response_clk)
+  );
+
+  clock_gate u_response_data_clock_gate (
+    .clk          (clk),
+    .enable       (update_response),
+    .test_enable  (scan_en),
+    .gclk         (response_data_clk)
+  );
+
+  clock_gate u_jitter_clock_gate (
+    .clk          (clk),
+    .enable       (update_jitter),
+    .test_enable  (scan_en),
+    .gclk         (jitter_clk)
+  );
+
+  clock_gate u_jitter_data_clock_gate (
+    .clk          (clk),
+    .enable       (update_jitter),
+    .test_enable  (scan_en),
+    .gclk         (jitter_data_clk)
+  );
+
+  clock_gate u_answer_clock_gate (
+    .clk          (clk),
+    .enable       (answer),
+    .test_enable  (scan_en),
+    .gclk         (answer_clk)
+  );
+
+  always_ff @(posedge response_clk)
+    write_response_address <= response_address_s7;
+
+  always_ff @(posedge response_data_clk)
+    write_response_data <= next_response;
+
+  always_ff @(posedge jitter_clk)
+    write_jitter_address <= jitter_address_s7;
+
+  always_ff @(posedge jitter_data_clk)
+    write_jitter_data <= next_jitter;
+
+  always_ff @(posedge answer_clk)
     if (access_response_s7)
       tbl_rdata <= pseudo_write ? pseudo_wdata : response_word;
-    else if (access_jitter_s7)
+    else
       tbl_rdata <= pseudo_write ? pseudo_wdata : jitter_word;
-  end
 
   // a count read must never meet a table write on the single port
   assert property (@(posedge clk) hist_valid |-> !write_response_strobe && !write_jitter_strobe && !clear_write);

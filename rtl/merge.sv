@@ -3,6 +3,7 @@ module merge #(
 ) (
   input clk,
   input rst_n,
+  input scan_en,
   input merge_enable,
   input clear_active,
   input [31:0] holdoff,
@@ -59,6 +60,7 @@ module merge #(
     head_window #(.WINDOW(WINDOW)) u_window (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .fill_valid(fill_valid[c]),
       .fill_entry(fill_entry[48 * c +: 48]),
       .pop(pop[c]),
@@ -290,10 +292,6 @@ module merge #(
       ev_late <= 1'b0;
       ev_drop_before <= 1'b0;
       ev_parity_error <= 1'b0;
-      ev_tbl_id <= '0;
-      ev_tbl_index <= '0;
-      ev_tbl_write <= 1'b0;
-      ev_tbl_wdata <= '0;
       retired_pulse <= 1'b0;
       late_pulse <= 1'b0;
       parity_error_pulse <= 1'b0;
@@ -312,12 +310,46 @@ module merge #(
         ev_drop_before <= winner_entry_q[44];
         ev_parity_error <= parity_error;
       end
-      if (take_table) begin
-        ev_tbl_id <= tbl_id;
-        ev_tbl_index <= tbl_index;
-        ev_tbl_write <= tbl_write;
-        ev_tbl_wdata <= tbl_wdata;
-      end
+    end
+  end
+
+  // table access fields, with the write data on a gate of its own
+  // the gates are open while the reset is low, so that a simulation that starts in reset still
+  // clocks the reset into these registers
+  logic table_clk;
+  logic table_data_clk;
+
+  clock_gate u_table_clock_gate (
+    .clk(clk),
+    .enable(!rst_n || take_table),
+    .test_enable(scan_en),
+    .gclk(table_clk)
+  );
+
+  clock_gate u_table_data_clock_gate (
+    .clk(clk),
+    .enable(!rst_n || take_table),
+    .test_enable(scan_en),
+    .gclk(table_data_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_tbl_id <= '0;
+      ev_tbl_index <= '0;
+      ev_tbl_write <= 1'b0;
+    end else begin
+      ev_tbl_id <= tbl_id;
+      ev_tbl_index <= tbl_index;
+      ev_tbl_write <= tbl_write;
+    end
+  end
+
+  always_ff @(posedge table_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_tbl_wdata <= '0;
+    end else begin
+      ev_tbl_wdata <= tbl_wdata;
     end
   end
 

@@ -274,8 +274,6 @@ module reg_block (
       trigger_enable_q <= 1'b1;
       core_reset_q <= 1'b0;
       trace_reset_q <= 1'b0;
-      holdoff_q <= HOLDOFF_RESET;
-      quiet_limit_q <= QUIET_LIMIT_RESET;
       mbist_start_q <= 1'b0;
     end else begin
       mbist_start_q <= write_access && cmd_addr_q == ADDR_MBIST_CTRL && cmd_wdata_q[0];
@@ -286,14 +284,41 @@ module reg_block (
         core_reset_q <= cmd_wdata_q[8];
         trace_reset_q <= cmd_wdata_q[9];
       end
+    end
+  end
 
-      if (write_access && cmd_addr_q == ADDR_HOLDOFF) begin
-        holdoff_q <= cmd_wdata_q;
-      end
+  // gated registers with a reset have their gate open while the reset is low, so that a simulation
+  // that starts in reset still clocks the reset into them
+  logic holdoff_clk;
+  logic quiet_limit_clk;
 
-      if (write_access && cmd_addr_q == ADDR_QUIET_LIMIT) begin
-        quiet_limit_q <= cmd_wdata_q[23:0];
-      end
+  clock_gate u_holdoff_clock_gate (
+    .clk(clk),
+    .enable(!cfg_rst_n || write_access && cmd_addr_q == ADDR_HOLDOFF),
+    .test_enable(scan_en),
+    .gclk(holdoff_clk)
+  );
+
+  clock_gate u_quiet_limit_clock_gate (
+    .clk(clk),
+    .enable(!cfg_rst_n || write_access && cmd_addr_q == ADDR_QUIET_LIMIT),
+    .test_enable(scan_en),
+    .gclk(quiet_limit_clk)
+  );
+
+  always_ff @(posedge holdoff_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      holdoff_q <= HOLDOFF_RESET;
+    end else begin
+      holdoff_q <= cmd_wdata_q;
+    end
+  end
+
+  always_ff @(posedge quiet_limit_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      quiet_limit_q <= QUIET_LIMIT_RESET;
+    end else begin
+      quiet_limit_q <= cmd_wdata_q[23:0];
     end
   end
 
@@ -324,7 +349,7 @@ module reg_block (
     logic slot_clk;
     logic [8:0] slot_q;
 
-    assign slot_enable = monitor_clear || (monitor_write && cmd_addr_q[5:0] == slot);
+    assign slot_enable = !cfg_rst_n || monitor_clear || (monitor_write && cmd_addr_q[5:0] == slot);
 
     clock_gate u_clock_gate (
       .clk(clk),
@@ -352,12 +377,23 @@ module reg_block (
                         framing_error_pulse, format_error_pulse, msg_pulse};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic count_enable;
+    logic count_clk;
     logic [31:0] count_q;
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    assign count_enable = !core_rst_n || count_pulse[index] && count_q != 32'hFFFF_FFFF;
+
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(count_enable),
+      .test_enable(scan_en),
+      .gclk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         count_q <= '0;
-      end else if (count_pulse[index] && count_q != 32'hFFFF_FFFF) begin
+      end else begin
         count_q <= count_q + 32'd1;
       end
     end
@@ -370,30 +406,79 @@ module reg_block (
 
   assign table_read_done = state_q == TABLE_WAIT && tbl_done && !tbl_write;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  logic table_addr_load;
+  logic table_wdata_lo_load;
+  logic table_wdata_hi_load;
+  logic table_rdata_clear;
+  logic table_addr_clk;
+  logic table_wdata_lo_clk;
+  logic table_wdata_hi_clk;
+  logic table_rdata_clk;
+
+  assign table_addr_load = write_access && cmd_addr_q == ADDR_TABLE_ADDR;
+  assign table_wdata_lo_load = write_access && cmd_addr_q == ADDR_TABLE_WDATA_LO;
+  assign table_wdata_hi_load = write_access && cmd_addr_q == ADDR_TABLE_WDATA_HI;
+  assign table_rdata_clear = write_access && cmd_addr_q == ADDR_TABLE_CMD && !cmd_wdata_q[0] && tbl_id >= TABLE_COUNT;
+
+  clock_gate u_table_addr_clock_gate (
+    .clk(clk),
+    .enable(!core_rst_n || table_addr_load),
+    .test_enable(scan_en),
+    .gclk(table_addr_clk)
+  );
+
+  clock_gate u_table_wdata_lo_clock_gate (
+    .clk(clk),
+    .enable(!core_rst_n || table_wdata_lo_load),
+    .test_enable(scan_en),
+    .gclk(table_wdata_lo_clk)
+  );
+
+  clock_gate u_table_wdata_hi_clock_gate (
+    .clk(clk),
+    .enable(!core_rst_n || table_wdata_hi_load),
+    .test_enable(scan_en),
+    .gclk(table_wdata_hi_clk)
+  );
+
+  clock_gate u_table_rdata_clock_gate (
+    .clk(clk),
+    .enable(!core_rst_n || table_rdata_clear || table_read_done),
+    .test_enable(scan_en),
+    .gclk(table_rdata_clk)
+  );
+
+  always_ff @(posedge table_addr_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       table_addr_q <= '0;
+    end else begin
+      table_addr_q <= {21'd0, cmd_wdata_q[10:0]};
+    end
+  end
+
+  always_ff @(posedge table_wdata_lo_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       table_wdata_lo_q <= '0;
+    end else begin
+      table_wdata_lo_q <= cmd_wdata_q;
+    end
+  end
+
+  always_ff @(posedge table_wdata_hi_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       table_wdata_hi_q <= '0;
+    end else begin
+      table_wdata_hi_q <= cmd_wdata_q;
+    end
+  end
+
+  always_ff @(posedge table_rdata_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      table_rdata_q <= '0;
+    end else if (table_rdata_clear) begin
       table_rdata_q <= '0;
     end else begin
-      if (write_access && cmd_addr_q == ADDR_TABLE_ADDR) begin
-        table_addr_q <= {21'd0, cmd_wdata_q[10:0]};
-      end
-
-      if (write_access && cmd_addr_q == ADDR_TABLE_WDATA_LO) begin
-        table_wdata_lo_q <= cmd_wdata_q;
-      end
-
-      if (write_access && cmd_addr_q == ADDR_TABLE_WDATA_HI) begin
-        table_wdata_hi_q <= cmd_wdata_q;
-      end
-
-      if (write_access && cmd_addr_q == ADDR_TABLE_CMD && !cmd_wdata_q[0] && tbl_id >= TABLE_COUNT) begin
-        table_rdata_q <= '0;
-      end else if (table_read_done) begin
-        table_rdata_q <= tbl_rdata;
-      end
+      table_rdata_q <= tbl_rdata;
     end
   end
 

@@ -19,11 +19,13 @@ module sram_256x64 (
 
   logic [63:0] dout;
 
+  // the read and write enables fall with the request, because the macro draws clock power with either
+  // one high in an idle cycle
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (req),
-    .A_WEN       (write),
-    .A_REN       (!write),
+    .A_WEN       (req && write),
+    .A_REN       (req && !write),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

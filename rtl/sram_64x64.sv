@@ -25,11 +25,13 @@ module sram_64x64 (
   // the bist bus counts to 255, and addresses above 63 would alias onto words already tested
   assign bist_in_range = bist_addr[7:6] == 2'b00;
 
+  // the read and write enables fall with the request, because the macro draws clock power with either
+  // one high in an idle cycle
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (req),
-    .A_WEN       (write),
-    .A_REN       (!write),
+    .A_WEN       (req && write),
+    .A_REN       (req && !write),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

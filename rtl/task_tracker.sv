@@ -1,6 +1,7 @@
 module task_tracker (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear_write,
   input  logic [7:0]   clear_index,
   input  logic         ev_valid,
@@ -113,13 +114,34 @@ module task_tracker (
 
   // one table access is in flight at a time, as the register side waits for it to finish,
   // so its fields are held here for all later stages instead of being piped
-  always_ff @(posedge clk)
-    if (ev_valid && ev_pseudo) begin
-      pseudo_id <= ev_tbl_id;
-      pseudo_index <= ev_tbl_index;
-      pseudo_write <= ev_tbl_write;
-      pseudo_wdata <= ev_tbl_wdata;
-    end
+  logic pseudo_load;
+  logic pseudo_clk;
+  logic pseudo_data_clk;
+
+  assign pseudo_load = ev_valid && ev_pseudo;
+
+  clock_gate u_pseudo_clock_gate (
+    .clk          (clk),
+    .enable       (pseudo_load),
+    .test_enable  (scan_en),
+    .gclk         (pseudo_clk)
+  );
+
+  clock_gate u_pseudo_data_clock_gate (
+    .clk          (clk),
+    .enable       (pseudo_load),
+    .test_enable  (scan_en),
+    .gclk         (pseudo_data_clk)
+  );
+
+  always_ff @(posedge pseudo_clk) begin
+    pseudo_id <= ev_tbl_id;
+    pseudo_index <= ev_tbl_index;
+    pseudo_write <= ev_tbl_write;
+  end
+
+  always_ff @(posedge pseudo_data_clk)
+    pseudo_wdata <= ev_tbl_wdata;
 
   // stage 3
   logic        s3_event_valid;
@@ -395,17 +417,51 @@ module task_tracker (
       exec_operand_s4 <= exec_operand;
       offset_s4 <= offset;
     end
-    if (result) begin
-      result_running <= running;
-      res_monitored <= s3_monitored;
-      res_slot <= s3_slot;
-      res_task <= s3_index;
-      res_ts <= s3_ts;
-      res_jitter <= start_off;
-    end
-    if (s3_pseudo_valid && (pseudo_id == TABLE_A || pseudo_id == TABLE_B))
-      tbl_rdata <= pseudo_write ? pseudo_wdata : pseudo_id == TABLE_B ? entry_b : entry_a;
   end
+
+  // results and table answer
+  logic answer;
+  logic result_clk;
+  logic result_time_clk;
+  logic answer_clk;
+
+  assign answer = s3_pseudo_valid && (pseudo_id == TABLE_A || pseudo_id == TABLE_B);
+
+  clock_gate u_result_clock_gate (
+    .clk          (clk),
+    .enable       (result),
+    .test_enable  (scan_en),
+    .gclk         (result_clk)
+  );
+
+  clock_gate u_result_time_clock_gate (
+    .clk          (clk),
+    .enable       (result),
+    .test_enable  (scan_en),
+    .gclk         (result_time_clk)
+  );
+
+  clock_gate u_answer_clock_gate (
+    .clk          (clk),
+    .enable       (answer),
+    .test_enable  (scan_en),
+    .gclk         (answer_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_running <= running;
+    res_monitored <= s3_monitored;
+    res_slot <= s3_slot;
+    res_jitter <= start_off;
+  end
+
+  always_ff @(posedge result_time_clk) begin
+    res_task <= s3_index;
+    res_ts <= s3_ts;
+  end
+
+  always_ff @(posedge answer_clk)
+    tbl_rdata <= pseudo_write ? pseudo_wdata : pseudo_id == TABLE_B ? entry_b : entry_a;
 
   // exec_acc is finished a cycle after the offset, because two adders in a row do not fit
   // in one cycle, and the result goes straight to the table and into the bypass

@@ -1,6 +1,7 @@
 module trigger_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear_write,
   input  logic        clear_bounds,
   input  logic [7:0]  clear_index,
@@ -144,15 +145,33 @@ module trigger_unit (
       hist_pseudo_valid <= pseudo_valid_s4 && (pseudo_id == TABLE_RESPONSE || pseudo_id == TABLE_JITTER);
     end
 
-  always_ff @(posedge clk)
-    if (checked) begin
-      hist_slot <= res_slot;
-      hist_response_bin <= bin_of(res_response, response_shift);
-      hist_jitter_bin <= bin_of(res_jitter, jitter_shift);
-      trigger_pin_s5 <= bound_pin;
-      log_word_s5 <= {res_ts, res_task, jitter_broken, response_broken,
-                      res_response[23:22] != 2'b00 ? 22'h3F_FFFF : res_response[21:0]};
-    end
+  logic checked_clk;
+  logic log_word_clk;
+
+  clock_gate u_checked_clock_gate (
+    .clk          (clk),
+    .enable       (checked),
+    .test_enable  (scan_en),
+    .gclk         (checked_clk)
+  );
+
+  clock_gate u_log_word_clock_gate (
+    .clk          (clk),
+    .enable       (checked),
+    .test_enable  (scan_en),
+    .gclk         (log_word_clk)
+  );
+
+  always_ff @(posedge checked_clk) begin
+    hist_slot <= res_slot;
+    hist_response_bin <= bin_of(res_response, response_shift);
+    hist_jitter_bin <= bin_of(res_jitter, jitter_shift);
+    trigger_pin_s5 <= bound_pin;
+  end
+
+  always_ff @(posedge log_word_clk)
+    log_word_s5 <= {res_ts, res_task, jitter_broken, response_broken,
+                    res_response[23:22] != 2'b00 ? 22'h3F_FFFF : res_response[21:0]};
 
   // the log is written at edge 5 and read by table accesses at edge 4, after the previous
   // slot wrote at edge 3, so this table needs no bypass either
@@ -186,15 +205,28 @@ module trigger_unit (
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      log_pointer <= 9'd0;
       pseudo_valid_s6 <= 1'b0;
       trigger_request <= 8'd0;
     end else begin
-      if (violation_pulse)
-        log_pointer <= {log_pointer[8] || log_pointer[7:0] == 8'hFF, log_pointer[7:0] + 8'd1};
       pseudo_valid_s6 <= pseudo_valid_s5;
       trigger_request <= trigger_fire_s5 ? 8'd1 << trigger_pin_s5 : 8'd0;
     end
+
+  // open while the reset is low, so that a simulation that starts in reset still clocks the reset in
+  logic pointer_clk;
+
+  clock_gate u_pointer_clock_gate (
+    .clk          (clk),
+    .enable       (!rst_n || violation_pulse),
+    .test_enable  (scan_en),
+    .gclk         (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n)
+    if (!rst_n)
+      log_pointer <= 9'd0;
+    else
+      log_pointer <= {log_pointer[8] || log_pointer[7:0] == 8'hFF, log_pointer[7:0] + 8'd1};
 
   // table access answers: bounds and the unused ids at edge 4, the log at edge 6
   logic answer_bounds;
@@ -209,10 +241,19 @@ module trigger_unit (
     else
       tbl_done <= answer_bounds || answer_log;
 
-  always_ff @(posedge clk)
+  logic answer_clk;
+
+  clock_gate u_answer_clock_gate (
+    .clk          (clk),
+    .enable       (answer_bounds || answer_log),
+    .test_enable  (scan_en),
+    .gclk         (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk)
     if (answer_bounds)
       tbl_rdata <= pseudo_id != TABLE_BOUNDS ? 64'd0 : pseudo_write ? pseudo_wdata : bounds_rdata;
-    else if (answer_log)
+    else
       tbl_rdata <= pseudo_write ? pseudo_wdata : log_rdata;
 
   // pins change only at the edge that ends a trig_phase cycle, 1.5 cycles before trig_clk
