@@ -65,3 +65,18 @@ mbist-netlist-stuck:
 	@replaced=$$(grep -c '^ *sram_model #' $(CASES_OUT)/mbist_netlist_stuck/netlist.v); \
 	[ "$$replaced" -eq 1 ] || (echo "$$replaced instances of $(STUCK_INSTANCE) replaced, expected 1"; false)
 	$(call run_case,mbist_netlist_stuck,$(CASES_OUT)/mbist_netlist_stuck/netlist.v,tests/cases/netlist_stuck.f,tests/cases/mbist_netlist_stuck.args)
+
+# share of cycles in which each gated register group loads, over a run's steady window on the RTL
+GATE_ACTIVITY_TEST ?= workload
+GATE_ACTIVITY_WINDOW_workload := +from_ns=187763 +to_ns=245686
+GATE_ACTIVITY_WINDOW_virus := +from_ns=582283 +to_ns=607806
+
+.PHONY: gate-activity
+
+gate-activity:
+	@mkdir -p $(CASES_OUT)/gate_activity
+	@$(CASES_SIM) $(CASES_OUT)/gate_activity/$(GATE_ACTIVITY_TEST).log rtl gate_activity tb/files.f \
+		tests/cases/gate_activity.sv +test=$(GATE_ACTIVITY_TEST) +seed=1 $(GATE_ACTIVITY_WINDOW_$(GATE_ACTIVITY_TEST)); \
+	status=$$?; \
+	sed -n '/^FIGURE steady/p;/^gate activity/,$$p' $(CASES_OUT)/gate_activity/$(GATE_ACTIVITY_TEST).log; \
+	grep -q '^BENCH PASS' $(CASES_OUT)/gate_activity/$(GATE_ACTIVITY_TEST).log && [ $$status -eq 0 ]
