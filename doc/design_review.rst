@@ -307,3 +307,112 @@ been reviewed separately.
      - last_retired_valid is cleared when last_retired falls more than 2^30
        ticks behind newest.
      - make model (message level), +test=ordering
+
+Clock gating review
+-------------------
+
+The clock gating of the next release (Clocks, section Clock gating, and Power
+grid, section Power on the sustained workload) was reviewed by a reviewer who
+saw only the requirements and those sections. The findings stand as follows.
+None is fixed in the specification yet, and no layout of the gated design has
+been routed or signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 25 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A gate of 64 registers leads them by 0.75 ns at the slow corner. Counted
+       as a sink, it breaks the 0.6 ns skew limit; counted apart, the
+       register that launches its enable may arrive 0.6 ns after the gated
+       ones, which leaves 5.01 ns for the enable instead of 5.6 ns.
+     - serious
+     - open: fewer registers per gate or no leaf buffer behind small gates,
+       and the budget derived with lead plus skew
+     - open
+   * - 2
+     - Hold at a gate does not gain the lead when the launching register is
+       early within the skew limit (0.2 ns lost for an 8-register gate).
+     - medium
+     - open: hold at each gate timed with propagated clocks
+     - open
+   * - 3
+     - The derate term of 0.2 ns is not derived (0.31 ns on 6.2 ns of clock
+       path).
+     - minor
+     - open
+     - open
+   * - 4
+     - No mode times the scan capture cycle (scan_en low in test mode), in
+       which each gate follows its functional enable.
+     - medium
+     - open: a capture mode for timing
+     - open
+   * - 5
+     - The savings column sums to 24.05 mW, and the savings are applied to a
+       different layout than the target.
+     - medium
+     - open
+     - open
+   * - 6
+     - An idle register is priced at 5.9 uW, above the 4.9 uW average of all
+       registers, so the lower saving is nearer 16.5 mW.
+     - medium
+     - open: each group's power from the per-instance table
+     - runs/power-breakdown.rst
+   * - 7
+     - Utilization falls to about 51.5% against the 53% target on the locked
+       core.
+     - medium
+     - open: reported against 53%
+     - open
+   * - 8
+     - The area reason for leaving busy groups ungated does not hold.
+     - medium
+     - open: the load rule alone
+     - open
+   * - 9
+     - No run shows that rarely loaded groups (counters at saturation, table
+       registers) load exactly as before.
+     - medium
+     - release 1.0's RTL against the gated RTL with gates as enables
+     - equivalence with test_mode and scan_en held at 0 (equivalent); a
+       directed saturation test is open
+   * - 10
+     - No data check sees A_REN and A_WEN held low while A_MEN is low.
+     - minor
+     - open: an assertion at each wrapper
+     - open
+   * - 11
+     - BUSY_CYCLES (100%), MSG_COUNT and RETIRED (36.5%) are gated against the
+       plan's own rule.
+     - minor
+     - open
+     - open
+   * - 12
+     - Enables read one cycle apart share a name (tbl_rdata and table_rdata_q).
+     - minor
+     - open: each enable named with its cycle
+     - open
+   * - 13
+     - Per-core loads of 4.8% do not match 36.5% over eight cores.
+     - minor
+     - open
+     - open
+   * - 14
+     - The SRAM power estimates disagree with the breakdown (28 against
+       24.7 mW for the virus).
+     - minor
+     - open
+     - open
+   * - 15
+     - The FIFO-word gates flush on trace_clk, not clk, and the reset terms
+       and the reset held during MBIST are not listed.
+     - minor
+     - open
+     - open

@@ -33,6 +33,13 @@ two ways: the layout stages draw their estimates from the extraction rules (runs
 and the flow extracts each port net as sign-off does, with the bond pad's plate at the pad's pin
 (runs/views.rst). The power of both runs is broken down by group and unit in runs/power-breakdown.rst.
 
+The commits after the release hold the work toward release 1.1, which aims at 15% less power on the
+sustained workload: a breakdown of power by group and unit, clock gates on 3,538 registers in 107
+groups and SRAM enables held low outside an access (specification, section Clock gating). The locked
+bench, coverage, mutants, equivalence with release 1.0's RTL and the flow through placement pass on it;
+the gated design has not been routed or signed off, and the findings of its design review are open
+(doc/design_review.rst). Everything below describes release 1.0.1.
+
 Closed: timing in every mode and corner with extracted parasitics and 5% OCV, clock insertion and skew
 over every sink, hold-buffer area, IR drop over the virus run's steady window, the virus drawing more
 than the sustained workload in sign-off's own power check, DRC with the kit's bond pad cell, LVS,
