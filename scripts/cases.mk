@@ -7,7 +7,11 @@ STUCK_INSTANCE := u_core.u_task_tracker.u_table_b.u_macro
 STUCK_CELL := RM_IHPSG13_1P_256x64_c2_bm_bist
 STUCK_PARAMETERS := .ADDR_BITS(8), .DATA_BITS(64)
 
-CASES := case-queue-full-race case-mbist-fault case-fifo-lost case-parity-errors
+# the RTL of the gating cases, or one file that holds a changed copy of it
+GATING_DESIGN ?= rtl
+MEMORY_ENABLES_TESTS ?= workload virus
+
+CASES := case-queue-full-race case-mbist-fault case-fifo-lost case-parity-errors case-memory-enables
 
 .PHONY: cases $(CASES) mbist-netlist mbist-netlist-pass mbist-netlist-stuck
 
@@ -42,6 +46,20 @@ case-fifo-lost:
 
 case-parity-errors:
 	$(call run_case,parity_errors,rtl,tests/cases/case_models.f,tests/cases/parity_errors.args)
+
+# every macro's read and write enables against A_MEN through the bench's own runs at the pins
+case-memory-enables:
+	@failed=""; \
+	for test in $(MEMORY_ENABLES_TESTS); do \
+		log=$(CASES_OUT)/memory_enables/$$test.log; \
+		$(CASES_SIM) $$log $(GATING_DESIGN) memory_enables tests/cases/memory_enables.f +test=$$test +seed=1; \
+		status=$$?; \
+		echo "design $(GATING_DESIGN), test $$test"; \
+		grep -E '^(BENCH (PASS|FAIL)|memory enables|CASE)' $$log; \
+		grep -q '^BENCH PASS' $$log && grep -q '^CASE PASS' $$log && [ $$status -eq 0 ] \
+			|| { grep -m 5 'ERROR' $$log; failed="$$failed $$test"; }; \
+	done; \
+	[ -z "$$failed" ] || { echo "memory enables failed:$$failed"; false; }
 
 # March C- on the netlist with the kit's macro models, then with the stuck model in place of one macro
 mbist-netlist:

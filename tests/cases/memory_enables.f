@@ -1,0 +1,3 @@
+-f tb/files.f
+tests/cases/enable_monitor.sv
+tests/cases/memory_enables.sv
