@@ -11,17 +11,19 @@ STUCK_PARAMETERS := .ADDR_BITS(8), .DATA_BITS(64)
 GATING_DESIGN ?= rtl
 MEMORY_ENABLES_TESTS ?= workload virus
 
-CASES := case-queue-full-race case-mbist-fault case-fifo-lost case-parity-errors case-memory-enables
+CASES := case-queue-full-race case-mbist-fault case-fifo-lost case-parity-errors case-memory-enables \
+	case-counter-saturation case-register-loads case-table-rdata
 
 .PHONY: cases $(CASES) mbist-netlist mbist-netlist-pass mbist-netlist-stuck
 
-# name, design, file list, plusargs
+# name, design, file list, plusargs, and the top where it is not cases_tb
 define run_case
 	@mkdir -p $(CASES_OUT)/$(1)
-	@$(CASES_SIM) $(CASES_OUT)/$(1)/sim.log $(2) cases_tb $(3) $$(cat $(4)); \
+	@$(CASES_SIM) $(CASES_OUT)/$(1)/sim.log $(2) $(or $(5),cases_tb) $(3) $$(cat $(4)); \
 	status=$$?; \
 	echo "design $(2)"; \
-	grep -E '^(stuck cell|mbist |parity|fifo_lost|queue_full_race|case |CASE)' $(CASES_OUT)/$(1)/sim.log; \
+	grep -E '^(stuck cell|mbist |parity|fifo_lost|queue_full_race|counter |every counter|register |table rdata|case |CASE)' \
+		$(CASES_OUT)/$(1)/sim.log; \
 	grep -q '^CASE PASS' $(CASES_OUT)/$(1)/sim.log && [ $$status -eq 0 ] || (tail -5 $(CASES_OUT)/$(1)/sim.log; false)
 endef
 
@@ -46,6 +48,18 @@ case-fifo-lost:
 
 case-parity-errors:
 	$(call run_case,parity_errors,rtl,tests/cases/case_models.f,tests/cases/parity_errors.args)
+
+# statistics counters deposited near the top, then real pulses through the pins to 0xFFFF_FFFF and beyond
+case-counter-saturation:
+	$(call run_case,counter_saturation,$(GATING_DESIGN),tests/cases/gating.f,tests/cases/counter_saturation.args,gating_tb)
+
+# random register writes, table commands and core resets against the six other gated groups of reg_block
+case-register-loads:
+	$(call run_case,register_loads,$(GATING_DESIGN),tests/cases/gating.f,tests/cases/register_loads.args,gating_tb)
+
+# TABLE_RDATA through writes with bit 0 clear while table 6 or 7 is selected
+case-table-rdata:
+	$(call run_case,table_rdata,$(GATING_DESIGN),tests/cases/gating.f,tests/cases/table_rdata.args,gating_tb)
 
 # every macro's read and write enables against A_MEN through the bench's own runs at the pins
 case-memory-enables:
