@@ -72,6 +72,37 @@ foreach master [dict keys $macro_masters] {
     }
 }
 
+# clock pins of the clock gates: a cell whose clock pin clocks a check and has no clock-to-output arc of a
+# register or latch, such as an integrated clock gate
+set gate_pin_of {}
+foreach master [dict keys [dict create {*}[concat {*}[lmap inst [[ord::get_db_block] getInsts] \
+        {list [[$inst getMaster] getName] 1}]]]] {
+    set cell [get_lib_cells -quiet */$master]
+    if {$cell eq ""} {
+        continue
+    }
+    set check_pin ""
+    set stores 0
+    foreach arc_set [[lindex $cell 0] timing_arc_sets] {
+        if {[$arc_set role] in {{Reg Clk to Q} {Latch En to Q}}} {
+            set stores 1
+        } elseif {[$arc_set role] eq "setup"} {
+            set check_pin [[$arc_set from] name]
+        }
+    }
+    if {!$stores && $check_pin ne ""} {
+        dict set gate_pin_of $master $check_pin
+    }
+}
+set gate_sinks 0
+foreach master [dict keys $gate_pin_of] {
+    foreach pin [get_pins -quiet -of_objects [get_cells -filter "ref_name == $master"] \
+            -filter "lib_pin_name == [dict get $gate_pin_of $master]"] {
+        dict set sinks [get_full_name $pin] $pin
+        incr gate_sinks
+    }
+}
+
 # a clock is known by its source port
 set clock_of {}
 foreach clock [all_clocks] {
@@ -122,7 +153,8 @@ proc spread {list} {
 
 # one figure a clock over all its sinks, then the sinks of each pad edge as detail
 puts ""
-puts "clock insertion and skew at the slow corner, [file tail $constraints], [dict size $sinks] sinks,\
+puts "clock insertion and skew at the slow corner, [file tail $constraints], [dict size $sinks] sinks\
+    ($gate_sinks of them clock gates),\
     [expr {$parasitics eq "" ? "placement estimate" : $parasitics}]"
 puts [format "%-16s %6s %8s %8s %8s %10s %7s  %s" clock sinks min_ns max_ns skew_ns limit_ns result "earliest, latest"]
 set misses 0
