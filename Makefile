@@ -27,7 +27,7 @@ FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),flow/floorplan.tcl flow/pads.tcl $(SE
 	$(patsubst $(BUILD)/lib/%,$(PLATFORM_LIB)/%,$(MEMORY_VIEWS)))
 SCAN_KEY := $(call chain,$(FLOORPLAN_KEY),flow/scan_insert.tcl)
 PDN_KEY := $(call chain,$(SCAN_KEY),flow/pdn.tcl)
-PLACE_KEY := $(call chain,$(PDN_KEY),flow/place.tcl flow/scan_stitch.tcl $(SDC) $(call HOOKS,place))
+PLACE_KEY := $(call chain,$(PDN_KEY),flow/place.tcl flow/scan_stitch.tcl flow/gate_split.tcl $(SDC) $(call HOOKS,place))
 CTS_KEY := $(call chain,$(PLACE_KEY),flow/cts.tcl $(call HOOKS,cts))
 ROUTE_KEY := $(call chain,$(CTS_KEY),flow/route.tcl $(call HOOKS,route))
 ECO_KEY := $(call chain,$(ROUTE_KEY),flow/eco.tcl $(call HOOKS,eco))

@@ -102,13 +102,16 @@ foreach name [lrange $clock_nets 1 end] {
 }
 puts "clock nets: [llength $clock_nets], with a tree of their own: [llength $tree_nets]"
 
-# the trees behind the gates and muxes come first, so that the main tree sees their delay
+# the trees behind the muxes come first. the main tree balances the clock pins of the gates with those of the
+# registers and leaves out the time behind them, so that a gate arrives with the free-running registers and its
+# own registers trail by the gate's delay
 set tree_options [list \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew]
+    -max_skew $clock_max_skew \
+    -no_insertion_delay]
 clock_tree_synthesis -clk_nets [lrange $tree_nets 1 end] {*}$tree_options
 clock_tree_synthesis -clk_nets [list $tap_net] {*}$tree_options
 set_propagated_clock [all_clocks]

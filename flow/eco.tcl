@@ -28,6 +28,30 @@ global_route -start_incremental
 repair_loads
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# useful skew for the last setup misses
+# a register that still misses setup gets its clock pin behind a clock buffer of its own, where the paths that it
+# launches and its own hold check have room for the buffer's delay
+set skewed 0
+foreach path_end [find_timing_paths -path_delay max -slack_max $skew_slack -group_path_count 200 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    set output_pin [get_pins -quiet [get_full_name $cell]/Q]
+    set data_pin [get_property $path_end endpoint]
+    if {$clock_pin eq "" || $output_pin eq ""} {
+        continue
+    }
+    if {[get_property $output_pin slack_max] < $skew_room || [get_property $data_pin slack_min] < $skew_hold_room} {
+        continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $skew_buffer -load_pins [list $clock_pin] \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name clock_skew -net_name clock_skew
+    incr skewed
+}
+puts "eco: $skewed registers clocked behind a buffer of their own"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -42,10 +42,14 @@ $channel setMaxDensity $channel_density
 
 run_hook place
 
+source flow/gate_split.tcl
+set detached [detach_gated_registers]
 global_placement -timing_driven -density $place_density
+attach_gated_registers $detached
 
-# chains by location, then repair so that scan_en gets its buffer tree
+# chains by location, gates split by location, then repair so that scan_en and the enables get their buffer trees
 source flow/scan_stitch.tcl
+split_clock_gates
 connect_supplies
 estimate_parasitics -placement
 repair_design

@@ -101,6 +101,11 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fanout_limit 8
 set clock_cluster_size $fanout_limit
 set clock_cluster_diameter 60
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_output GCLK
+# a gate drives its registers directly, so its lead on them and the clock slew at them stay small
+set gate_cluster_size 4
+set gate_cluster_span 40
 set clock_max_skew 0.2
 # hold into the SRAM inputs needs a margin at sign-off
 set hold_margin 0.1
@@ -118,7 +123,9 @@ set bond_pad_capacitance 0.165
 set design_margin 15
 # global routing keeps room on Metal2 and Metal3, where pin access crowds the detailed route
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_slack_limit 0.1
+# the global route reads the histogram write path about 0.4 ns slower than the detailed route, so the detailed
+# route starts from up to 1 ns of setup miss (release 1.1 layout: -0.80 ns at global route, -0.38 ns routed)
+set route_slack_limit 1.0
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
@@ -126,6 +133,13 @@ set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # eco
 set eco_setup_margin 0.05
+# a last setup miss may move its register behind a clock buffer when its launches and hold keep this room
+set skew_buffer sg13g2_buf_4
+set skew_room 0.3
+# the routed wires of the eco read up to 0.06 ns slower than its estimate, so the near misses count too
+set skew_slack 0.1
+# the buffer adds about 0.07 ns at the fast corner, where hold is checked
+set skew_hold_room 0.15
 
 # tool settings that OpenROAD lacks are sourced from the hook of a stage, where the tool has one
 proc run_hook {stage} {
