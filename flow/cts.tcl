@@ -24,6 +24,13 @@ proc output_net {inst} {
     return NULL
 }
 
+# gate copies again, since the repairs of placement moved some registers away from their copy
+source flow/gate_split.tcl
+split_clock_gates
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # channel between the stacks, from the macro positions
 set queue_right 0
 set table_left [[$block getDieArea] xMax]

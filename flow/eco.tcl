@@ -25,8 +25,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set design_margin $eco_design_margin
 repair_loads
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# a hold buffer can be a weak driver of a long wire, so load limits are repaired again and hold after them
+repair_loads
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # useful skew for the last setup misses

@@ -113,6 +113,9 @@ proc split_clock_gates {} {
         set index 0
         foreach cluster [lrange $clusters 1 end] {
             incr index
+            while {[$block findInst "[$gate getName]_copy_$index"] ne "NULL"} {
+                incr index
+            }
             set name "[$gate getName]_copy_$index"
             set copy [odb::dbInst_create $block [$gate getMaster] $name]
             foreach iterm [$gate getITerms] {
@@ -121,7 +124,7 @@ proc split_clock_gates {} {
                     [$copy findITerm $pin] connect [$iterm getNet]
                 }
             }
-            set copy_net [odb::dbNet_create $block "[$net getName]_copy_$index"]
+            set copy_net [odb::dbNet_create $block "[$gate getName]_clock_$index"]
             $copy_net setSigType CLOCK
             [$copy findITerm $::clock_gate_output] connect $copy_net
             foreach sink $cluster {

@@ -97,7 +97,20 @@ foreach tree [lsort -command {apply {{a b} {
     # flops on the inverted clock lead their tree, so that a lockup latch never follows one
     set flops [lsort -integer -index 1 [dict get $trees $tree]]
     set flops [lsort -integer -index 0 $flops]
-    foreach flop [lsort -integer -decreasing -index 3 $flops] {
+    set flops [lsort -integer -decreasing -index 3 $flops]
+
+    # a lockup latch follows the last flop of a tree, so that flop is never the first stage of a synchronizer
+    set last [expr {[llength $flops] - 1}]
+    for {set other [expr {$last - 1}]} {$other >= 0 && [string match *stage1_q* [[lindex $flops $last 2] getName]]} \
+            {incr other -1} {
+        if {![string match *stage1_q* [[lindex $flops $other 2] getName]] \
+                && [lindex $flops $other 3] == [lindex $flops $last 3]} {
+            set swap [lindex $flops $other]
+            lset flops $other [lindex $flops $last]
+            lset flops $last $swap
+        }
+    }
+    foreach flop $flops {
         lappend order [list [lindex $flop 2] $tree]
     }
     puts "scan tree $tree: [llength [dict get $trees $tree]] flops"

@@ -133,6 +133,8 @@ set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # eco
 set eco_setup_margin 0.05
+# the wires that the eco routes again read up to 3% slower in slew than its estimate from the routed ones
+set eco_design_margin 25
 # a last setup miss may move its register behind a clock buffer when its launches and hold keep this room
 set skew_buffer sg13g2_buf_4
 set skew_room 0.3
