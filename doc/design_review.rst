@@ -311,11 +311,11 @@ been reviewed separately.
 Clock gating review
 -------------------
 
-The clock gating of the next release (Clocks, section Clock gating, and Power
-grid, section Power on the sustained workload) was reviewed by a reviewer who
-saw only the requirements and those sections. The findings stand as follows.
-None is fixed in the specification yet, and no layout of the gated design has
-been routed or signed off.
+The clock gating of release 1.1 (Clocks, section Clock gating, and Power grid,
+section Power on the sustained workload) was reviewed by a reviewer who saw
+only the requirements and those sections. The findings stand as follows, with
+the figures of the gated layouts (runs/clock-gating-layout.rst and
+runs/signoff-gated.rst). There is no release 1.1 yet.
 
 .. list-table::
    :header-rows: 1
@@ -332,72 +332,84 @@ been routed or signed off.
        register that launches its enable may arrive 0.6 ns after the gated
        ones, which leaves 5.01 ns for the enable instead of 5.6 ns.
      - serious
-     - open: fewer registers per gate or no leaf buffer behind small gates,
-       and the budget derived with lead plus skew
-     - open
+     - fixed in func and mbist: each gate is copied in the layout so that a
+       copy drives at most 4 registers within 40 um directly, and the tree
+       balances the gate clock pins with the free-running registers. The
+       enable has the whole period like any register path. Open in scan
+       mode, where the same tree leaves the ring_clk registers 0.8 ns late
+       behind their test clock mux
+     - make clock-report, which counts the gate clock pins as sinks;
+       sign-off's gating checks
    * - 2
      - Hold at a gate does not gain the lead when the launching register is
        early within the skew limit (0.2 ns lost for an 8-register gate).
      - medium
-     - open: hold at each gate timed with propagated clocks
-     - open
+     - fixed: the gates no longer lead their launching registers, and hold
+       at each gate is timed with propagated clocks
+     - sign-off's hold and gating checks in every mode and corner
    * - 3
      - The derate term of 0.2 ns is not derived (0.31 ns on 6.2 ns of clock
        path).
      - minor
-     - open
-     - open
+     - fixed: the hand budget is gone. Sign-off applies the 5% derates to
+       the real clock paths of each gate
+     - sign-off's slack check
    * - 4
      - No mode times the scan capture cycle (scan_en low in test mode), in
        which each gate follows its functional enable.
      - medium
-     - open: a capture mode for timing
+     - open: a scan mode with scan_en free was tried. Its hold repair moved
+       the repairs of the histogram write path, which then missed setup by
+       1.8 ns at global route, so it was not taken into the release
      - open
    * - 5
      - The savings column sums to 24.05 mW, and the savings are applied to a
        different layout than the target.
      - medium
-     - open
-     - open
+     - fixed: the power is measured by sign-off on the release layout, by
+       group, before and after
+     - runs/signoff-gated.rst
    * - 6
      - An idle register is priced at 5.9 uW, above the 4.9 uW average of all
        registers, so the lower saving is nearer 16.5 mW.
      - medium
-     - open: each group's power from the per-instance table
-     - runs/power-breakdown.rst
+     - fixed: superseded by the measured figures
+     - runs/signoff-gated.rst
    * - 7
      - Utilization falls to about 51.5% against the 53% target on the locked
        core.
      - medium
-     - open: reported against 53%
-     - open
+     - open: reported against 53% on the locked core
+     - runs/signoff-gated.rst
    * - 8
      - The area reason for leaving busy groups ungated does not hold.
      - medium
-     - open: the load rule alone
-     - open
+     - fixed: the reason is the load and the setup of the merge loop and
+       the tracker paths
+     - Clock gating, free-running registers
    * - 9
      - No run shows that rarely loaded groups (counters at saturation, table
        registers) load exactly as before.
      - medium
-     - release 1.0's RTL against the gated RTL with gates as enables
-     - equivalence with test_mode and scan_en held at 0 (equivalent); a
-       directed saturation test is open
+     - fixed: directed cases at the pins
+     - make case-counter-saturation, case-register-loads and
+       case-table-rdata; equivalence with release 1.0's RTL with gates as
+       enables
    * - 10
      - No data check sees A_REN and A_WEN held low while A_MEN is low.
      - minor
-     - open: an assertion at each wrapper
-     - open
+     - fixed: a monitor on every macro through the workload and virus runs
+     - make case-memory-enables
    * - 11
      - BUSY_CYCLES (100%), MSG_COUNT and RETIRED (36.5%) are gated against the
        plan's own rule.
      - minor
-     - open
+     - open: kept gated; their gates cost 3 of the 20 counter gates
      - open
    * - 12
      - Enables read one cycle apart share a name (tbl_rdata and table_rdata_q).
      - minor
-     - open: each enable named with its cycle
+     - open
      - open
    * - 13
      - Per-core loads of 4.8% do not match 36.5% over eight cores.
@@ -408,8 +420,8 @@ been routed or signed off.
      - The SRAM power estimates disagree with the breakdown (28 against
        24.7 mW for the virus).
      - minor
-     - open
-     - open
+     - fixed: superseded by the measured figures
+     - runs/signoff-gated.rst
    * - 15
      - The FIFO-word gates flush on trace_clk, not clk, and the reset terms
        and the reset held during MBIST are not listed.

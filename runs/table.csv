@@ -32,3 +32,6 @@ port-nets-route,detailed route,0.420,0.000,0.048,,0,,layout of b2ac399; port net
 port-nets-eco,eco,0.416,0.000,0.133,,0,779481,no setup repair; 603 hold buffers to the 0.1 ns margin; 0 limit violations
 signoff-fourth,sign-off,0.518,,0.122,,0,779481,SIGNOFF PASS 30 checks; record written with --record; every own check passes including view-lib
 release-1.0.1,sign-off,0.518,,0.122,,0,779481,clean checkout of 4a71115; make signoff and --release both SIGNOFF PASS; every own check passes
+gating-trees,global route,-0.254,,-0.013,549,,,gated RTL of 314bede with a clock tree behind each of the 171 gates; gate clock pins up to 1.7 ns ahead of their registers (runs/clock-gating-layout.rst)
+gating-copies-6-60,eco,0.178,,0.123,91,0,,1737 gate copies of up to 6 registers within 60 um after a detached placement; skew 0.860 ns over registers and gate pins; workload 56.7 mW in sign-off's power check
+gating-copies-4-40,eco,0.028,,0.106,,0,805904,layout of 8bda361; 2111 gate copies of up to 4 registers within 40 um; tree balances gate pins with registers; skew 0.577 ns func and 1.466 ns scan; workload 56.3 mW

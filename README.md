@@ -33,12 +33,40 @@ two ways: the layout stages draw their estimates from the extraction rules (runs
 and the flow extracts each port net as sign-off does, with the bond pad's plate at the pad's pin
 (runs/views.rst). The power of both runs is broken down by group and unit in runs/power-breakdown.rst.
 
-The commits after the release hold the work toward release 1.1, which aims at 15% less power on the
-sustained workload: a breakdown of power by group and unit, clock gates on 3,538 registers in 107
-groups and SRAM enables held low outside an access (specification, section Clock gating). The locked
-bench, coverage, mutants, equivalence with release 1.0's RTL and the flow through placement pass on it;
-the gated design has not been routed or signed off, and the findings of its design review are open
-(doc/design_review.rst). Everything below describes release 1.0.1.
+The commits after the release hold the work toward release 1.1, which must draw at most 66.4 mW on the
+sustained workload in sign-off's power check, 15% under release 1.0, with every other target held. There
+is no release 1.1 yet, and the gated design is not signed off. The RTL clocks 3,538 more registers in 107
+groups through clock gates and holds the SRAM enables low outside an access (specification, section
+Clock gating), and the flow copies each gate after a placement with the gated clock pins detached, so
+that a copy drives at most 4 registers directly (runs/clock-gating-layout.rst). The sixth whole sign-off
+run, on the layout of commit d691f14, and the power breakdown beside it (runs/signoff-gated.rst) gave:
+
+| Target | Limit | Release 1.0.1 | Gated layout of d691f14 |
+|---|---|---|---|
+| Workload power, sign-off's check | at most 66.4 mW | 77.6 mW | **57.5 mW** |
+| Virus power over workload | larger | 91.6 mW | 70.1 mW |
+| Setup and hold, every mode and corner | met | +0.518 / +0.122 ns | met: sign-off slack 63 of 63 items (fifth run: +0.132 / +0.105 ns on 8bda361) |
+| Clock skew over registers, memory pins and gate pins | 0.6 ns | 0.469 ns (gate pins not counted) | 0.583 ns func and mbist, **1.663 ns scan** |
+| Hold buffers | under 10% of cell area | 2.67% | 3.22% |
+
+Open on the gated design, each in [signoff/pending](signoff/pending):
+
+- Sign-off's reading of the RTL keeps one of the arrays whose entries have gated clocks of their own
+  (storage in event_cdc or slot in head_window) as a memory that it cannot map (rtl check).
+- In scan mode the tree, which balances the gate pins with the registers and leaves out the time behind
+  them, also leaves out the time behind the test clock muxes: the ring_clk registers arrive 0.8 ns after
+  the rest of clk, which fails sign-off's port skew in scan mode (1.27 ns against 1.2 ns) and the own
+  clock report (1.663 ns). Three other trees that fixed scan mode lost setup or the functional skew.
+- The planted fault of the scan capture check (NAND cells turned into NOR cells) was not caught on the
+  gated netlist of 8bda361; not yet traced.
+- The capture cycle of scan is untimed (finding 4 of the clock gating review).
+- `make equiv`, and with it `make ci`, fails on the gated layout: the equivalence checker finds no
+  partner in the RTL for the copies of the clock gates and ends without an answer (no proof, exit 2),
+  also with copies of clock gates allowed and gates matched as enables. Sign-off's own equivalence check
+  passes on the final netlist of 8bda361 (equiv, 6 of 6 items).
+
+The directed cases of the gated RTL pass (runs/cases-gating.rst), and the review findings stand in
+doc/design_review.rst. Everything below describes release 1.0.1.
 
 Closed: timing in every mode and corner with extracted parasitics and 5% OCV, clock insertion and skew
 over every sink, hold-buffer area, IR drop over the virus run's steady window, the virus drawing more
@@ -49,7 +77,7 @@ and MBIST on the final netlist, the four behaviours that no run at the pins can 
 race, an MBIST fail, FIFO_LOST, PARITY_ERRORS), each in a directed simulation (`make cases`,
 runs/cases.rst), and the hand-off views against the layout (`make view-checks`).
 
-Open: nothing stands in [signoff/pending](signoff/pending).
+Open for release 1.0.1: nothing. The items of the gated design stand in [signoff/pending](signoff/pending).
 
 Weaknesses that stay listed:
 
