@@ -53,20 +53,21 @@ against 56.51 mW for the workload over their steady windows.
 Sixth run, layout of commit d691f14
 -----------------------------------
 
-Started at 19:23 (views first), with the power breakdown beside it. When this record was written at
-20:08 the run had not ended: drc, mutants, gatesim, faults and record had not reported, so it has no
-verdict here. The crossings check and the clock slew now pass. Two checks fail on causes of the gated
-design::
+From 19:23 (views first) to 20:17, with the power breakdown beside it. Verdict **SIGNOFF FAIL**, 27
+checks passed, three failed (rtl, clocks, faults); crossings and the clock slew now pass, and slack, power,
+ir, lvs, drc, mutants and gatesim pass::
 
     ERROR rtl          0 of 1 items passed
     PASS  crossings    13 of 13 items passed
     PASS  slack        63 of 63 items passed
     FAIL  clocks       26 of 27 items passed
-    PASS  routing      5 of 5 items passed
-    PASS  power        5 of 5 items passed
-    PASS  macros       15 of 15 items passed
     PASS  lvs          26 of 26 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  faults       7 of 8 items passed
+    SIGNOFF FAIL hinnoya (not signed off): 27 passed; failed: rtl, clocks, faults
 
+* faults: scan_capture_gates_swapped was again not caught by ``make scan-capture``; not traced.
 * rtl: the memory read as above, unchanged.
 * clocks, port_skew in scan mode at the slow corner: the ring_clk reset synchronizer
   (u_ring_reset.stage1_q), a register on a port path, arrives at 3.433 ns against a mean of 2.16 ns, over

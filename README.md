@@ -39,7 +39,7 @@ is no release 1.1 yet, and the gated design is not signed off. The RTL clocks 3,
 groups through clock gates and holds the SRAM enables low outside an access (specification, section
 Clock gating), and the flow copies each gate after a placement with the gated clock pins detached, so
 that a copy drives at most 4 registers directly (runs/clock-gating-layout.rst). The sixth whole sign-off
-run, on the layout of commit d691f14, and the power breakdown beside it (runs/signoff-gated.rst) gave:
+run (SIGNOFF FAIL: rtl, clocks and faults fail, 27 checks pass), on the layout of commit d691f14, and the power breakdown beside it (runs/signoff-gated.rst) gave:
 
 | Target | Limit | Release 1.0.1 | Gated layout of d691f14 |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Open on the gated design, each in [signoff/pending](signoff/pending):
   the rest of clk, which fails sign-off's port skew in scan mode (1.27 ns against 1.2 ns) and the own
   clock report (1.663 ns). Three other trees that fixed scan mode lost setup or the functional skew.
 - The planted fault of the scan capture check (NAND cells turned into NOR cells) was not caught on the
-  gated netlist of 8bda361; not yet traced.
+  gated netlists of 8bda361 and d691f14; not yet traced.
 - The capture cycle of scan is untimed (finding 4 of the clock gating review).
 - `make equiv`, and with it `make ci`, fails on the gated layout: the equivalence checker finds no
   partner in the RTL for the copies of the clock gates and ends without an answer (no proof, exit 2),
