@@ -23,7 +23,7 @@ checks passed, four failed::
     FAIL  faults       7 of 8 items passed
     SIGNOFF FAIL hinnoya (not signed off): 26 passed; failed: rtl, crossings, clocks, faults
 
-Its figures (runs/signoff.csv of that run): setup +0.132 ns, hold +0.105 ns, virus power 68.96 mW,
+Its figures (written by --record, not committed): setup +0.132 ns, hold +0.105 ns, virus power 68.96 mW,
 cell area 805,904 um2, 28,206 cells after synthesis. The four failures:
 
 * rtl: sign-off's reading of the RTL leaves a memory ($mem_v2) that it cannot map to registers::
@@ -66,6 +66,9 @@ ir, lvs, drc, mutants and gatesim pass::
     PASS  mutants      2 of 2 items passed
     FAIL  faults       7 of 8 items passed
     SIGNOFF FAIL hinnoya (not signed off): 27 passed; failed: rtl, clocks, faults
+
+Setup +0.182 ns, hold +0.107 ns, virus power 70.12 mW. runs/signoff.csv keeps the record of release
+1.0.1, since neither gated run is signed off.
 
 * faults: scan_capture_gates_swapped was again not caught by ``make scan-capture``; not traced.
 * rtl: the memory read as above, unchanged.

@@ -45,7 +45,7 @@ run (SIGNOFF FAIL: rtl, clocks and faults fail, 27 checks pass), on the layout o
 |---|---|---|---|
 | Workload power, sign-off's check | at most 66.4 mW | 77.6 mW | **57.5 mW** |
 | Virus power over workload | larger | 91.6 mW | 70.1 mW |
-| Setup and hold, every mode and corner | met | +0.518 / +0.122 ns | met: sign-off slack 63 of 63 items (fifth run: +0.132 / +0.105 ns on 8bda361) |
+| Setup and hold, every mode and corner | met | +0.518 / +0.122 ns | +0.182 / +0.107 ns (sign-off slack, 63 of 63 items) |
 | Clock skew over registers, memory pins and gate pins | 0.6 ns | 0.469 ns (gate pins not counted) | 0.583 ns func and mbist, **1.663 ns scan** |
 | Hold buffers | under 10% of cell area | 2.67% | 3.22% |
 
