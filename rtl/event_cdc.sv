@@ -12,7 +12,8 @@ module event_cdc (
   input rd_ready
 );
 
-  logic [48:0] storage [8];
+  // the eight words, each a register of its own in its generate block
+  logic [7:0][48:0] storage;
 
   logic [3:0] wr_bin;
   logic [3:0] wr_gray;
@@ -64,6 +65,7 @@ module event_cdc (
   // words, one clock gate each
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
     logic entry_clk;
+    logic [48:0] word_q;
 
     clock_gate u_clock_gate (
       .clk(wr_clk),
@@ -73,8 +75,10 @@ module event_cdc (
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[entry] <= wr_data;
+      word_q <= wr_data;
     end
+
+    assign storage[entry] = word_q;
   end
 
   // read side
@@ -85,7 +89,12 @@ module event_cdc (
   // least two read clock edges before its pointer arrived, and it does not
   // change until the read pointer has passed it and crossed back.
   assign rd_valid = (rd_gray != wr_gray_sync);
-  assign rd_data = storage[rd_bin[2:0]];
+  always_comb begin
+    rd_data = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (rd_bin[2:0] == 3'(entry)) rd_data = storage[entry];
+    end
+  end
   assign read = rd_valid && rd_ready;
   assign rd_bin_next = rd_bin + 4'd1;
 

@@ -15,7 +15,7 @@ module head_window #(
 
   // The head stays in slot 0 and the window shifts on a pop, so the select
   // compares flops with no read mux in front of them.
-  logic [47:0] slot [WINDOW];
+  logic [WINDOW-1:0][47:0] slot;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] fill_index;
 
@@ -39,6 +39,7 @@ module head_window #(
     logic load;
     logic [47:0] next;
     logic slot_clk;
+    logic [47:0] slot_q;
 
     assign fill = fill_valid && (fill_index == COUNT_BITS'(i));
 
@@ -57,9 +58,12 @@ module head_window #(
       .gclk(slot_clk)
     );
 
+    // each slot is a register of its own in its generate block
     always_ff @(posedge slot_clk) begin
-      slot[i] <= next;
+      slot_q <= next;
     end
+
+    assign slot[i] = slot_q;
   end
 
   assign head_valid = (count != '0);

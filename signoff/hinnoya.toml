@@ -85,7 +85,7 @@ reason = "read pointer in Gray code, so one bit changes for each word"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_event_cdc.storage*"]
+from = ["u_core.u_event_cdc.g_entry*"]
 reason = "a FIFO word is read only after the write pointer that covers it has passed its synchronizer"
 
 # trace link reset

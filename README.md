@@ -51,8 +51,6 @@ run (SIGNOFF FAIL: rtl, clocks and faults fail, 27 checks pass), on the layout o
 
 Open on the gated design, each in [signoff/pending](signoff/pending):
 
-- Sign-off's reading of the RTL keeps one of the arrays whose entries have gated clocks of their own
-  (storage in event_cdc or slot in head_window) as a memory that it cannot map (rtl check).
 - In scan mode the tree, which balances the gate pins with the registers and leaves out the time behind
   them, also leaves out the time behind the test clock muxes: the ring_clk registers arrive 0.8 ns after
   the rest of clk, which fails sign-off's port skew in scan mode (1.27 ns against 1.2 ns) and the own
