@@ -40,6 +40,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # the chip's own clock gates stay even where a mode holds them open
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+set_layout_estimate -figures {aim 0.9}
 synthesize -stages $out/stages
 write_netlist $out/$top.v
 
