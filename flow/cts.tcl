@@ -323,77 +323,88 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # test clock muxes
-# in scan mode clk reaches the sinks behind a test clock mux through its other input, so a falling-edge sink at the
-# top of that subtree still trails the rest of clk by most of the pad's fall delay. the scan input of such a mux is
-# moved up the clk tree to the net that gives clk the least spread in scan mode, predicted from the delays behind
-# the mux in this mode because only one mode is loaded here
+# in scan mode clk reaches the sinks behind a test clock mux through its other input. the main tree leaves out the
+# time behind its sinks, so it takes that input for a register pin, and the subtree behind the mux then trails the
+# rest of clk by its own delay, with a falling-edge sink at its top by most of the pad's fall delay too. the scan
+# input of each mux on the clock network is moved up the clk tree to the net that gives clk the least spread in
+# scan mode, predicted from the delays behind the mux in this mode because only one mode is loaded here
 estimate_parasitics -placement
 sta::find_timing 1
 set arrivals [sink_arrivals]
 set muxes {}
-foreach move $moves {
-    lassign $move pin edge source load branch head
-    if {$head ne "" && [get_full_name [$head instance]] ni $muxes} {
-        lappend muxes [get_full_name [$head instance]]
-        set active ""
-        set scan_input ""
-        foreach input [get_pins -of_objects [$head instance] -filter "direction == input"] {
-            lassign [clock_arrival $input rise] time from
-            if {$from eq $source} {
-                set active $input
-            } elseif {[dict exists $targets $from]} {
-                set scan_input $input
-                set scan_source $from
-            }
+foreach name $clock_nets {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]]} {
+        lappend muxes [[$driver getInst] getName]
+    }
+}
+puts "test clock muxes on the clock network: [llength $muxes]"
+foreach mux_name $muxes {
+    set mux_inst [get_cells $mux_name]
+    # the mux's active input in this mode carries the clock of the sinks behind it
+    set output [get_pins -of_objects $mux_inst -filter "direction == output"]
+    lassign [clock_arrival $output rise] time source
+    if {$source eq ""} {
+        continue
+    }
+    set active ""
+    set scan_input ""
+    foreach input [get_pins -of_objects $mux_inst -filter "direction == input"] {
+        lassign [clock_arrival $input rise] time from
+        if {$from eq $source} {
+            set active $input
+        } elseif {[dict exists $targets $from]} {
+            set scan_input $input
+            set scan_source $from
         }
-        if {$active eq "" || $scan_input eq ""} {
-            continue
-        }
+    }
+    if {$active eq "" || $scan_input eq ""} {
+        continue
+    }
 
-        # sinks behind the mux relative to its input, and the rest of the scan clock
-        set behind {}
-        set rest {}
-        set entry [dict create rise [edge_arrival $active rise] fall [edge_arrival $active fall]]
-        foreach sink $arrivals {
-            lassign $sink sink_pin sink_edge arrival from pad_edge
-            if {$from eq $source && [dict get $entry $pad_edge] ne ""} {
-                dict lappend behind $pad_edge [expr {$arrival - [dict get $entry $pad_edge]}]
-            } elseif {$from eq $scan_source} {
-                lappend rest $arrival
+    # sinks behind the mux relative to its input, and the rest of the scan clock
+    set behind {}
+    set rest {}
+    set entry [dict create rise [edge_arrival $active rise] fall [edge_arrival $active fall]]
+    foreach sink $arrivals {
+        lassign $sink sink_pin sink_edge arrival from pad_edge
+        if {$from eq $source && [dict get $entry $pad_edge] ne ""} {
+            dict lappend behind $pad_edge [expr {$arrival - [dict get $entry $pad_edge]}]
+        } elseif {$from eq $scan_source} {
+            lappend rest $arrival
+        }
+    }
+    set rest [lsort -real $rest]
+    lassign [branch_of $scan_input] branch
+    set current [$scan_input net]
+    set best $current
+    set best_spread ""
+    foreach candidate $branch {
+        lassign $candidate net driver
+        set times [list [lindex $rest 0] [lindex $rest end]]
+        dict for {pad_edge delays} $behind {
+            set known [list [edge_arrival $scan_input $pad_edge] [edge_arrival $driver $pad_edge] \
+                [edge_arrival [net_pins $current output] $pad_edge]]
+            if {"" in $known} {
+                continue
+            }
+            set shift [expr {[lindex $known 0] + [lindex $known 1] - [lindex $known 2]}]
+            foreach delay $delays {
+                lappend times [expr {$delay + $shift}]
             }
         }
-        set rest [lsort -real $rest]
-        lassign [branch_of $scan_input] branch
-        set current [$scan_input net]
-        set best $current
-        set best_spread ""
-        foreach candidate $branch {
-            lassign $candidate net driver
-            set times [list [lindex $rest 0] [lindex $rest end]]
-            dict for {pad_edge delays} $behind {
-                set known [list [edge_arrival $scan_input $pad_edge] [edge_arrival $driver $pad_edge] \
-                    [edge_arrival [net_pins $current output] $pad_edge]]
-                if {"" in $known} {
-                    continue
-                }
-                set shift [expr {[lindex $known 0] + [lindex $known 1] - [lindex $known 2]}]
-                foreach delay $delays {
-                    lappend times [expr {$delay + $shift}]
-                }
-            }
-            set times [lsort -real $times]
-            set spread [expr {[lindex $times end] - [lindex $times 0]}]
-            if {$best_spread eq "" || $spread < $best_spread - 0.005} {
-                set best $net
-                set best_spread $spread
-            }
+        set times [lsort -real $times]
+        set spread [expr {[lindex $times end] - [lindex $times 0]}]
+        if {$best_spread eq "" || $spread < $best_spread - 0.005} {
+            set best $net
+            set best_spread $spread
         }
-        puts [format "test clock mux %s: %s from %s to %s, predicted scan spread %.3f ns" \
-            [get_full_name [$head instance]] [get_full_name $scan_input] [get_full_name $current] \
-            [get_full_name $best] $best_spread]
-        if {$best ne $current} {
-            move_load $scan_input $best
-        }
+    }
+    puts [format "test clock mux %s: %s from %s to %s, predicted scan spread %.3f ns" \
+        $mux_name [get_full_name $scan_input] [get_full_name $current] \
+        [get_full_name $best] $best_spread]
+    if {$best ne $current} {
+        move_load $scan_input $best
     }
 }
 
