@@ -3,7 +3,7 @@
 module scan_capture;
 
   localparam int CHAINS = 4;
-  localparam int MAX_CYCLES = 4096;
+  localparam int MAX_LINES = 65536;
   localparam real PERIOD = 40.0;
 
   logic clk;
@@ -42,9 +42,9 @@ module scan_capture;
     .trig_out(trig_out)
   );
 
-  logic [3:0] load [MAX_CYCLES];
-  logic [3:0] following [MAX_CYCLES];
+  logic [3:0] patterns [MAX_LINES];
   int cycles;
+  int count;
   int unload_file;
   string path;
 
@@ -77,29 +77,30 @@ module scan_capture;
   end
 
   initial begin
-    if (!$value$plusargs("cycles=%d", cycles) || cycles > MAX_CYCLES)
-      $fatal(1, "no usable +cycles");
+    if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("patterns=%d", count) || count < 1
+        || (count + 1) * cycles > MAX_LINES)
+      $fatal(1, "no usable +cycles and +patterns");
     if (!$value$plusargs("load=%s", path))
       $fatal(1, "no +load");
-    $readmemb(path, load);
-    if (!$value$plusargs("next=%s", path))
-      $fatal(1, "no +next");
-    $readmemb(path, following);
+    $readmemb(path, patterns);
     if (!$value$plusargs("unload=%s", path))
       $fatal(1, "no +unload");
     unload_file = $fopen(path, "w");
 
-    // load, one capture cycle, then the next pattern shifts the captured bits out and itself follows them
+    // each pattern shifts in while the capture before it shifts out, and the unload pattern is flushed after the last
     for (int n = 0; n < cycles; n++)
-      tester_cycle(load[n], 1'b1, 1'b0);
-    tester_cycle(4'h0, 1'b0, 1'b0);
-    for (int n = 0; n < cycles; n++)
-      tester_cycle(following[n], 1'b1, 1'b1);
+      tester_cycle(patterns[n], 1'b1, 1'b0);
+    for (int pattern = 1; pattern <= count; pattern++) begin
+      tester_cycle(4'h0, 1'b0, 1'b0);
+      for (int n = 0; n < cycles; n++)
+        tester_cycle(patterns[pattern * cycles + n], 1'b1, 1'b1);
+    end
     for (int n = 0; n < cycles; n++)
       tester_cycle(4'h0, 1'b1, 1'b1);
 
     $fclose(unload_file);
-    $display("scan capture at %0.0f ns: %0d load cycles, 1 capture cycle, %0d unload cycles", PERIOD, cycles, 2 * cycles);
+    $display("scan capture at %0.0f ns: %0d patterns of %0d load cycles, %0d capture cycles, %0d unload cycles",
+             PERIOD, count, cycles, count, (count + 1) * cycles);
     $finish;
   end
 
