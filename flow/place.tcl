@@ -49,6 +49,8 @@ attach_gated_registers $detached
 
 # chains by location, gates split by location, then repair so that scan_en and the enables get their buffer trees
 source flow/scan_stitch.tcl
+# the netlist before the gate copies, so that equivalence can take the copies in a step of its own
+write_verilog -remove_cells $bond_pad $build/stitched.v
 split_clock_gates
 connect_supplies
 estimate_parasitics -placement
