@@ -1,8 +1,11 @@
 #!/bin/sh
-# proves a netlist of the flow equal to the RTL, with scan held off and its outputs left out
+# proves a netlist of the flow equal to the RTL in two steps, with scan held off and its outputs left out:
+# the RTL against the stitched netlist, which holds the RTL's own clock gates, then that netlist against the
+# placed one, whose registers pair by name and take copies of the gates
 set -e
 build=$1
 netlist=${2:-$build/place.v}
+stitched=${3:-$build/stitched.v}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 window=${WINDOW:-4}
 
@@ -22,17 +25,20 @@ gatesyn ref --top hinnoya_chip $lib_flags -G WINDOW=$window --remove-port scan_o
     --threads 8 --findings "$work/in/findings.txt" -o "$work/in/ref.v" \
     tools/pad_models.v $(cat rtl/files.f)
 
-# the copy loses the scan_out port and its pads, as the reference does
-sed -e '/^module hinnoya_chip *(/,/);/{/^ *scan_out,$/d;s/ scan_out,//}' \
-    -e 's/^ *output \[3:0\] scan_out;/  wire [3:0] scan_out;/' \
-    -e '/^ *sg13g2_IOPadOut16mA u_pad_scan_out_[0-9] /,/;$/d' \
-    "$netlist" > "$work/in/net.v"
+# the copies lose the scan_out port and its pads, as the reference does
+for pair in "$stitched stitched" "$netlist net"; do
+    set -- $pair
+    sed -e '/^module hinnoya_chip *(/,/);/{/^ *scan_out,$/d;s/ scan_out,//}' \
+        -e 's/^ *output \[3:0\] scan_out;/  wire [3:0] scan_out;/' \
+        -e '/^ *sg13g2_IOPadOut16mA u_pad_scan_out_[0-9] /,/;$/d' \
+        "$1" > "$work/in/$2.v"
+done
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
-cat > "$work/job.yaml" <<JOB
+cat > "$work/rtl.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/pads.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']
+  - ['in/stitched.v', 'in/pads.v', 'in/ref.v.boxes']
 verilog_design1_top: 'hinnoya_chip'
 verilog_design2_top: 'hinnoya_chip'
 liberty_files: [${lib_list%, }]
@@ -44,7 +50,26 @@ control_rule: off
 constants: {scan_en: 0}
 budget_wall_s: 900
 threads: 8
-report_json: 'report.json'
+report_json: 'rtl.json'
+JOB
+cat > "$work/copies.yaml" <<JOB
+input_paths:
+  - ['in/stitched.v', 'in/pads.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']
+verilog_design1_top: 'hinnoya_chip'
+verilog_design2_top: 'hinnoya_chip'
+liberty_files: [${lib_list%, }]
+registers: paired
+cloned_gates: allow
+clock: ['clk', 'trace_clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+budget_wall_s: 900
+threads: 8
+report_json: 'copies.json'
 JOB
 cd "$work"
-eqcheck --config job.yaml
+echo "== the RTL against the stitched netlist"
+eqcheck --config rtl.yaml
+echo "== the stitched netlist against the placed netlist"
+eqcheck --config copies.yaml
