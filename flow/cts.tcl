@@ -109,16 +109,16 @@ foreach name [lrange $clock_nets 1 end] {
 }
 puts "clock nets: [llength $clock_nets], with a tree of their own: [llength $tree_nets]"
 
-# the trees behind the muxes come first. the main tree balances the clock pins of the gates with those of the
-# registers and leaves out the time behind them, so that a gate arrives with the free-running registers and its
-# own registers trail by the gate's delay
+# the trees behind the muxes come first. the main tree counts the time behind each gate, so a gate's registers
+# arrive with the free-running ones and the gate's pin leads them by its delay. with the gates balanced against the
+# registers instead, their registers trailed and set the late end of the spread, while the memory pins, which the
+# builder places early for their read paths, set the early end (0.72 ns over every sink)
 set tree_options [list \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew \
-    -no_insertion_delay]
+    -max_skew $clock_max_skew]
 clock_tree_synthesis -clk_nets [lrange $tree_nets 1 end] {*}$tree_options
 clock_tree_synthesis -clk_nets [list $tap_net] {*}$tree_options
 set_propagated_clock [all_clocks]
@@ -323,11 +323,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # test clock muxes
-# in scan mode clk reaches the sinks behind a test clock mux through its other input. the main tree leaves out the
-# time behind its sinks, so it takes that input for a register pin, and the subtree behind the mux then trails the
-# rest of clk by its own delay, with a falling-edge sink at its top by most of the pad's fall delay too. the scan
-# input of each mux on the clock network is moved up the clk tree to the net that gives clk the least spread in
-# scan mode, predicted from the delays behind the mux in this mode because only one mode is loaded here
+# in scan mode clk reaches the sinks behind a test clock mux through its other input, which the main tree takes for
+# a sink of its own, so the subtree behind the mux trails the rest of clk by its own delay. the scan input of each
+# mux on the clock network is moved up the clk tree to the net that gives clk the least spread in scan mode,
+# predicted from the delays behind the mux in this mode because only one mode is loaded here. the eco evens out
+# the rest on the routed layout
 estimate_parasitics -placement
 sta::find_timing 1
 set arrivals [sink_arrivals]

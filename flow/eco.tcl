@@ -25,13 +25,122 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# test clock muxes on the routed layout
+# in scan mode clk reaches the subtree behind each test clock mux through its scan input, which the tree moved up
+# the clk tree in steps of a whole buffer level. buffers at that input bring the subtree's sinks, gate pins
+# included, closest to the rest of clk. arrivals are the latest over the loaded modes, which for these sinks is
+# the scan mode's
+proc clock_cone {net} {
+    set sinks {}
+    set nets {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets [$current getName]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            set passes [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]}]
+            if {!$passes} {
+                lappend sinks $iterm
+            }
+            if {$passes || $name eq $::clock_gate_cell} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [list $sinks $nets]
+}
+
+proc late_arrival {iterm} {
+    set pin [sta::db_to_sta_pin $iterm]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+        return ""
+    }
+    return [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
+}
+
+sta::find_timing 1
+set tail_nets {}
+lassign [clock_cone [[[$block findInst u_pad_clk] findITerm p2c] getNet]] root_sinks root_nets
+set mux_inputs {}
+set behind_mux {}
+foreach iterm $root_sinks {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "S"} {
+        lassign [clock_cone [[$inst findITerm X] getNet]] cone
+        dict set mux_inputs [$inst getName] [list $iterm $cone]
+        foreach sink $cone {
+            dict set behind_mux [$sink getInst] 1
+        }
+    }
+}
+set rest {}
+foreach iterm $root_sinks {
+    set inst [$iterm getInst]
+    if {![dict exists $mux_inputs [$inst getName]] && ![dict exists $behind_mux $inst] \
+            && [set time [late_arrival $iterm]] ne ""} {
+        lappend rest $time
+    }
+}
+set rest [lsort -real $rest]
+dict for {name pair} $mux_inputs {
+    lassign $pair scan_input cone
+    set behind {}
+    foreach sink $cone {
+        set time [late_arrival $sink]
+        if {$time ne ""} {
+            lappend behind $time
+        }
+    }
+    set behind [lsort -real $behind]
+    if {![llength $behind] || ![llength $rest]} {
+        continue
+    }
+    set best 0
+    set best_spread ""
+    for {set count 0} {$count <= 3} {incr count} {
+        set shift [expr {$count * $clock_mux_step}]
+        set spread [expr {max([lindex $rest end], [lindex $behind end] + $shift) \
+            - min([lindex $rest 0], [lindex $behind 0] + $shift)}]
+        if {$best_spread eq "" || $spread < $best_spread - 0.01} {
+            set best $count
+            set best_spread $spread
+        }
+    }
+    puts [format "eco: test clock mux %s, %d sinks behind it at %.3f to %.3f ns, the rest of clk %.3f to %.3f, %d buffers" \
+        $name [llength $behind] [lindex $behind 0] [lindex $behind end] [lindex $rest 0] [lindex $rest end] $best]
+    lassign [[$scan_input getInst] getLocation] x y
+    set net_name [[$scan_input getNet] getName]
+    for {set index 0} {$index < $best} {incr index} {
+        insert_buffer -buffer_cell $clock_mux_buffer -load_pins [list [sta::db_to_sta_pin $scan_input]] \
+            -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+            -buffer_name clock_mux -net_name clock_mux
+    }
+    if {$best > 0} {
+        lappend tail_nets $net_name
+    }
+}
+
 set design_margin $eco_design_margin
 repair_loads
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-# a hold buffer can be a weak driver of a long wire, so load limits are repaired again and hold after them
+# a hold buffer can be a weak driver of a long wire, so load limits are repaired again and hold after them, and the
+# load limits once more for the buffers of that last pass
 repair_loads
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_loads
 
 # useful skew for the last setup misses
 # a register that still misses setup gets its clock pin behind a clock buffer of its own, where the paths that it
@@ -84,6 +193,9 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+}
+foreach name $tail_nets {
+    dict set touched $name [$block findNet $name]
 }
 puts "eco: $changed cells changed, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt

@@ -142,6 +142,9 @@ set skew_room 0.3
 set skew_slack 0.1
 # the buffer adds about 0.07 ns at the fast corner, where hold is checked
 set skew_hold_room 0.15
+# the scan input of a test clock mux takes buffers of about this delay
+set clock_mux_buffer sg13g2_buf_2
+set clock_mux_step 0.09
 
 # tool settings that OpenROAD lacks are sourced from the hook of a stage, where the tool has one
 proc run_hook {stage} {
