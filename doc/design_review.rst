@@ -332,12 +332,13 @@ runs/signoff-gated.rst). There is no release 1.1 yet.
        register that launches its enable may arrive 0.6 ns after the gated
        ones, which leaves 5.01 ns for the enable instead of 5.6 ns.
      - serious
-     - fixed in func and mbist: each gate is copied in the layout so that a
-       copy drives at most 4 registers within 40 um directly, and the tree
-       balances the gate clock pins with the free-running registers. The
-       enable has the whole period like any register path. Open in scan
-       mode, where the same tree leaves the ring_clk registers 0.8 ns late
-       behind their test clock mux
+     - fixed: each gate is copied in the layout so that a copy drives at
+       most 4 registers within 40 um directly, and the tree counts the time
+       behind each gate, so a copy leads its registers by 0.16 to 0.30 ns.
+       The spread over every sink is 0.535 ns in func and mbist and 0.568 ns
+       in scan, where buffers at the test clock muxes' scan inputs bring the
+       trace_clk and ring_clk registers in line. The enable's lead is timed
+       by sign-off's gating checks
      - make clock-report, which counts the gate clock pins as sinks;
        sign-off's gating checks
    * - 2

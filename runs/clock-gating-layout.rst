@@ -82,6 +82,65 @@ Run 6 is the layout of the commit that copies the gates (8bda361). Its eco clock
 task_tracker.bypass_b_data behind a buffer of their own, since the carry chain into them missed by
 0.008 ns after the routed repair.
 
+Synthesis aim and the skew over every sink
+------------------------------------------
+
+With each FIFO word and window slot made a register of its own (commit e6aacf4), the same flow placed the
+design differently and missed setup: global route at -0.953 ns, the eco at -0.728 ns with three delay
+cells on a data pin of the tracker's table, and at -0.146 ns once the ring_clk mux was moved as well. The
+misses were the tracker's 32-bit and 50-bit sums, which synthesis had built as ripple chains arriving 5 to
+6.6 ns into the 7.3 ns period because it saw slack on ideal clocks. Synthesis now aims at 90% of the
+period (commit 55dd78d, 147 more cells, 0.04% more area), and the same layout reached +0.303 ns setup and
++0.107 ns hold after the eco (run 11).
+
+Run 11 also moves the scan input of both test clock muxes (commit 9b29815), which put the ring_clk
+registers in line with clk in scan mode. Its clock report failed in every mode, though (0.716 ns in func),
+and the two ends told the cause: the memories' clock pins at 2.181 ns, which the tree builder placed early
+as useful skew for the read paths (the bounds memory's read path was the worst at +0.30 ns), and gated
+registers at up to 2.898 ns, trailing their gates by 0.16 to 0.30 ns (median 0.16 for one register, 0.23
+for four). The runs below tried to close that spread.
+
+=====  ==============================================  ==========  =========  ==========  ==========
+Run    Change on run 11                                Global      Eco setup  Skew func   Skew scan
+                                                       route                  (limit 0.6)
+=====  ==============================================  ==========  =========  ==========  ==========
+11     none (commit 9b29815)                           +0.129      +0.303     0.716       0.764
+12     tree stage: gates moved up their branch and     not read    +0.238     0.660
+       early sinks delayed, on placement estimates
+12a    as 12, gate pins delayed too                    -0.671      +0.133     0.977
+13     the router's own clock tree repair on the       +0.129      +0.303     0.716
+       routed tree                                                 (rounds
+                                                                   undone)
+14     eco: gates moved up to any net of their branch  +0.129      +0.316     0.817
+14a    eco: gates moved one level within 80 um, early  +0.129      +0.324     0.627 (a)
+       sinks and memory pins behind one buffer
+14b    as 14a with a tail of 0.22 ns and two buffers   +0.129      -0.094
+15     tree stage: a buffer in front of early memory   -1.026                 not routed
+       pins
+16     tree that counts the time behind each gate      -0.551      +0.212     0.536       0.679 (b)
+17     as 16, eco buffers at the test clock mux's      -0.551      +0.040     **0.535**   **0.568**
+       scan input, load limits repaired once more
+=====  ==============================================  ==========  =========  ==========  ==========
+
+(a) Two data pins of the response memory over the 0.60 ns slew limit after the eco's hold buffers, which
+the later memory clock had asked for. (b) The trace_clk subtree behind its mux arrived early in scan mode
+(gate pins at 2.274 ns against 2.417 ns for clk).
+
+Moving gates up their branch failed on the wire to the new driver, which the prediction left out (run 14
+moved two tracker gates to 2.194 ns), and most late gates had no room on the net above (run 14b kept 69 of
+73). Delaying memory pins took the read paths' useful skew, and the router's repair undid its rounds when
+they cost hold (0.03 ns) or raised the skew (1.204 ns). The default tree (run 16) shifts the gated
+registers onto the free-running ones and the gate pins early by the gate's delay, so the early end stays
+the memory pins and the late end falls by that delay. Two further runs that changed the tree stage's mux
+prediction stopped at global route (-2.507 and -1.116 ns), where congestion near the clock channel (1.9%
+of the die over 100%, 11 to 30 gcell edges without a free track) makes the global route's timing swing by
+over 1 ns between placements that differ little.
+
+Run 17 is the flow of the commit that follows these records. Its eco puts one buffer at the scan input of
+the trace_clk mux (the subtree at 1.947 to 2.600 ns against 2.044 to 3.109 ns for the rest of clk, in the
+eco's late arrivals) and none at the ring_clk mux, and it ends at +0.040 ns setup, +0.111 ns hold and no
+limit violation. Clock insertion is at most 2.957 ns.
+
 Capture timing
 --------------
 
@@ -92,5 +151,5 @@ global route, so the scan mode keeps scan_en at 1 and the capture cycle stays un
 Not run
 -------
 
-Power was measured on runs 3 and 6 only. No run placed the copies before global placement, and no run
+Power was measured on runs 3, 6 and 17 only. No run placed the copies before global placement, and no run
 tried a stronger gate cell, since the kit has only sg13g2_slgcp_1 with a test enable.
