@@ -105,3 +105,23 @@ workload    VSS   77.62      4.08       0.340   1231, 1927         15.12
 ==========  ====  =========  =========  ======  =================  ===========
 
 The worst drop, on VDD in the virus window, uses 35% of the limit.
+
+Layout of dee64d9
+-----------------
+
+The maps in doc/ were drawn again with ``make -j2 ir-maps`` on the gated layout of commit dee64d9 (eco at
++0.040 ns setup, +0.111 ns hold), which the whole sign-off run of runs/signoff-1.1.rst judged. The
+power fell with the clock gates, and the drop with it:
+
+==========  ====  =========  =========  ======  =================  ===========
+Run         Net   Power      Worst      Worst   Worst point (um)   Margin
+                  (mW)       (mV)       (%)                        (mV)
+==========  ====  =========  =========  ======  =================  ===========
+virus       VDD   72.80      6.13       0.511   1921, 1153         13.07
+virus       VSS   72.80      4.28       0.356   1721, 1338         14.92
+workload    VDD   59.70      5.13       0.427   1912, 1152         14.07
+workload    VSS   59.70      3.45       0.288   1721, 1338         15.75
+==========  ====  =========  =========  ======  =================  ===========
+
+The worst drop uses 32% of the 19.2 mV at the virus power. The maps above this section are of the
+earlier layout and no longer stand in doc/.
