@@ -13,8 +13,8 @@ its design in the Hinnoya-RTA specification. These notes give what the package,
 the board and the tester need.
 
 Figures in these notes come from the runs named with them. Most come from the
-fourth whole sign-off run, on the layout of commit b2ac399, which is the
-layout of release 1.0.1.
+whole sign-off run of release 1.1, on the layout of commit dee64d9
+(runs/signoff-1.1.rst).
 
 Die and pads
 ------------
@@ -94,8 +94,8 @@ while that edge has only one supply pair.
 Note the following limits of these figures:
 
 * They rest on the virus run's steady window, in which the port runs at its
-  peak and the merge at its full rate, 91.6 mW at the typical corner. The
-  sustained workload draws 77.6 mW over its own steady window
+  peak and the merge at its full rate, 72.8 mW at the typical corner. The
+  sustained workload draws 59.7 mW over its own steady window
   (runs/ir-maps.rst).
 * The SRAM power comes from their typical Liberty only, so the currents are
   estimates.
