@@ -23,11 +23,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the behaviour at the pins and
 
 ## Status
 
-The layout of commit dee64d9 went through a whole sign-off run (runs/signoff-1.1.rst): **SIGNOFF PASS**,
+The chip is **signed off** at release 1.1, commit 574c9b7. From a clean clone of that commit, `make
+signoff` and then `signoff run signoff/hinnoya.toml --release` both gave **SIGNOFF PASS** on 2026-12-24,
+and every own check passed (runs/release-1.1.rst). Before it, the layout of commit dee64d9, identical to
+the release's, went through a whole sign-off run (runs/signoff-1.1.rst): **SIGNOFF PASS**,
 with all 30 checks that have something to judge passed in the three modes (func, scan, mbist) at the
 slow, typical and fast corners, and `make own-checks` passed every check on the same layout. This is the
-layout of release 1.1, whose release runs from a clean checkout are recorded in runs/release-1.1.rst. The
-figures below come from that run, the own checks and the power breakdown beside it. Release 1.0.1 is
+layout of release 1.1. The figures below come from that run, the own checks and the power breakdown
+beside it, and the release runs gave the same. Release 1.0.1 is
 commit 4a71115 (runs/release-1.0.1.rst) and release 1.0 is commit 7291b4f (runs/release-1.0.rst). Each
 stays buildable from its own commit.
 
