@@ -38,3 +38,4 @@ gating-copies-4-40,eco,0.028,,0.106,,0,805904,layout of 8bda361; 2111 gate copie
 gating-entry-registers,eco,-0.146,,0.090,30,0,,RTL of e6aacf4 on the flow of 451897b with the ring_clk mux moved too; the tracker's sums built as ripple chains missed setup (runs/clock-gating-layout.rst)
 gating-synthesis-aim,eco,0.303,,0.107,12,0,,layout of 9b29815; synthesis aims at 90% of the period; skew 0.716 ns func and 0.764 ns scan (memory pins early and gated registers late); sign-off run passed every check but the record and two pending rows that no longer failed
 gating-default-tree,eco,0.040,,0.111,7,0,,layout of dee64d9; the tree counts the time behind each gate and the eco buffers the test clock mux scan input; skew 0.535 ns func and mbist and 0.568 ns scan; hold buffers 2.56%
+release-1.1,sign-off,0.147,,0.110,,0,813591,clean clone of 574c9b7; make signoff and --release both SIGNOFF PASS; every own check passes; workload 59.7 mW
