@@ -33,10 +33,13 @@ foreach master $macro_masters {
     lappend liberty(fast) $memory_views/${master}_fast_1p32V_m55C.lib
 }
 set sdc_file constraints/func.sdc
-# from the clock tree on, the MBIST mode times the functional paths and the macros' BIST ports together, and the
-# scan mode the shift paths and the tester's pins, whose clocks pass the test clock muxes
+# from the clock tree on, the MBIST mode times the functional paths and the macros' BIST ports together, the
+# scan mode the shift paths and the tester's pins, whose clocks pass the test clock muxes, and the capture mode
+# the capture cycle behind the same muxes
 set mode_sdc constraints/mbist.sdc
 set scan_sdc constraints/scan.sdc
+# the capture cycle times the functional paths of every domain on clk, the former crossings included
+set capture_sdc constraints/capture.sdc
 
 # floorplan
 set site CoreSite
@@ -196,7 +199,7 @@ proc set_wire_values {} {
     close $target
 }
 
-# both modes timed after the clock tree, each at the slow and the fast corner
+# every test mode timed after the clock tree, each at the slow and the fast corner
 proc read_modes {} {
     set ::clock_tree_built 1
     set_mode mbist
@@ -205,8 +208,12 @@ proc read_modes {} {
     set_mode scan
     read_sdc $::scan_sdc
     set_propagated_clock [all_clocks]
+    set_mode capture
+    read_sdc $::capture_sdc
+    set_propagated_clock [all_clocks]
     foreach corner $::corner_names {
         define_scene scan_$corner -mode scan -liberty $::liberty($corner)
+        define_scene capture_$corner -mode capture -liberty $::liberty($corner)
     }
     set_mode mbist
 }
@@ -276,15 +283,15 @@ proc limit_violations {file} {
     return $count
 }
 
-# scan_en is held constant in both modes, which hides its buffer tree from the load repair, so the repair
+# scan_en is held constant in every mode, which hides its buffer tree from the load repair, so the repair
 # runs with it free
 proc repair_loads {} {
-    foreach mode {scan mbist} {
+    foreach mode {scan mbist capture} {
         set_mode $mode
         unset_case_analysis [get_ports scan_en]
     }
     repair_design -cap_margin $::design_margin -slew_margin $::design_margin
-    foreach {mode value} {scan 1 mbist 0} {
+    foreach {mode value} {scan 1 mbist 0 capture 0} {
         set_mode $mode
         set_case_analysis $value [get_ports scan_en]
     }
@@ -406,5 +413,6 @@ proc extract_corners {stem} {
         close $file
         read_spef -corner $corner ${stem}_$corner.spef
         read_spef -corner scan_$corner ${stem}_$corner.spef
+        read_spef -corner capture_$corner ${stem}_$corner.spef
     }
 }

@@ -31,17 +31,24 @@ name = "fast_1p32V_m40C"
 # a crossing or an asynchronous input is bounded by one core clock period
 max_delay_ns = 7.299
 
-# scan shift at 25 MHz: every register runs on clk through the test clock muxes
+# scan shift and capture at 25 MHz: every register runs on clk through the test clock muxes
 [[timing.clock]]
 name = "trig_clk"
-modes = ["scan"]
+modes = ["scan", "capture"]
 period_ns = 80.0
 uncertainty_ns = [0.05, 0.22]
 optional = true
 
 [[timing.clock]]
 name = "*"
-modes = ["scan"]
+modes = ["scan", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+# the capture cycle (scan_en low in test mode) is a mode of its own, so that its hold is timed
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
@@ -70,10 +77,10 @@ modes = ["func", "mbist"]
 period_ns = 7.299
 uncertainty_ns = [0.05, 0.22]
 
-# scan shift: the tester strobes every pin with the ring's board timing at 25 MHz
+# scan shift and capture: the tester strobes every pin with the ring's board timing at 25 MHz
 [[timing.port]]
 name = "*"
-modes = ["scan"]
+modes = ["scan", "capture"]
 input_ns = [2.0, 16.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_IOPadOut16mA"

@@ -55,6 +55,10 @@ sdc = ["constraints/scan.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # board loads on the output pads
 [[timing.macro_pin]]
 name = ["u_pad_ring_out/pad", "u_pad_ring_out_frame/pad", "u_pad_trig_clk/pad", "u_pad_trig_out_*/pad", "u_pad_scan_out_*/pad"]
