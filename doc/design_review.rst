@@ -406,18 +406,30 @@ runs/signoff-gated.rst), and release 1.1 carries them as they stand here
      - BUSY_CYCLES (100%), MSG_COUNT and RETIRED (36.5%) are gated against the
        plan's own rule.
      - minor
-     - open: kept gated; their gates cost 3 of the 20 counter gates
-     - open
+     - fixed: the rule names the event counters as its exception, and the
+       reason and cost are stated. Their loads follow the traffic and their
+       enables lie away from the merge loop and the tracker paths. On the
+       workload BUSY_CYCLES saves nothing and its 15 copies draw about
+       0.04 mW, while MSG_COUNT and RETIRED save 0.24 mW less about 0.06 mW
+       for their 24 copies
+     - Clock gating, first paragraph, and Clock gating, Event counters
    * - 12
      - Enables read one cycle apart share a name (tbl_rdata and table_rdata_q).
      - minor
-     - open
-     - open
+     - fixed: the unit's enable is named answer (answer_bounds || answer_log
+       in trigger_unit) and reg_block's is table_read_done or
+       table_rdata_clear, and the text gives the cycle between them
+     - Clock gating, the gating table and the paragraph on the two table
+       read enables
    * - 13
      - Per-core loads of 4.8% do not match 36.5% over eight cores.
      - minor
-     - open
-     - open
+     - fixed: the table gives the mean over the eight cores, 36.5 / 8 = 4.6%
+       for last_seen and 9.1% for a queue's count. The 4.8% was core 0 alone,
+       which took 381 of the 2,896 messages in make gate-activity (seed 1).
+       The savings move by less than their rounding
+     - Clock gating, the gating table and the paragraph on the per-core
+       loads
    * - 14
      - The SRAM power estimates disagree with the breakdown (28 against
        24.7 mW for the virus).
@@ -428,5 +440,10 @@ runs/signoff-gated.rst), and release 1.1 carries them as they stand here
      - The FIFO-word gates flush on trace_clk, not clk, and the reset terms
        and the reset held during MBIST are not listed.
      - minor
-     - open
-     - open
+     - fixed: the FIFO-word gate latches are flushed by the first low phase
+       of trace_clk, and the other 163 by that of clk. A table lists the
+       reset term of every gate (60 on core_rst_n, 66 on cfg_rst_n, 45
+       without), and the text states that the core reset held through MBIST
+       keeps the 60 open and mbist_running opens the 64 monitor-slot gates
+     - Clock gating, the table of reset terms and the paragraphs after it,
+       and Resets, Minimum lengths
