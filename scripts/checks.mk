@@ -20,7 +20,7 @@ POWER_SPEF ?= $(wildcard $(basename $(POWER_DEF)).spef)
 POWER_WORKLOAD_TEST ?= workload
 POWER_VIRUS_TEST ?= virus
 
-OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-reset power-compare mbist-netlist cases view-checks
+OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-reset power-compare mbist-netlist cases view-checks spares
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -80,3 +80,9 @@ power-compare:
 	@CHECK_SIM=$(CHECK_SIM) POWER_OUT=$(CHECKS)/power_compare POWER_NETLIST=$(POWER_NETLIST) \
 		POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_WORKLOAD_TEST=$(POWER_WORKLOAD_TEST) \
 		POWER_VIRUS_TEST=$(POWER_VIRUS_TEST) scripts/power_compare.sh
+
+SPARES_DEF ?= build/flow/final/hinnoya_chip.def
+SPARES_BOUND ?= 150
+
+spares:
+	@python3 scripts/spares.py --bound $(SPARES_BOUND) $(SPARES_DEF)
