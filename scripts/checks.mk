@@ -9,8 +9,9 @@ CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.v build/fl
 
 CLOCK_DEF ?= $(CHECK_DEF)
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF))_slow.spef)
-CLOCK_MODES ?= func mbist scan
+CLOCK_MODES ?= func mbist scan capture
 HOLD_DEF ?= $(CHECK_DEF)
+CAPTURE_DEF ?= $(CHECK_DEF)
 HOLD_PATTERN ?= hold*
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 XPROP_DESIGN ?= $(CHECK_NETLIST)
@@ -22,7 +23,7 @@ POWER_VIRUS_TEST ?= virus
 
 OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-reset power-compare mbist-netlist cases view-checks spares
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks capture-paths $(OWN_CHECKS)
 
 own-checks:
 	@failed=""; \
@@ -86,3 +87,21 @@ SPARES_BOUND ?= 150
 
 spares:
 	@python3 scripts/spares.py --bound $(SPARES_BOUND) $(SPARES_DEF)
+
+# worst hold paths of the capture cycle by kind, at the slow and the fast corner, on the extracted wires beside
+# the layout; the registers' own domains come from the functional constraints
+capture-paths:
+	@mkdir -p $(CHECKS)
+	@CAPTURE_STEP=domains CAPTURE_DEF=$(CAPTURE_DEF) CAPTURE_CORNER=slow CAPTURE_DOMAINS=$(CHECKS)/capture_domains.txt \
+		$(CHECK_STA) scripts/capture_paths.tcl > $(CHECKS)/capture_domains.log 2>&1 \
+		|| { tail -3 $(CHECKS)/capture_domains.log; exit 1; }
+	@failed=0; \
+	for corner in slow fast; do \
+		log=$(CHECKS)/capture_paths_$$corner.log; \
+		CAPTURE_STEP=paths CAPTURE_DEF=$(CAPTURE_DEF) CAPTURE_CORNER=$$corner \
+			CAPTURE_SPEF=$(basename $(CAPTURE_DEF))_$$corner.spef CAPTURE_DOMAINS=$(CHECKS)/capture_domains.txt \
+			$(CHECK_STA) scripts/capture_paths.tcl > $$log 2>&1 || failed=1; \
+		sed -n '/^capture hold at/,$$p' $$log; \
+		grep -q '^capture hold at' $$log || { tail -3 $$log; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
