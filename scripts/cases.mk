@@ -12,7 +12,8 @@ GATING_DESIGN ?= rtl
 MEMORY_ENABLES_TESTS ?= workload virus
 
 CASES := case-queue-full-race case-mbist-fault case-fifo-lost case-parity-errors case-memory-enables \
-	case-counter-saturation case-register-loads case-table-rdata
+	case-counter-saturation case-register-loads case-table-rdata case-mbist-settle case-reset-pulses \
+	case-capture-reset
 
 .PHONY: cases $(CASES) mbist-netlist mbist-netlist-pass mbist-netlist-stuck
 
@@ -22,7 +23,7 @@ define run_case
 	@$(CASES_SIM) $(CASES_OUT)/$(1)/sim.log $(2) $(or $(5),cases_tb) $(3) $$(cat $(4)); \
 	status=$$?; \
 	echo "design $(2)"; \
-	grep -E '^(stuck cell|mbist |parity|fifo_lost|queue_full_race|counter |every counter|register |table rdata|case |CASE)' \
+	grep -E '^(stuck cell|mbist |parity|fifo_lost|queue_full_race|counter |every counter|register |table rdata|edges |reset |case |CASE)' \
 		$(CASES_OUT)/$(1)/sim.log; \
 	grep -q '^CASE PASS' $(CASES_OUT)/$(1)/sim.log && [ $$status -eq 0 ] || (tail -5 $(CASES_OUT)/$(1)/sim.log; false)
 endef
@@ -48,6 +49,18 @@ case-fifo-lost:
 
 case-parity-errors:
 	$(call run_case,parity_errors,rtl,tests/cases/case_models.f,tests/cases/parity_errors.args)
+
+# edges of A_BIST_EN, the BIST requests, running and the core reset at every macro, from the edge that takes the start
+case-mbist-settle:
+	$(call run_case,mbist_settle,rtl,tests/cases/edge_cases.f,tests/cases/mbist_settle.args)
+
+# rst_n in mid-traffic on a log write at stage 5 and on an activation overrun
+case-reset-pulses:
+	$(call run_case,reset_pulses,rtl,tests/cases/edge_cases.f,tests/cases/reset_pulses.args)
+
+# the same overrun in test mode, where rst_n drives the resets directly, with the clock held low around the pulse
+case-capture-reset:
+	$(call run_case,capture_reset,rtl,tests/cases/edge_cases.f,tests/cases/capture_reset.args)
 
 # statistics counters deposited near the top, then real pulses through the pins to 0xFFFF_FFFF and beyond
 case-counter-saturation:

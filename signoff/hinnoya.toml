@@ -186,3 +186,22 @@ build = "perl -pi -e '$n += s/^ sg13g2_nand2_1 / sg13g2_nor2_1 / if $n < 100' bu
 command = "make scan-capture"
 says = "scan_capture FAIL"
 needs = ["build/flow/final/hinnoya_chip.v", "build/flow/synth/hinnoya_chip.v"]
+
+# mutation survivors of the bench, each killed by a directed case
+[[fault]]
+name = "mbist_settle"
+patch = "tests/faults/mbist_settle.patch"
+command = "make case-mbist-settle"
+says = "A_BIST_EN first sampled high at edge 3"
+
+[[fault]]
+name = "reset_pulses"
+patch = "tests/faults/reset_pulses.patch"
+command = "make case-reset-pulses"
+says = "functional requests with the core reset low"
+
+[[fault]]
+name = "capture_reset"
+patch = "tests/faults/capture_reset.patch"
+command = "make case-capture-reset"
+says = "ACT_OVERRUNS after a reset on the overrun pulse"

@@ -10,15 +10,26 @@ module cases_tb;
   localparam logic [15:0] REG_FIFO_LOST = 16'h02C;
   localparam logic [15:0] REG_DROPS = 16'h030;
   localparam logic [15:0] REG_RETIRED = 16'h038;
+  localparam logic [15:0] REG_SEQ_ERRORS = 16'h044;
+  localparam logic [15:0] REG_ACT_OVERRUNS = 16'h048;
   localparam logic [15:0] REG_PARITY_ERRORS = 16'h04C;
+  localparam logic [15:0] REG_LOG_POINTER = 16'h050;
   localparam logic [15:0] REG_DROPS_CORE = 16'h060;
   localparam logic [15:0] REG_QUEUE_LEVEL = 16'h080;
+  localparam logic [15:0] REG_TABLE_ADDR = 16'h200;
+  localparam logic [15:0] REG_TABLE_WDATA_LO = 16'h204;
+  localparam logic [15:0] REG_TABLE_WDATA_HI = 16'h208;
+  localparam logic [15:0] REG_TABLE_CMD = 16'h20C;
+  localparam logic [15:0] REG_TABLE_RDATA_LO = 16'h210;
+  localparam logic [15:0] REG_TABLE_RDATA_HI = 16'h214;
 
   localparam logic [1:0] OP_READ = 2'b01;
   localparam logic [1:0] OP_WRITE = 2'b10;
   localparam logic [1:0] ST_DONE = 2'b01;
 
+  localparam int EV_ACTIVATE = 1;
   localparam int EV_SYNC = 6;
+  localparam int TBL_LOG = 4;
 
   // chip pins
   logic clk;
@@ -94,24 +105,38 @@ module cases_tb;
 
   // clocks
   real clk_period;
+  logic clk_held;
+  logic one_clock;
+  logic trace_clk_free;
+  logic ring_clk_free;
 
+  // a held clock finishes its high phase and then stays low
   initial begin
     clk_period = 7.299;
+    clk_held = 1'b0;
     clk = 1'b0;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (clk || !clk_held)
+        clk = ~clk;
+    end
   end
 
   initial begin
-    trace_clk = 1'b0;
+    trace_clk_free = 1'b0;
     #1.37;
-    forever #5.0 trace_clk = ~trace_clk;
+    forever #5.0 trace_clk_free = ~trace_clk_free;
   end
 
   initial begin
-    ring_clk = 1'b0;
+    ring_clk_free = 1'b0;
     #3.11;
-    forever #20.0 ring_clk = ~ring_clk;
+    forever #20.0 ring_clk_free = ~ring_clk_free;
   end
+
+  // in test mode the chip runs every domain on clk, and the host follows it
+  assign trace_clk = one_clock ? clk : trace_clk_free;
+  assign ring_clk = one_clock ? clk : ring_clk_free;
 
   initial begin
     real limit_us;
@@ -522,6 +547,237 @@ module cases_tb;
     $display("fifo_lost: clk period %0.1f ns, 15 messages at the port's peak, FIFO_LOST %0d", slow_period, count);
   endtask
 
+  // filled by the edge probe, bound in only for the MBIST edge and reset cases
+  int edge_probes = 0;
+  int edges [string];
+  int reset_requests = 0;
+  logic log_write_s5 = 1'b0;
+  logic overrun_pulse = 1'b0;
+
+  function automatic int edge_of(string tail, string what);
+    string key;
+    key = {tail, " ", what};
+    foreach (edges[name])
+      if (name.len() >= key.len() && name.substr(name.len() - key.len(), name.len() - 1) == key)
+        return edges[name];
+    return -1;
+  endfunction
+
+  task automatic edge_expect(string what, int got, int low, int high);
+    checks++;
+    if (got < low || got > high) begin
+      if (low == high)
+        fail($sformatf("%s at edge %0d, expected %0d", what, got, low));
+      else
+        fail($sformatf("%s at edge %0d, expected %0d to %0d", what, got, low, high));
+    end
+  endtask
+
+  // Edges counted from the one at which mbist_ctrl takes the start. The last
+  // BIST request of the bounds macro is at address 63 of the last element.
+  task automatic case_mbist_settle();
+    int last_functional;
+    power_up();
+    expect_value("edge probes bound", edge_probes, 15);
+    fork
+      stream();
+    join_none
+    #4000.0;
+    edges.delete();
+    run_mbist(32'h2, "under traffic", 1'b0);
+
+    edge_expect("running first sampled high", edge_of("core", "running_first"), 1, 1);
+    edge_expect("running last sampled high", edge_of("core", "running_last"), 2568, 2568);
+    edge_expect("core reset first sampled low", edge_of("core", "reset_first"), 2, 2);
+    edge_expect("core reset last sampled low", edge_of("core", "reset_last"), 2569, 2569);
+    last_functional = -1;
+    for (int m = 0; m < 14; m++) begin
+      string tail;
+      int earlier;
+      int later;
+      tail = macro_path(m);
+      earlier = edge_of(tail, "functional_before");
+      later = edge_of(tail, "functional_after");
+      edge_expect({macro_names[m], ": A_BIST_EN first sampled high"}, edge_of(tail, "enable_first"), 4, 4);
+      edge_expect({macro_names[m], ": A_BIST_EN last sampled high"}, edge_of(tail, "enable_last"), 2567, 2567);
+      edge_expect({macro_names[m], ": first BIST request"}, edge_of(tail, "bist_first"), 6, 6);
+      edge_expect({macro_names[m], ": last BIST request"}, edge_of(tail, "bist_last"),
+                  m == 13 ? 2373 : 2565, m == 13 ? 2373 : 2565);
+      if (earlier >= 0)
+        edge_expect({macro_names[m], ": last functional request before"}, earlier, 0, 1);
+      if (m >= 8)
+        edge_expect({macro_names[m], ": first functional request after"}, later, 2571, 2571);
+      else if (later >= 0)
+        edge_expect({macro_names[m], ": first functional request after"}, later, 2571, 1 << 30);
+      if (earlier > last_functional)
+        last_functional = earlier;
+      $display("edges %s A_BIST_EN %0d to %0d, BIST requests %0d to %0d, functional requests to %0d and from %0d",
+               macro_names[m], edge_of(tail, "enable_first"), edge_of(tail, "enable_last"), edge_of(tail, "bist_first"),
+               edge_of(tail, "bist_last"), earlier, later);
+    end
+    $display("edges core: running sampled high %0d to %0d, core reset low %0d to %0d",
+             edge_of("core", "running_first"), edge_of("core", "running_last"), edge_of("core", "reset_first"), edge_of("core", "reset_last"));
+    expect_true("a functional request at edge 0 or 1", last_functional >= 0);
+    expect_value("functional requests with the core reset low", reset_requests, 0);
+  endtask
+
+  // a packet that the host gives up on once rst_n falls
+  task automatic ring_post(logic [1:0] op, logic [15:0] address, logic [31:0] data);
+    logic [57:0] head;
+    logic [67:0] bits;
+    head = {data, address, op, 8'h00};
+    bits = {2'b00, crc8(head), head};
+    @(posedge ring_clk);
+    for (int i = 0; i < 68 && rst_n; i++) begin
+      #2.0;
+      ring_in_frame = 1'b1;
+      ring_in = bits[i];
+      @(posedge ring_clk);
+    end
+    #2.0;
+    ring_in_frame = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  task automatic wait_for_log_write(output logic seen);
+    seen = 1'b0;
+    for (int i = 0; i < 20000 && !seen; i++) begin
+      @(posedge clk);
+      #1.0;
+      seen = log_write_s5;
+    end
+  endtask
+
+  task automatic wait_for_overrun(output logic seen);
+    seen = 1'b0;
+    for (int i = 0; i < 400000 && !seen; i++) begin
+      @(posedge clk);
+      #1.0;
+      seen = overrun_pulse;
+    end
+  endtask
+
+  // rst_n for 200 ns one nanosecond after the edge, with the events stopped
+  task automatic pin_reset();
+    streaming = 1'b0;
+    beats.delete();
+    rst_n = 1'b0;
+    #200.0;
+    rst_n = 1'b1;
+    #2100.0;
+    wait_core_ready();
+  endtask
+
+  task automatic log_word_expect(string what, int index, logic [63:0] want);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(REG_TABLE_ADDR, {21'd0, 3'(TBL_LOG), 8'(index)});
+    reg_write(REG_TABLE_CMD, 32'h0);
+    reg_read(REG_TABLE_RDATA_LO, low);
+    reg_read(REG_TABLE_RDATA_HI, high);
+    checks++;
+    if ({high, low} !== want)
+      fail($sformatf("%s is 0x%016h, expected 0x%016h", what, {high, low}, want));
+  endtask
+
+  // the chip reset in mid-traffic on a log write at stage 5 and on an activation overrun
+  task automatic case_reset_pulses();
+    logic seen;
+    logic [31:0] count;
+    power_up();
+    expect_value("edge probes bound", edge_probes, 15);
+
+    fork
+      stream();
+    join_none
+    #4000.0;
+    reg_write(REG_TABLE_ADDR, {21'd0, 3'(TBL_LOG), 8'd77});
+    reg_write(REG_TABLE_WDATA_LO, 32'h1234_5678);
+    reg_write(REG_TABLE_WDATA_HI, 32'h9ABC_DEF0);
+    fork
+      ring_post(OP_WRITE, REG_TABLE_CMD, 32'h1);
+    join_none
+    wait_for_log_write(seen);
+    expect_true("the log write reached stage 5", seen);
+    pin_reset();
+    $display("reset on the log write at %0d requests with the core reset low", reset_requests);
+    expect_value("functional requests with the core reset low, reset on a log write", reset_requests, 0);
+    log_word_expect("log word 77 after the reset", 77, 64'd0);
+    reg_expect("LOG_POINTER after the reset on a log write", REG_LOG_POINTER, 0);
+
+    reset_requests = 0;
+    fork
+      stream();
+    join_none
+    wait_for_overrun(seen);
+    expect_true("the stream raised an activation overrun", seen);
+    pin_reset();
+    reg_read(REG_ACT_OVERRUNS, count);
+    expect_value("ACT_OVERRUNS after the reset on an overrun", count, 0);
+    reg_expect("SEQ_ERRORS after the reset on an overrun", REG_SEQ_ERRORS, 0);
+    reg_expect("RETIRED after the reset on an overrun", REG_RETIRED, 0);
+    expect_value("functional requests with the core reset low, reset on an overrun", reset_requests, 0);
+    $display("reset on the overrun: ACT_OVERRUNS %0d, %0d requests with the core reset low", count, reset_requests);
+  endtask
+
+  // test mode: rst_n drives every reset directly, and the clock is held low around it as in a capture cycle
+  task automatic held_reset();
+    clk_held = 1'b1;
+    if (clk)
+      @(negedge clk);
+    #5.0;
+    rst_n = 1'b0;
+    #200.0;
+    rst_n = 1'b1;
+    #5.0;
+    clk_held = 1'b0;
+    #2100.0;
+    wait_core_ready();
+  endtask
+
+  task automatic overrun_events(inout logic [31:0] timestamp);
+    for (int i = 0; i < 3; i++) begin
+      timestamp += 8;
+      send(2, 9, EV_ACTIVATE, timestamp);
+    end
+    timestamp += 64;
+    for (int c = 0; c < 8; c++)
+      send(c, 0, EV_SYNC, timestamp + c);
+  endtask
+
+  task automatic case_capture_reset();
+    logic seen;
+    logic [31:0] count;
+    logic [31:0] timestamp;
+    one_clock = 1'b1;
+    test_mode = 1'b1;
+    clk_period = 40.0;
+    power_up();
+    expect_value("edge probes bound", edge_probes, 15);
+    timestamp = 32'h0001_0000;
+
+    // three activations of one task lose the third
+    overrun_events(timestamp);
+    wait_for_overrun(seen);
+    expect_true("the third activation overran", seen);
+    wait_beats();
+    #2000.0;
+    reg_expect("ACT_OVERRUNS after the overrun", REG_ACT_OVERRUNS, 1);
+    held_reset();
+    reg_expect("ACT_OVERRUNS after a reset with the clock held", REG_ACT_OVERRUNS, 0);
+
+    // the same with the reset while the overrun pulse is high
+    overrun_events(timestamp);
+    wait_for_overrun(seen);
+    expect_true("the third activation overran again", seen);
+    held_reset();
+    reg_read(REG_ACT_OVERRUNS, count);
+    expect_value("ACT_OVERRUNS after a reset on the overrun pulse", count, 0);
+    reg_expect("SEQ_ERRORS after a reset on the overrun pulse", REG_SEQ_ERRORS, 0);
+    reg_expect("LOG_POINTER after a reset on the overrun pulse", REG_LOG_POINTER, 0);
+    $display("reset in test mode on the overrun pulse: ACT_OVERRUNS %0d", count);
+  endtask
+
   // the race probe, bound in only for that case, counts the cycles in which it happened
   int race_core;
   int race_hits;
@@ -604,6 +860,7 @@ module cases_tb;
     race_core = -1;
     race_hits = 0;
     streaming = 1'b0;
+    one_clock = 1'b0;
     rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -624,6 +881,9 @@ module cases_tb;
       "parity_errors": case_parity_errors();
       "fifo_lost": case_fifo_lost();
       "queue_full_race": case_queue_full_race();
+      "mbist_settle": case_mbist_settle();
+      "reset_pulses": case_reset_pulses();
+      "capture_reset": case_capture_reset();
       default: fail($sformatf("unknown case %s", name));
     endcase
     finish_run();
