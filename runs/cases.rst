@@ -90,13 +90,106 @@ alone held at 0, which is the mutant's effect, the case failed on that run only:
 
     CASE FAIL at 287083.1 ns: tracker_b bit 4 stuck at 1: MBIST_STATUS at the end is 0x2, expected 0x2000006
 
-Mutant 4 (settle count 2 instead of 3) stays a survivor. It raises bist_en one cycle earlier and ends
-the test one cycle earlier. The last functional request is sampled at the first edge after MBIST
-starts, so bist_en still changes with no access in the cycle before or after it: the mutant passed
-the mbist case with 12 seeds, rule check included. The specification gives the test length only as at
-least 2,560 cycles, and the ring samples MBIST_STATUS through a synchronized handshake with 40 ns bits,
-so no test at the pins or over the ring can resolve one core cycle. Mutants 105 and 106 (pulse
-registers without reset) are reached by none of these cases.
+Three survivors of the sign-off mutation check on the RTL had no better test: mutant 4 (the MBIST
+settle count one cycle short) and mutants 107 and 108 (called 105 and 106 in earlier records), which
+take the reset off two pulse registers. Each now has a directed case of its own, and the faults check
+plants each change as a patch. The mutation check itself still runs only the locked bench, so it
+counts the three as survivors as before.
+
+=======  ===============================================  ==============================  ======================================
+Mutant   Change                                           Before                          After
+=======  ===============================================  ==============================  ======================================
+4        ``mbist_ctrl.sv:93``, settle count 2 instead     passed the mbist case with 12   ``case-mbist-settle`` fails on 64 of
+         of 3                                             seeds, rule check included      109 checks
+107      ``trigger_unit.sv:133``, pseudo_valid_s5 never   reached by no case              ``case-reset-pulses`` fails: one log
+         reset                                                                            write with the core reset low
+108      ``task_tracker.sv:383``, act_overrun_pulse       reached by no case              ``case-capture-reset`` fails:
+         never reset                                                                      ACT_OVERRUNS 1 after the reset
+=======  ===============================================  ==============================  ======================================
+
+Mutant 4 raises bist_en one edge early and ends the test one edge early. It still meets the
+datasheet's rule, because the last functional request is sampled at edge 1, and the ring cannot
+resolve one core cycle of the test's length. The specification now gives every edge of the test at
+the macro pins, counted from the edge at which mbist_ctrl takes the start (*Hinnoya-RTA
+specification*, section Memories and MBIST). ``make case-mbist-settle`` starts MBIST while events
+flow at the port's peak, records these edges at all 14 macros through a probe bound to the macro
+models, and compares each with that table. It passed on the RTL at commit 7db884e, and with seeds 2
+to 8::
+
+    edges queue3 A_BIST_EN 4 to 2567, BIST requests 6 to 2565, functional requests to 0 and from 2850
+    edges bounds A_BIST_EN 4 to 2567, BIST requests 6 to 2373, functional requests to -1 and from 2571
+    edges core: running sampled high 1 to 2568, core reset low 2 to 2569
+    case mbist_settle: 109 checks, 0 failures
+
+With the settle count planted as 2 (``tests/faults/mbist_settle.patch``) every edge after the start
+moved one edge earlier::
+
+    CASE FAIL at 37803.1 ns: running last sampled high at edge 2567, expected 2568
+    CASE FAIL at 37803.1 ns: queue0: A_BIST_EN first sampled high at edge 3, expected 4
+    case mbist_settle: 109 checks, 64 failures
+
+Mutant 107 differs from the RTL only between the assertion of a reset and the next clk edge, because
+pseudo_valid_s5 loads pseudo_valid_s4 at every edge and pseudo_valid_s4 has the same reset. If a log
+write is at stage 5 in that time, log_write stays high and the log macro samples the write at that
+edge with the core reset low. Nothing else follows at the chip pins. pseudo_valid_s6 is still held in
+reset at that edge. The word written is overwritten by the clear engine, which writes all 256 log
+words after every core reset, and reg_block refuses every table access until it ends. After MBIST,
+March C- writes every word before it reads one. In test mode, where a pulse of rst_n can lie between
+two edges, pseudo_valid_s6 also loads 1 and tbl_done rises once, but reg_block has been reset by the
+same pulse and takes tbl_done only while it waits for a table access. The mutant is therefore
+equivalent at the pins and at every table word and register that the specification names, and the
+case below reads log word 77 as zero with and without it. What differs is the write itself. The
+specification now states that no macro samples a functional request while the core reset is low,
+and ``make case-reset-pulses`` checks this at all 14 macros. It asserts rst_n for 200 ns in
+mid-traffic, 1 ns after the edge at which a table write of log word 77 reaches stage 5, and again
+after an edge at which the activation overrun pulse is high. After each reset it reads the log word,
+LOG_POINTER, ACT_OVERRUNS, SEQ_ERRORS and RETIRED over the ring. On the RTL, with seeds 1 to 6::
+
+    reset on the log write at 0 requests with the core reset low
+    reset on the overrun: ACT_OVERRUNS 0, 0 requests with the core reset low
+    case reset_pulses: 10 checks, 0 failures
+
+With pseudo_valid_s5 planted without its reset (``tests/faults/reset_pulses.patch``)::
+
+    reset request at cases_tb.dut.u_core.u_trigger_unit.u_log.u_macro at 22896.5 ns, with the core reset low
+    CASE FAIL at 28643.1 ns: functional requests with the core reset low, reset on a log write is 0x1, expected 0x0
+    case reset_pulses: 10 checks, 1 failures
+
+In this four-state simulator the planted change also stops every case that uses the macro model at
+the first clk edge, where the register without reset is still unknown and the model reports an
+unknown memory enable.
+
+Mutant 108 is equivalent in functional and MBIST modes. act_overrun comes from the stage 3 registers,
+which are reset, so the register loads 0 at the first edge after the reset is asserted. At that edge
+the counters are still in reset, because the core reset is released on clk only after it has been
+low at one edge at least (chip_rst_n two edges after rst_n rises, core_rst_n one more). The reset on
+the overrun in ``case-reset-pulses`` confirms this, since with the change planted ACT_OVERRUNS still
+reads 0 and the case passes. In test mode rst_n drives every reset directly (section Resets), and a
+tester pulses it with the clock held, as in a scan capture cycle. ``make case-capture-reset`` runs the
+chip with test_mode high and scan_en low, with every clock on clk at 40 ns. Three activations of one
+task make ACT_OVERRUNS 1, a reset with the clock held clears it, and the same activations are sent
+again. rst_n is then pulsed for 200 ns with clk held low, right after the edge at which the overrun
+pulse is high, and ACT_OVERRUNS must read 0. On the RTL, with seeds 1 to 6::
+
+    reset in test mode on the overrun pulse: ACT_OVERRUNS 0
+    case capture_reset: 8 checks, 0 failures
+
+With act_overrun_pulse planted without its reset (``tests/faults/capture_reset.patch``) the first
+edge after the pulse counted the stale pulse::
+
+    CASE FAIL at 53263.7 ns: ACT_OVERRUNS after a reset on the overrun pulse is 0x1, expected 0x0
+    case capture_reset: 8 checks, 1 failures
+
+Both reset patches also failed their cases with seeds 2 to 4. Each patch was first applied to a copy
+of the tree. The faults check (``signoff run signoff/hinnoya.toml --only faults -j 4``) then passed
+11 of 11 items in 105 s, and printed for the three new ones::
+
+    mbist_settle   the command exited with 2 and printed 'A_BIST_EN first sampled high at edge 3'
+    reset_pulses   the command exited with 2 and printed 'functional requests with the core reset low'
+    capture_reset  the command exited with 2 and printed 'ACT_OVERRUNS after a reset on the overrun pulse'
+
+``make cases`` passed on the RTL at commit 5537481 with the three new cases included (11 targets in
+29 s), and ``make mbist-netlist-pass`` still passed on the final netlist with the changed harness.
 
 Not checked
 -----------
@@ -105,3 +198,10 @@ The four cases ran on the RTL only, in the simulator that ``tools/`` names, not 
 in the simulator of the sign-off bench. The synchronizer model draws its early and late resolutions
 at random and does not model the time at which a change arrives. The stuck cell is a whole column of
 one macro. Other macro faults (coupling, address decoder) were not modelled.
+
+The three cases for the mutants also ran on the RTL only. The probe that they bind reads RTL names
+(mbist_ctrl's start and running, core_rst_n, pseudo_valid_s5 and act_overrun_pulse), so they cannot
+run on a netlist as they stand. The test-mode case runs trace_clk and ring_clk on clk, as the chip
+does in test mode, and a scan shift around the reset, which would test the same registers on the
+netlist, was not tried. The edges of the MBIST table were measured in one clock domain, with no
+delay at the macro pins.
