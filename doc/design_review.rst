@@ -447,3 +447,166 @@ runs/signoff-gated.rst), and release 1.1 carries them as they stand here
        keeps the 60 open and mbist_running opens the 64 monitor-slot gates
      - Clock gating, the table of reset terms and the paragraphs after it,
        and Resets, Minimum lengths
+
+Spare cells and capture review
+------------------------------
+
+The capture mode (Modes, the capture row and its paragraph) and the new
+section Spare cells under Floorplan were reviewed. The reviewer saw only the
+requirements, these two sections and the capture constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - scan_en is held constant in every mode, so no mode times its tree to
+       the scan selects and the clock gates' test enables, which must settle
+       between the last shift and the capture edge.
+     - serious
+     - fixed: every sign-off mode still holds scan_en, and
+       make capture-paths times the tree in the capture mode with scan_en
+       free and the tester's strobes (2 to 16 ns after clk), and fails on a
+       miss
+     - make capture-paths
+   * - 2
+     - No skew bound ties the trace_clk, ring_clk and clk trees together in
+       capture, where all three come from clk. With 5% OCV, 3.5 ns of
+       insertion alone costs about 0.35 ns of hold on every former crossing.
+     - serious
+     - fixed: the buffers that the clock tree and the ECO stage place at the
+       test clock muxes' scan inputs bring the trace_clk and ring_clk
+       subtrees in line with clk, and the former crossings keep their hold
+       check in capture with no exception
+     - make clock-report (skew over every sink in capture);
+       make capture-paths (worst hold of each kind of path); sign-off's
+       timing in capture
+   * - 3
+     - The capture constraints source the common file, so a crossing
+       exception or a functional clock name in it would drop capture hold
+       checks or match nothing.
+     - medium
+     - none needed: the common constraints hold only the uncertainty,
+       derates, drivers and loads, and name no clock. Modes now says so
+     - sign-off's timing in capture; Modes
+   * - 4
+     - The capture constraints set no clock uncertainty, and the limits may
+       have no clock entry for clk at 40 ns and trig_clk at 80 ns in
+       capture.
+     - medium
+     - none needed: the common constraints set the uncertainty for all
+       clocks in every mode, and the locked limits give capture clk 40 ns
+       and trig_clk 80 ns. Modes now states the figures
+     - sign-off's timing in capture
+   * - 5
+     - The trace inputs have a minimum input delay of 2.0 ns in capture
+       against the trace port's 1.0 ns, and the tester strobes are given no
+       figure.
+     - medium
+     - none needed in the constraints: the tester's strobes are the locked
+       limits' for scan and capture, and the trace port's 1 ns is a
+       functional budget. Modes now states the strobes once
+     - sign-off's timing in capture; Modes
+   * - 6
+     - Nothing says what the macros and MBIST do in test mode, so the macro
+       paths in capture and the handling of an unread macro output cannot be
+       verified.
+     - medium
+     - fixed: the macros run as in func and MBIST is idle, because its start
+       is reached only over the ring. Macro inputs and outputs are timed in
+       capture, and the pattern generator masks a macro's outputs unless the
+       macro was written during the same load
+     - sign-off's timing in capture; make capture-paths
+   * - 7
+     - trig_clk rises at the 2nd edge of clk, which a divider on the rising
+       edge cannot give, and neither the divider's edge nor its scan status
+       is stated.
+     - medium
+     - none needed in the constraints: the RTL's divider is a register on
+       the falling edge of clk, so the edges are 2, 4 and 6 in every mode,
+       and it is on a scan chain. Modes now says so
+     - sign-off's timing in every mode; Modes
+   * - 8
+     - A metal-only change has no stated route to sign-off, and dont-touch on
+       the spares would forbid the change from using them.
+     - serious
+     - fixed in the plan: the procedure is stated, with the RTL change
+       synthesized only for equivalence, an ECO script on the taped-out
+       database that lifts dont-touch on the spares it uses, an incremental
+       route, a metal refill and sign-off in all four modes with the frozen
+       base layers. No step may add, move or resize a cell. The procedure has
+       not been exercised on a trial change
+     - open
+   * - 9
+     - The XOR lists only some of the base layers, and a refill would change
+       the Activ and GatPoly fill.
+     - medium
+     - fixed: the base is every layer and datatype except Metal1 to Metal5,
+       TopMetal1, TopMetal2, their vias and their fill. An empty XOR of them
+       against the taped-out GDS shows it unchanged, and the Activ and
+       GatPoly fill is kept from the taped-out GDS
+     - sign-off's frozen check with the taped-out layout as start; Spare
+       cells
+   * - 10
+     - The tied spare flops may show as unclocked registers, and nothing says
+       how equivalence, the structure check and the hand-off netlist treat
+       the spares.
+     - medium
+     - fixed: clock, data and reset of the flop are tied low, so the timer
+       sees no clock at it. Equivalence leaves the spares out because they
+       drive nothing, and the final and hand-off netlists hold them
+     - sign-off's constrained, rtl and lvs checks on the release 1.2 layout
+       (runs/signoff-1.2.rst)
+   * - 11
+     - The reason for keeping the spare flop out of scan does not hold, and
+       the coverage that a used spare loses is not stated.
+     - medium
+     - accepted and stated: the flop stays a plain sg13g2_dfrbp_1 off the
+       chains. A used spare is observed only through its neighbours and
+       masked by the scan patterns, and a change that uses one records the
+       loss
+     - Spare cells, the paragraph on the spare flop
+   * - 12
+     - No group holds an antenna diode, and a metal-only change cannot add
+       one to a long new route to a spare flop's D pin.
+     - medium
+     - fixed: each group holds one sg13g2_antennanp with its pin open in the
+       lower row, 15 cells a group
+     - make spares
+   * - 13
+     - A full clock leaf of 8 sinks cannot take a used spare flop, and no
+       clock buffer can be added.
+     - medium
+     - fixed: a used spare flop is clocked from a clock gate copy (at most 4
+       registers), from a leaf within reach that has fewer than 8 sinks, or
+       through the group's buf_2 from such a leaf, and the skew is measured
+       again over every sink
+     - make clock-report
+   * - 14
+     - 161.5 um2 is the cell area of a group, not its 174.2 um2 footprint,
+       and 99 footprints take 2.12% of the logic against the 2% bound.
+     - minor
+     - fixed: the plan gives cell area and footprint of one group and of
+       all, and the bound applies to the cell area. With the diode of
+       finding 12 the cell area of 99 groups is 2.03% of the release 1.1
+       logic, which is open. Utilization with and without the spares is
+       reported for release 1.2
+     - make spares on the release 1.2 layout (runs/signoff-1.2.rst)
+   * - 15
+     - The 150 um rule rests on one measurement, on a layout without groups.
+     - minor
+     - fixed: make spares checks the bound on the placed layout in CI and on
+       the final layout among the project's own checks
+     - make spares
+   * - 16
+     - The spares serve no function in the taped-out design, and no reason is
+       given for them.
+     - minor
+     - fixed: the reason is stated. They make a fix in the metal layers
+       possible, which keeps the base masks of a revision
+     - Spare cells, first paragraph
