@@ -8,6 +8,7 @@ set spare_lower_row {
     mux sg13g2_mux2_1 {A0 lo1 A1 lo1 S lo1}
     buf sg13g2_buf_2 {A lo1}
     tielo1 sg13g2_tielo {}
+    diode sg13g2_antennanp {}
 }
 set spare_upper_row {
     inv0 sg13g2_inv_1 {A lo0}

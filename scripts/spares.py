@@ -172,6 +172,8 @@ for group, members in sorted(groups.items()):
                     problems.append(f'tie output {name}/{pin} drives no net')
                 elif not is_tie and net is not None:
                     problems.append(f'{name}/{pin} is on net {net}, not open')
+            elif direction == 'INOUT' and net is not None:
+                problems.append(f'{name}/{pin} is on net {net}, not open')
     if len(boxes) == len(recipe):
         centres.append((group, (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                         (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
