@@ -90,3 +90,33 @@ foreach kind [lsort [dict keys $worst]] {
         puts [format "    %7.3f  %s -> %s" [expr {$slack * 1e9}] $start $end]
     }
 }
+
+# scan_en between the last shift and the capture edge
+# every mode holds scan_en, so its tree to the scan selects and the clock gates' test enables is timed here with
+# the tester's strobes
+set strobe [expr {[info exists ::env(CAPTURE_SCAN_EN_DELAYS)] ? $::env(CAPTURE_SCAN_EN_DELAYS) : "2.0 16.0"}]
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk -min [lindex $strobe 0] [get_ports scan_en]
+set_input_delay -clock clk -max [lindex $strobe 1] [get_ports scan_en]
+set misses {}
+foreach {side word} {max setup min hold} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
+    set worst ""
+    foreach path $paths {
+        if {$worst eq "" || [$path slack] < [$worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst eq ""} {
+        error "no $word path from scan_en"
+    }
+    puts [format "scan_en %-5s %6d paths, worst %.3f ns at %s" $word [llength $paths] \
+        [expr {[$worst slack] * 1e9}] [get_full_name [$worst pin]]]
+    if {[$worst slack] < 0} {
+        lappend misses [format "%s %.3f ns at %s" $word [expr {[$worst slack] * 1e9}] [get_full_name [$worst pin]]]
+    }
+}
+if {[llength $misses]} {
+    puts "capture_paths FAIL: scan_en [join $misses {, }]"
+    exit 1
+}
