@@ -7,7 +7,7 @@ WINDOW ?= 3
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: synth floorplan scan pdn place cts route gds eco equiv early check image picture model test ci views signoff clean
+.PHONY: synth floorplan scan pdn place cts route gds eco equiv early check image picture congestion model test ci views signoff clean
 
 # stage keys: a stage reruns when the content of its inputs changes
 chain = $(firstword $(shell echo '$(1)' | cat - $(2) | sha256sum))
@@ -27,7 +27,7 @@ FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),flow/floorplan.tcl flow/pads.tcl $(SE
 	$(patsubst $(BUILD)/lib/%,$(PLATFORM_LIB)/%,$(MEMORY_VIEWS)))
 SCAN_KEY := $(call chain,$(FLOORPLAN_KEY),flow/scan_insert.tcl)
 PDN_KEY := $(call chain,$(SCAN_KEY),flow/pdn.tcl)
-PLACE_KEY := $(call chain,$(PDN_KEY),flow/place.tcl flow/scan_stitch.tcl flow/gate_split.tcl $(SDC) $(call HOOKS,place))
+PLACE_KEY := $(call chain,$(PDN_KEY),flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/gate_split.tcl $(SDC) $(call HOOKS,place))
 CTS_KEY := $(call chain,$(PLACE_KEY),flow/cts.tcl flow/gate_split.tcl $(call HOOKS,cts))
 ROUTE_KEY := $(call chain,$(CTS_KEY),flow/route.tcl $(call HOOKS,route))
 ECO_KEY := $(call chain,$(ROUTE_KEY),flow/eco.tcl $(call HOOKS,eco))
@@ -114,6 +114,7 @@ early: place
 
 check: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
+	$(MAKE) spares SPARES_DEF=$(BUILD)/place.def
 
 image: place
 	klayout -zz -rd def_path=$(BUILD)/place.def -rd image_path=doc/layout_placed.png -rd width=800 \
@@ -126,6 +127,14 @@ picture: $(FINAL).gds
 		-r scripts/floorplan_image.py
 	klayout -zz -rd def_path=$(FINAL).def -rd image_path=doc/layout.png -rd width=640 \
 		-rd "layers=Metal3 Metal4 Metal4.OBS" -r scripts/layout_image.py
+
+# gcell edges over the global router's capacity, on the placement that it routed
+CONGESTION_DEF ?= $(BUILD)/cts.def
+CONGESTION_REPORT ?= $(BUILD)/reports/route_congestion.rpt
+CONGESTION_IMAGE ?= doc/congestion.png
+congestion: route
+	klayout -zz -rd def_path=$(CONGESTION_DEF) -rd report_path=$(CONGESTION_REPORT) \
+		-rd image_path=$(CONGESTION_IMAGE) -rd width=640 -r scripts/congestion_image.py
 
 model:
 	$(MAKE) -C model

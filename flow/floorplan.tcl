@@ -135,15 +135,15 @@ proc snap {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
 
-proc place_stack {names left} {
-    set bottom $::channel_height
+proc place_stack {names left channel} {
+    set bottom $channel
     foreach name $names {
         set inst [[ord::get_db_block] findInst $name]
         set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
         set x [expr {$::core_left + [snap $left $::site_width]}]
         set y [expr {$::core_bottom + [snap $bottom $::row_height]}]
         place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-        set bottom [expr {$y - $::core_bottom + $height + $::channel_height}]
+        set bottom [expr {$y - $::core_bottom + $height + $channel}]
     }
 }
 
@@ -181,13 +181,13 @@ set queues [lsort -decreasing -command {apply {{a b} {expr {[queue_index $a] - [
 if {[llength $queues] != 8} {
     error "expected 8 queue macros, found [llength $queues]"
 }
-place_stack $queues $queue_band_left
+place_stack $queues $queue_band_left $channel_height
 set queue_width [ord::dbu_to_microns [[[$block findInst [lindex $queues 0]] getMaster] getWidth]]
 set table_band_left [expr {$queue_band_left + $queue_width + $clock_channel_width}]
 set tables [list \
     [table *u_bounds*] [table *u_log*] [table *u_jitter*] \
     [table *u_response*] [table *u_table_b*] [table *u_table_a*]]
-place_stack $tables $table_band_left
+place_stack $tables $table_band_left $table_channel_height
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {

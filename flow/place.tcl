@@ -42,6 +42,11 @@ $channel setMaxDensity $channel_density
 
 run_hook place
 
+# spare groups, fixed before the logic is placed
+source flow/spares.tcl
+set spare_groups [place_spares]
+puts "spare groups: $spare_groups"
+
 source flow/gate_split.tcl
 set detached [detach_gated_registers]
 global_placement -timing_driven -density $place_density

@@ -62,9 +62,13 @@ set pad_fillers {
 # macro bands, in core coordinates
 set macro_halo 10.0
 set channel_height 80.0
+# the tables' channels carry 350 pins a macro out at their ends, and at 80 um their ends overflowed
+set table_channel_height 90.0
 set merge_band_right 230.0
 set queue_band_left [expr {$merge_band_right + $macro_halo}]
-set clock_channel_width 90.0
+# the stacks block Metal2 to Metal4, so every north-south wire between them passes the clock channel or the
+# east band, and the channel takes half of the room east of the queues
+set clock_channel_width 142.0
 set keepout_side 300.0
 set utilization_target 53.0
 
@@ -82,7 +86,9 @@ set sram_strap_pitch 20.0
 # signals may use Metal1 to Metal5, and the router starts at Metal2 because Metal1 holds the rails and the pins
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
-set place_density 0.62
+# the cells take 31% of the free rows, and at 62% they left the south and east bands empty while the rest
+# overflowed at global route
+set place_density 0.45
 set channel_density 30
 set scan_chains 4
 set scan_swap {
@@ -124,10 +130,8 @@ set bond_pad_capacitance 0.165
 # routing
 # routed wires come out longer than their global routes, so load limits keep a margin
 set design_margin 15
-# global routing keeps room on Metal2 and Metal3, where pin access crowds the detailed route
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# the global route reads the histogram write path about 0.4 ns slower than the detailed route, so the detailed
-# route starts from up to 1 ns of setup miss (release 1.1 layout: -0.80 ns at global route, -0.38 ns routed)
+# global routing keeps room on Metal2 and Metal3 for pin access, sized for cells spread at 45%
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set route_slack_limit 1.0
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
