@@ -159,6 +159,9 @@ for group, members in sorted(groups.items()):
         spare_area += width * height
         for pin, direction in pins[master].items():
             net = connections.get((name, pin))
+            # a cell with nothing to tie, the antenna diode, keeps its pin open
+            if direction == 'INPUT' and not tied and net is None:
+                continue
             if direction == 'INPUT':
                 if pin not in tied:
                     problems.append(f'{name}/{pin} is not in the group plan')
