@@ -129,8 +129,40 @@ def lookup(table, templates, point):
     return top + weight1 * (bottom - top)
 
 
+def view_value(tables, templates, condition, kind, edge):
+    slew, load = condition
+    table_name = f"{edge}_constraint" if kind in ("setup", "hold") else f"cell_{edge}"
+    if table_name not in tables:
+        return None, table_name
+    # the view puts the load of an output's net, the bond pad's plate, into the pin, and a user adds it to the load
+    point = {
+        "related_pin_transition": slew,
+        "constrained_pin_transition": slew,
+        "input_net_transition": slew,
+        "total_output_net_capacitance": load + tables["capacitance"],
+    }
+    return lookup(tables[table_name], templates, point), table_name
+
+
+def report(title, worst, shifts=None):
+    print(title)
+    heading = f"{'condition':<10} {'kind':<10} {'worst difference':>17}  {'pin':<22}"
+    print((heading + (f" {'extraction shift':>17}  pin" if shifts is not None else "")).rstrip())
+    for group, (difference, where) in sorted(worst.items()):
+        line = f"{group[0]:<10} {group[1]:<10} {difference * 1000:14.2f} ps  {where:<22}"
+        if shifts is not None and group in shifts:
+            line += f" {shifts[group][0] * 1000:14.2f} ps  {shifts[group][1]}"
+        print(line.rstrip())
+
+
+def keep_worst(worst, group, difference, where):
+    if group not in worst or abs(difference) > abs(worst[group][0]):
+        worst[group] = (difference, where)
+
+
 def main():
     liberty_path, times_path, corner = sys.argv[1:4]
+    timer = f", in {sys.argv[4]}" if len(sys.argv) > 4 else ""
     failures = []
 
     library = next(group for group in parse(open(liberty_path).read()).groups if group.kind == "library")
@@ -141,26 +173,30 @@ def main():
     templates = {group.args[0]: group for group in library.groups if group.kind == "lu_table_template"}
     cell = next(group for group in library.groups if group.kind == "cell")
 
+    # values of the timer, by the parasitics that they were timed on
     clock_ports = []
-    conditions = []
+    conditions = {}
     measured = {}
+    source = "view"
     for line in open(times_path):
         fields = line.split()
         if not fields:
             continue
         if fields[0] == "clock_ports":
             clock_ports = fields[1:]
+        elif fields[0] == "parasitics":
+            source = fields[1]
+            measured.setdefault(source, {})
         elif fields[0] == "condition":
-            if fields[1] not in (name for name, _, _ in conditions):
-                conditions.append((fields[1], float(fields[2]), float(fields[3])))
+            conditions[fields[1]] = (float(fields[2]), float(fields[3]))
             current = fields[1]
         elif fields[0] == "value":
             kind, pin, related, edge, value = fields[1:6]
-            measured[(current, kind, pin, related, edge)] = float(value)
+            measured.setdefault(source, {})[(current, kind, pin, related, edge)] = float(value)
         else:
             failures.append(f"unparsed line of the timer: {line.strip()}")
-    if not conditions or not measured:
-        failures.append("the timer gave no values")
+    if not conditions or not measured.get("view"):
+        failures.append("the timer gave no values on the view's parasitics")
 
     # arcs of the view on data pins
     arcs = {}
@@ -185,51 +221,54 @@ def main():
             arcs[key] = {group.kind: group for group in timing.groups}
             arcs[key]["capacitance"] = float(pin.attributes.get("capacitance", "0"))
 
-    timer_arcs = {(kind, pin, related) for (_, kind, pin, related, _) in measured}
-    for key in sorted(timer_arcs - set(arcs)):
-        failures.append("timer path without an arc in the view: %s %s from %s" % key)
-    for key in sorted(set(arcs) - timer_arcs):
-        failures.append("arc of the view without a timer path: %s %s from %s" % key)
+    for source, values in sorted(measured.items()):
+        timer_arcs = {(kind, pin, related) for (_, kind, pin, related, _) in values}
+        for key in sorted(timer_arcs - set(arcs)):
+            failures.append(f"timer path on the {source} parasitics without an arc in the view: %s %s from %s" % key)
+        for key in sorted(set(arcs) - timer_arcs):
+            failures.append(f"arc of the view without a timer path on the {source} parasitics: %s %s from %s" % key)
 
-    # values at each condition
+    # values on the view's own parasitics, each within the bound
     worst = {}
     compared = 0
-    for (condition, kind, pin, related, edge), value in sorted(measured.items()):
+    views = {}
+    for (condition, kind, pin, related, edge), value in sorted(measured.get("view", {}).items()):
         tables = arcs.get((kind, pin, related))
         if tables is None:
             continue
-        slew, load = next((s, l) for name, s, l in conditions if name == condition)
-        table_name = f"{edge}_constraint" if kind in ("setup", "hold") else f"cell_{edge}"
-        if table_name not in tables:
+        view, table_name = view_value(tables, templates, conditions[condition], kind, edge)
+        if view is None:
             failures.append(f"{pin}: {kind} arc from {related} has no {table_name} table")
             continue
-        # the view puts the load of an output's net, the bond pad's plate, into the pin, and a user adds it to the load
-        point = {
-            "related_pin_transition": slew,
-            "constrained_pin_transition": slew,
-            "input_net_transition": slew,
-            "total_output_net_capacitance": load + tables["capacitance"],
-        }
-        view = lookup(tables[table_name], templates, point)
+        views[(condition, kind, pin, related, edge)] = view
         difference = view - value
         compared += 1
         limit = max(ABSOLUTE, RELATIVE * abs(value))
         if abs(difference) > limit:
             failures.append(f"{condition}: {pin} {kind} {edge} from {related}: view {view:.4f} ns, "
                             f"timer {value:.4f} ns")
-        group = (condition, kind)
-        if group not in worst or abs(difference) > abs(worst[group][0]):
-            worst[group] = (difference, f"{pin} {edge}")
+        keep_worst(worst, (condition, kind), difference, f"{pin} {edge}")
 
-    print(f"timing view {liberty_path} at {corner}")
+    print(f"timing view {liberty_path} at {corner}{timer}")
     print(f"{len(arcs)} arcs on data pins, {skipped} clock arcs not compared, {compared} values compared")
-    print(f"{'condition':<10} {'kind':<10} {'worst difference':>17}  pin")
-    for (condition, kind), (difference, where) in sorted(worst.items()):
-        print(f"{condition:<10} {kind:<10} {difference * 1000:14.2f} ps  {where}")
-    for failure in failures[:20]:
+    report("on the view's parasitics", worst)
+
+    # on sign-off's parasitics a value also moves by the shift that the other extraction gives in the same timer
+    if "signoff" in measured:
+        worst = {}
+        shifts = {}
+        for key, value in sorted(measured["signoff"].items()):
+            if key not in views or key not in measured["view"]:
+                continue
+            condition, kind, pin, related, edge = key
+            keep_worst(worst, (condition, kind), views[key] - value, f"{pin} {edge}")
+            keep_worst(shifts, (condition, kind), value - measured["view"][key], f"{pin} {edge}")
+        report("on sign-off's parasitics", worst, shifts)
+
+    for failure in failures[:40]:
         print(f"FAIL {failure}")
-    if len(failures) > 20:
-        print(f"FAIL and {len(failures) - 20} more")
+    if len(failures) > 40:
+        print(f"FAIL and {len(failures) - 40} more")
     if compared == 0:
         print("FAIL nothing was compared")
         failures.append("nothing compared")

@@ -3,7 +3,14 @@ set_thread_count 4
 
 set final $::env(VIEW_FINAL)
 set corner $::env(VIEW_CORNER)
-set spef $::env(VIEW_SPEF)
+
+# the view's own parasitics, and in sign-off's timer also those that sign-off's timing reads
+# sign-off's are read first, because they hold no port nets and would leave the view's port nets in place
+set parasitics {}
+if {[info exists ::env(VIEW_SIGNOFF_SPEF)]} {
+    lappend parasitics signoff $::env(VIEW_SIGNOFF_SPEF)
+}
+lappend parasitics view $::env(VIEW_SPEF)
 set result [open $::env(VIEW_TIMES) w]
 
 # the sign-off corner's cell, pad and memory views
@@ -33,6 +40,12 @@ puts $target [join $lines "\n"]
 close $target
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# the checks that sign-off's timing turns on
+if {[info exists ::env(VIEW_SIGNOFF_SPEF)]} {
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+}
 
 # a view carries no clock uncertainty, which its user adds
 set_clock_uncertainty -setup 0 [all_clocks]
@@ -81,11 +94,12 @@ proc worst_ends {ends clock} {
     return $worst
 }
 
-proc measure {condition slew load direction} {
+proc measure {source spef condition slew load direction} {
     set_input_transition $slew [all_inputs]
-    set_load $load [all_outputs]
+    set_load [expr {$load + [dict get $::plate $source]}] [all_outputs]
     # loads set after the parasitics are timed wrongly until these are read again
-    read_spef $::spef
+    read_spef $spef
+    puts $::result "parasitics $source"
     puts $::result "condition $condition $slew $load"
 
     foreach port [get_ports -quiet *] {
@@ -130,13 +144,28 @@ proc measure {condition slew load direction} {
     }
 }
 
+# sign-off's extraction writes no port nets, so with its parasitics the bond pad's plate, which the view puts into
+# each output pin, is added to the board's load
+set scale 1.0
+foreach side {slow fast} {
+    if {[string match $side* $corner]} {
+        set scale $capacitance_scale($side)
+    }
+}
+set plate [dict create view 0.0 signoff [expr {$bond_pad_capacitance * $scale}]]
+
 # the board's conditions, then a driven slew and a lighter load between the table points
 # the view's checks hold the derates, and its delays are left for the user's derates, so they are timed without
 set slew $::env(VIEW_SLEW)
-measure board 0.0 10.0 input
-measure driven $slew 4.0 input
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-measure board 0.0 10.0 output
-measure driven $slew 4.0 output
+foreach {source spef} $parasitics {
+    measure $source $spef board 0.0 10.0 input
+    measure $source $spef driven $slew 4.0 input
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    measure $source $spef board 0.0 10.0 output
+    measure $source $spef driven $slew 4.0 output
+    foreach line [lsearch -all -inline $lines "set_timing_derate *"] {
+        eval $line
+    }
+}
 close $result
