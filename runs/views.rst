@@ -27,6 +27,7 @@ File                                   Content
 ``hinnoya_chip_func.sdc``              functional mode
 ``hinnoya_chip_scan.sdc``              scan shift mode
 ``hinnoya_chip_mbist.sdc``             memory self-test mode
+``hinnoya_chip_capture.sdc``           scan capture cycle (``test_mode`` 1, ``scan_en`` 0)
 =====================================  ==========================================================
 
 Each mode's SDC is the signed-off constraint file of that mode with the files
@@ -66,24 +67,26 @@ one.
 Checks
 ------
 
-``make view-checks`` runs the three checks below on the final layout and the
-built views, with the router's timer. Each takes the layout through
-``VIEW_FINAL`` and the views through ``VIEWS``.
+``make view-checks`` runs the four checks below on the final layout and the
+built views. Each takes the layout through ``VIEW_FINAL`` and the views
+through ``VIEWS``, and writes its files into ``VIEW_CHECKS``.
 
-============  ================================================================  ==========
-Target        Compared against the layout                                       Run time
-============  ================================================================  ==========
-``view-lef``  die size, and every pin's name, direction, use, layers and        0.3 s
-              shapes against the DEF, exactly
-``view-lib``  every setup, hold and clock-to-output arc of each corner's view   about 2 min
-              against the timer on the final DEF with that corner's
-              extracted wires, both ways (no arc without a timed path and no
-              path without an arc), and each value within 0.5% or 5 ps
-``view-sdc``  each mode's view and the signed-off file, both read by the timer  6 s
-              on the final database and written back, compared line by line in
-              groups: clocks and periods, port delays, loads and drivers, case
-              analysis, exceptions, derates
-============  ================================================================  ==========
+====================  ================================================================  ===========
+Target                Compared against the layout                                       Run time
+====================  ================================================================  ===========
+``view-lef``          die size, and every pin's name, direction, use, layers and        0.3 s
+                      shapes against the DEF, exactly
+``view-lib``          every setup, hold and clock-to-output arc of each corner's view   about 2 min
+                      against the router's timer on the final DEF with that corner's
+                      extracted wires, both ways (no arc without a timed path and no
+                      path without an arc), and each value within 0.5% or 5 ps
+``view-lib-signoff``  the same in sign-off's timer, on the view's parasitics and on     about 10 min
+                      those of sign-off's timing step, with the bound given below
+``view-sdc``          each mode's view and the signed-off file, both read by the timer  3 s
+                      on the final database and written back, compared line by line in
+                      groups: clocks and periods, port delays, loads and drivers, case
+                      analysis, exceptions, derates
+====================  ================================================================  ===========
 
 The timing check sets each port's delay to zero at the edge of one clock, so
 that a setup value is the period less the slack and a hold value is the
@@ -102,6 +105,31 @@ compared. Delay bounds on ports (``set_max_delay`` from ``rst_n`` and to
 ``scan_out``) and the multicycle paths to ``trig_out`` are taken out before
 timing, because a Liberty arc can carry no such bound and the view gives the
 clocked check in its place.
+
+``view-lib-signoff`` runs the timing check in the timer of sign-off's timing
+step, with recovery, removal and clock gating checks turned on as sign-off
+turns them on. Each corner is timed twice in one timer run. The first time is on
+the view's own parasitics, the flow's SPEF of that corner. The second is on
+the parasitics that sign-off's timing step reads, which a whole sign-off run
+leaves in ``build/signoff/hinnoya/parasitics`` (``VIEW_SIGNOFF_PARASITICS``).
+They are one extraction with the kit's rules and sign-off's via resistances,
+written once a corner with a capacitance unit of 1.12, 1 and 0.88 pF.
+Sign-off's extraction writes no port net, so on its parasitics the bond pad's
+plate (0.185, 0.165 and 0.145 pF) is added to the board's load of every
+output, as the user of a view adds the pin's capacitance. The check fails
+where sign-off's parasitics of a corner are missing or older than the final
+DEF.
+
+The bound follows from the two differences that are not faults of a view. On
+the view's own parasitics both timers see the same wires, and the only
+difference allowed for is the writer's interpolation, so the bound is that of
+``view-lib``, 0.5% or 5 ps. Any difference between the timers must fit beside
+it. Sign-off's extraction differs from the flow's,
+from which the views are written. On sign-off's parasitics the bound of each
+value therefore grows by the shift between its two timings in the same
+run, which the check prints as the extraction shift. A value can only fail
+where it also fails on the view's own parasitics, and every value outside its
+bound is printed with its pin, arc, edge and condition.
 
 Results
 -------
@@ -286,6 +314,97 @@ The trial ran neither the eco stage, whose repairs read the same extraction,
 nor any other stage of the flow. Sign-off's extraction came from a run with
 ``--only slack`` on the copied layout.
 
+Release 1.1 against both timers
+-------------------------------
+
+The layout of release 1.1 (final DEF b541512b5006...), its views and the
+parasitics of the whole sign-off run of runs/signoff-1.1.rst were copied from
+the build into a folder of their own. ``make view-checks`` ran on the copies
+with ``VIEW_FINAL``, ``VIEWS``, ``VIEW_CHECKS`` and
+``VIEW_SIGNOFF_PARASITICS`` pointing there. The release has no capture view,
+so ``hinnoya_chip_capture.sdc`` was written into the copied set by
+``flow/views.tcl`` from the capture constraints of commit abcbf3b. view-lef
+passed with 65 pins and 81 shapes equal, view-lib passed at every corner with
+the same values as the release run, and view-sdc passed in all four modes with
+203, 184, 189 and 184 lines equal in func, scan, mbist and capture.
+view-lib-signoff failed at the slow and typical corners on the hold values of
+``ring_in`` and ``ring_in_frame``, and passed at the fast corner::
+
+   FAIL board: ring_in hold fall from ring_clk: view -1.0974 ns, timer -1.0875 ns
+   FAIL board: ring_in_frame hold fall from ring_clk: view -1.1046 ns, timer -1.0947 ns
+   FAIL driven: ring_in hold fall from ring_clk: view -1.2022 ns, timer -1.1923 ns
+   view_lib FAIL
+
+The worst difference of the view from each timer, view less timer in
+picoseconds, over both conditions and 404 values a corner, with the number of
+values outside the bound:
+
+=======  ==========  ===========  =====  =====  =========  =========  =======
+Corner   Timer       Parasitics   Setup  Hold   Delay max  Delay min  Failing
+=======  ==========  ===========  =====  =====  =========  =========  =======
+slow     router's    view's       0.6    -0.6   8.0        -5.5       0
+slow     sign-off's  view's       -1.8   -9.9   11.0       -4.5       8
+slow     sign-off's  sign-off's   70.9   12.3   60.2       55.2       8
+typ      router's    view's       -4.3   3.9    3.3        -2.9       0
+typ      sign-off's  view's       -4.7   -6.1   -5.6       -3.0       6
+typ      sign-off's  sign-off's   37.9   12.8   37.0       34.0       6
+fast     router's    view's       1.0    -0.9   2.4        -2.2       0
+fast     sign-off's  view's       -1.3   -2.9   2.5        -2.3       0
+fast     sign-off's  sign-off's   19.5   10.9   23.2       22.2       0
+=======  ==========  ===========  =====  =====  =========  =========  =======
+
+The differences have three causes.
+
+The view writer's interpolation is the whole difference against the router's
+timer. A delay at the board's 10 pF and the pin's 0.185 pF is read between the
+load points 7 and 12 pF, 8.0 ps high on ``scan_out[1]`` rising at the slow
+corner, and a constraint at 0.3 ns of slew is read between the slew points
+0.24 and 0.48 ns, 4.3 ps low on ``trace_data[24]`` at the typical corner.
+Both lie inside 0.5% or 5 ps, as on the layout of release 1.0.1 (7.8 and
+4.3 ps), and they show in sign-off's timer too.
+
+On the view's parasitics the two timers differ by up to 3.0 ps, but for the
+``ring_clk`` arcs. Sign-off's timer asks 9.9, 6.1 and 2.0 ps more hold at
+``ring_in`` and ``ring_in_frame`` at the slow, typical and fast corners than
+the router's, against 21.2, 15.5 and 7.6 ps on the layout of release 1.0.1.
+It gives ``ring_out``, ``ring_out_frame`` and ``scan_out[3]`` up to 9.4, 5.9
+and 1.9 ps later. Elsewhere the 3.0 ps fit beside the interpolation, and the
+closest value is the setup of ``trace_data[9]`` at the typical corner, 4.7 ps
+from sign-off's timer. The
+cause is the one found there. ``test_mode`` holds the select pin of
+``u_ring_clock_mux`` at 0, and both timers disable the arc from that pin, but
+sign-off's timer still takes the arc into the late slew at the mux's output.
+At the slow corner on sign-off's parasitics, taken apart in a timer run of its
+own, the select pin's rising slew is 1.07 ns in sign-off's timer and 0.08 ns
+in the router's, and the late rising slew at the mux's output is 0.133 ns
+against 0.113 ns. With the select arc disabled by hand in sign-off's timer,
+that slew came to 0.115 ns and the hold slack at ``ring_in`` to 0.4622 ns,
+against 0.4637 ns in the router's timer and 0.4539 ns before.
+
+The hold values fail their 5 ps bound at the slow and typical corners.
+The delays pass, because 9.4 ps lies inside 0.5% of their 6.2 ns, but they
+have the same cause. The view writer can't follow it, since the router's timer
+writes the view and does not count the arc, so the hold values stay listed
+failures of view-lib-signoff. Disabling the select arcs of the two test clock
+muxes in the func and mbist constraints would give both timers the same slew,
+and is a change to the constraints that has not been made.
+
+Sign-off's extraction shifts every value against the flow's. On sign-off's
+parasitics the views ask up to 71 ps more setup (``rst_n`` at the slow
+corner) and give every output up to 56 ps later (``scan_out[2]``), and
+``trace_data`` moves by up to 15 ps either way. The setup and output shifts
+fall to 38 and 36 ps at the typical corner and to 20 and 22 ps at the fast
+one. Taken apart in sign-off's timer
+at the slow corner, the ``rst_n`` path crosses a delay cell whose net has
+0.1775 pF in the flow's extraction and 0.1649 pF in sign-off's, with a slew of
+1.1 ns, and arrives 80 ps earlier on sign-off's. ``scan_out[2]`` is driven
+through a net of 0.3074 and 0.2899 pF, whose slew at the pad's input falls
+from 0.485 to 0.458 ns, and the pad's delay falls by 37 ps with it. The shift
+is the flow's extraction against sign-off's and not a fault of the views, so
+the bound covers it. Note that it makes the views' early output delays up to
+55 ps later than sign-off's at the slow corner, which a board's hold check on
+those outputs would read as margin.
+
 Faults
 ------
 
@@ -305,10 +424,38 @@ Fault                         Damage                                    What the
 The timing fault is judged with no input slew (``VIEW_SLEW=0``), because the
 clean views of that layout failed at the driven condition.
 
+The sign-off timer's check and the capture view were seen to fail on damaged
+copies of the release 1.1 views, run by make on the copied set and not through
+the sign-off configuration:
+
+======================================  ==================================================================
+Damage                                  What the check printed
+======================================  ==================================================================
+slow view, setup rise table of          ``FAIL board: trace_data[3] setup rise from trace_clk:``
+``trace_data[3]`` raised by 30 ps       ``view 0.7687 ns, timer 0.7388 ns``, beside the eight ``ring_clk``
+                                        failures
+no parasitics of sign-off               ``view_lib FAIL: sign-off left no .../slow_1p08V_125C.spef``,
+                                        once a corner
+sign-off's slow parasitics older than   ``view_lib FAIL: .../slow_1p08V_125C.spef is older than``
+the final DEF                           ``.../hinnoya_chip.def``
+capture view with ``scan_en`` at 1      ``FAIL case analysis: missing from the view:``
+                                        ``set_case_analysis 0 [get_ports {scan_en}]``
+======================================  ==================================================================
+
+On sign-off's parasitics alone the raised arc stood only 19.6 ps from the
+timer's value, because the extraction moves that value by 10.3 ps the other
+way. A fixed bound wide enough for the 71 ps that the extraction moves
+``rst_n`` would have passed it, which is why each value is bounded on the
+view's own parasitics.
+
 Not checked
 -----------
 
 The GDS, netlist and SPEF files are copies and are not compared with their
 sources. The LEF's obstructions and antenna figures, the Liberty's pin
 capacitances, limits, transition tables and clock arcs, and the timing views
-of the scan and MBIST modes were not checked.
+of the scan, MBIST and capture modes were not checked. The extraction shift
+is printed by view-lib-signoff but held to no bound of its own, and the
+check knows sign-off's parasitics to be of the final layout only by their date.
+No ``[[fault]]`` entry of the sign-off configuration covers view-lib-signoff
+or the capture view yet.
