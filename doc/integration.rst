@@ -141,11 +141,11 @@ Clocks
      - out, east
      - 68.5 MHz (14.598 ns)
      - clk divided by 2, forwarded with trig_out
-   * - clk in scan mode
+   * - clk in scan and capture
      - in, south
      - 25 MHz (40 ns)
-     - Shift clock of all four chains. The test clock muxes replace trace_clk
-       and ring_clk with clk, and trig_clk runs at 80 ns.
+     - Shift and capture clock of all four chains. The test clock muxes
+       replace trace_clk and ring_clk with clk, and trig_clk runs at 80 ns.
    * - clk in MBIST mode
      - in, south
      - 137 MHz (7.299 ns)
@@ -161,9 +161,9 @@ down to 18.75 MHz.
 
 The clock tree reaches every sink, at the edge that acts on it, within
 3.00 ns of the clk pin at the slow corner, with a skew of 0.48 ns over the
-three modes. Its sinks are every register and latch, both clock pins of every
-SRAM, and the trig_clk divider (``make clock-report`` on the layout of commit
-6518f19). The figures read the flow's extraction, which puts the bond pad's plate
+func, scan and mbist modes. Its sinks are every register and latch, both clock
+pins of every SRAM, and the trig_clk divider (``make clock-report`` on the
+layout of commit 6518f19). The figures read the flow's extraction, which puts the bond pad's plate
 of 0.165 pF at each clock pin. The plate adds 0.04 ns to the insertion and
 nothing to the skew.
 
@@ -196,11 +196,12 @@ Board timing
 
 The timing assumes that the board drives every input, clocks included, as the
 kit's sg13g2_IOPadOut16mA output pad would, and that every output drives
-10 pF. These are the drivers and loads of the constraints of all three modes
-and of the sign-off configuration. The output pads' Liberty gives them a load
-limit of about 2 pF, but their delay tables reach 15 pF, and sign-off holds the
-10 pF load to that range without judging the pads' own slew. A load above
-10 pF is not timed. On top of the board's load every signal pin carries the
+10 pF. These are the drivers and loads of the constraints of all four modes
+(func, scan, capture and mbist) and of the sign-off configuration. The output
+pads' Liberty gives them a load limit of about 2 pF, but their delay tables
+reach 15 pF, and sign-off holds the 10 pF load to that range without judging
+the pads' own slew. A load above 10 pF is not timed. On top of the board's
+load every signal pin carries the
 bond pad's plate, 0.165 pF (section Hand-off views), which sign-off's figures
 below leave out.
 
@@ -313,6 +314,10 @@ Test modes
      - 1
      - 1 while shifting
      - clk at up to 25 MHz, rst_n high. trace_clk and ring_clk are not used.
+   * - capture
+     - 1
+     - 0 for the capture edge
+     - As scan, for the one clk cycle between a load and its unload.
    * - mbist
      - 0
      - 0
@@ -331,8 +336,18 @@ The tester enters scan mode by holding test_mode at 1 for the whole test,
 which puts every register on clk and bypasses the reset synchronizers, so that
 rst_n drives every reset directly. It holds rst_n high, drives scan_en high and shifts with clk at up to 25 MHz,
 with scan_in changing 2 to 16 ns after each rising edge of clk and scan_out
-valid 20 ns before the next. The scan constraints hold scan_en at 1, so
-sign-off times the shift only.
+valid 20 ns before the next.
+
+After the load the tester drops scan_en, gives one capture edge of clk,
+raises scan_en again and unloads, with test_mode still at 1. scan_en changes
+with the same strobes as every other pin, 2 to 16 ns after the rising edge of
+clk. In the capture cycle every register and clock gate takes its functional
+input. Sign-off times the shift in the scan mode, with scan_en held at 1, and
+the capture cycle in the capture mode, with scan_en held at 0. The tree of
+scan_en itself is timed by ``make capture-paths``, which frees scan_en in the
+capture mode and gives it the tester's strobes. Note that this tree includes
+the falling-edge trig_clk divider, which samples scan_en half a cycle (20 ns)
+after the rising edge.
 
 ``make scan-shift`` shifts a pattern through every chain of the final netlist
 in the simulator and checks it at scan_out. ``make scan-capture`` loads a
@@ -378,6 +393,30 @@ placement blockage and a routing blockage on Metal1 to Metal5 over it, and
 both are in the final layout. ``make check`` confirms on the placed layout
 that no cell, row or supply shape on Metal1 to Metal5 lies in the corner.
 
+Spare cells
+-----------
+
+The core holds 99 spare groups, so that a logic fix after hand-off can be
+made in the metal and via layers alone. Each group holds 15 cells of the
+kit's sg13g2 library in two abutted rows, 24.48 um wide and 7.56 um high: two
+inverters, two NAND2, two NOR2, an a21oi, an a22oi, a mux2, a flop with reset,
+a buf_2, an antenna diode and three tie cells. The groups stand on a grid of
+192 by 189 um that starts half a pitch in from the south-west corner of the
+core, each on its grid point or the nearest free spot. They keep off the
+macros and their halos, the reserved corner and the clock channel between the
+stacks, except above the table stack, and every register lies within 150 um
+of a group (``make spares``). The final netlist and the GDS hold every group.
+
+Cells are named ``spare_<group>_<cell>`` (``spare_17_nand0``), with the
+groups numbered from 0 at the south-west corner, west to east along each grid
+row and then north. Every input is tied through a tie cell of its own group
+(tie nets ``spare_<group>_hi``, ``spare_<group>_lo0`` and
+``spare_<group>_lo1``), the diode's pin is open, and every output but those
+of the tie cells is open. The spare flop is on no scan chain, so a change that
+uses it loses the scan coverage of the logic that it feeds. The layers that a
+metal-only change may alter and its steps are given in the specification,
+section Spare cells.
+
 Hand-off views
 --------------
 
@@ -420,10 +459,11 @@ it to the board load.
      - ``make view-lib``: every setup, hold and clock-to-output arc against
        the router's timer on the final DEF with that corner's wires, within
        0.5% or 5 ps. In the trial on the layout of commit 74ecccf all 404
-       values of each corner pass, with no input slew and with 0.3 ns. OpenSTA
-       agrees with the setup arcs within 5 ps, and asks up to 21 ps more
-       hold at ring_in and ring_in_frame and gives ring_out up to 20 ps
-       later, through its slew at the ring_clk test mux. This stays open.
+       values of each corner pass, with no input slew and with 0.3 ns.
+       ``make view-lib-signoff``, which ``make view-checks`` also runs,
+       compares the same arcs with sign-off's timer. On the view's own
+       parasitics the bound is the same, and on sign-off's parasitics it
+       grows by each value's shift between the two extractions.
    * - Netlist (hinnoya_chip.v)
      - Final netlist after the ECO stage, without the bond pads
      - Sign-off's equivalence check against the synthesized netlist, with
@@ -435,13 +475,25 @@ it to the board load.
        scale the capacitance by 1.12 and 0.88.
      - Copies of the flow's extraction. In the trial its port nets equal
        sign-off's extraction but for the plate.
-   * - SDC for func, scan and mbist
+   * - SDC for func, scan, capture and mbist
      - The signed-off constraints of each mode with the sourced files written
        in place and the clocks propagated
      - ``make view-sdc``: clocks, port delays, loads, drivers, case analysis,
        exceptions and derates equal those of the signed-off file, read back by
        the timer
 
+The select arcs of the two test clock muxes (``u_trace_clock_mux`` and
+``u_ring_clock_mux`` in ``u_clock_reset``) are disabled in the functional
+constraints, and therefore in the func and mbist views. test_mode holds both
+selects, but sign-off's timer still took the select's slew into the late clock
+edge at the mux output. On release 1.1, before the arcs were disabled, it
+asked up to 9.9 ps more hold at ring_in and ring_in_frame than the view at the
+slow corner. That comparison and the one with both timers on release 1.2 stand
+in runs/views.rst.
+
 Each check was seen to fail once on a damaged view (a moved pin, the slow view
 copied over the fast one, a lost multicycle path), through sign-off's faults
-check.
+check. ``make view-lib-signoff`` and the capture view were seen to fail on
+damaged copies of the release 1.1 views, run by make alone (a setup arc raised
+by 30 ps, sign-off's parasitics missing or older than the final DEF, and a
+capture view with scan_en at 1).
