@@ -28,6 +28,11 @@ set_multicycle_path 1 -hold -start -from [get_clocks clk] -to $trigger_outputs
 
 source [file join [file dirname [info script]] common.sdc]
 
+# test clock muxes
+# test_mode holds each mux's select, but a timer that still counts the select's slew into the late edge at the mux
+# output gives trace_clk and ring_clk a slower clock than the layout has
+set_disable_timing -from S -to X [get_cells {u_core.u_clock_reset.u_trace_clock_mux.u_cell u_core.u_clock_reset.u_ring_clock_mux.u_cell}]
+
 # chip reset
 # rst_n is asynchronous and meets only reset synchronizers, so its paths are bounded and hold is left to them
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]

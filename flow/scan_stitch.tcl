@@ -159,9 +159,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 $tie setLocation [[$previous_flop getBBox] xMin] [[$previous_flop getBBox] yMin]
                 $tie setPlacementStatus PLACED
             }
+            # a latch behind a clock gate could not be moved up the tree for its falling edge, so it takes the
+            # clock ahead of the gate, which is the same clock while scan_en holds every gate open
+            set latch_clock [[$previous_flop findITerm CLK] getNet]
+            set gate [driver_of $latch_clock]
+            if {$gate ne "NULL" && [[[$gate getInst] getMaster] getName] eq $clock_gate_cell} {
+                set latch_clock [[[$gate getInst] findITerm CLK] getNet]
+            }
             set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_$latches]
             [$latch findITerm D] connect $source
-            [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+            [$latch findITerm GATE_N] connect $latch_clock
             [$latch findITerm RESET_B] connect $tie_net
             set source [odb::dbNet_create $block scan_lockup_$latches\_q]
             [$latch findITerm Q] connect $source

@@ -40,6 +40,8 @@ set mode_sdc constraints/mbist.sdc
 set scan_sdc constraints/scan.sdc
 # the capture cycle times the functional paths of every domain on clk, the former crossings included
 set capture_sdc constraints/capture.sdc
+# the tester changes scan_en 2 to 16 ns after the rising edge of clk, as every other pin
+set scan_en_strobe {2.0 16.0}
 
 # floorplan
 set site CoreSite
@@ -215,6 +217,11 @@ proc read_modes {} {
     set_mode capture
     read_sdc $::capture_sdc
     set_propagated_clock [all_clocks]
+    # every sign-off mode holds scan_en, so here it is free with the tester's strobes, and the repairs see its
+    # tree reach the falling-edge trig_clk divider half a cycle after the tester may change it
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock clk -min [lindex $::scan_en_strobe 0] [get_ports scan_en]
+    set_input_delay -clock clk -max [lindex $::scan_en_strobe 1] [get_ports scan_en]
     foreach corner $::corner_names {
         define_scene scan_$corner -mode scan -liberty $::liberty($corner)
         define_scene capture_$corner -mode capture -liberty $::liberty($corner)
@@ -287,15 +294,15 @@ proc limit_violations {file} {
     return $count
 }
 
-# scan_en is held constant in every mode, which hides its buffer tree from the load repair, so the repair
-# runs with it free
+# scan_en is held constant in the scan and MBIST modes, which hides its buffer tree from the load repair, so
+# the repair runs with it free
 proc repair_loads {} {
-    foreach mode {scan mbist capture} {
+    foreach mode {scan mbist} {
         set_mode $mode
         unset_case_analysis [get_ports scan_en]
     }
     repair_design -cap_margin $::design_margin -slew_margin $::design_margin
-    foreach {mode value} {scan 1 mbist 0 capture 0} {
+    foreach {mode value} {scan 1 mbist 0} {
         set_mode $mode
         set_case_analysis $value [get_ports scan_en]
     }

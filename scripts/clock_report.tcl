@@ -54,9 +54,12 @@ proc active_edge {pin} {
 }
 
 # sinks: clock pins of registers and latches, and every clock pin of the memories
+# the spare flops' clock pins are tied low until a metal-only change puts one on a leaf
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-    dict set sinks [get_full_name $pin] $pin
+    if {![string match spare_* [get_full_name $pin]]} {
+        dict set sinks [get_full_name $pin] $pin
+    }
 }
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
