@@ -39,9 +39,13 @@ verdict [expr {abs($core_width - $core_height) < 1.0}] "square core" \
 
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
     switch -glob [$master getType] {
         BLOCK {set macro_area [expr {$macro_area + $area}]}
         CORE {
@@ -67,9 +71,10 @@ foreach net [$block getNets] {
 }
 set low [expr {$routed ? $utilization_target - 2.0 : $utilization_target - 4.0}]
 set high [expr {$utilization_target + 2.0}]
+set bare [expr {100.0 * ($cell_area - $spare_area + $macro_area) / ($core_area - $reserved)}]
 verdict [expr {$plan >= $low && $plan <= $high}] "utilization" [format \
-    "%.1f%% of the core less the reserved corner (target %.0f, band %.0f to %.0f), %.1f%% of the whole core; cells %.0f um2, macros %.0f um2" \
-    $plan $utilization_target $low $high $whole $cell_area $macro_area]
+    "%.1f%% of the core less the reserved corner (target %.0f, band %.0f to %.0f), %.1f%% of the whole core, %.1f%% without the spares; cells %.0f um2 with %.0f um2 of spares, macros %.0f um2" \
+    $plan $utilization_target $low $high $whole $bare $cell_area $spare_area $macro_area]
 
 # north-east keep-out
 set keep_x0 [expr {[$core xMax] - round($keepout_side * $dbu)}]
