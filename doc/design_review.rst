@@ -360,10 +360,14 @@ runs/signoff-gated.rst), and release 1.1 carries them as they stand here
      - No mode times the scan capture cycle (scan_en low in test mode), in
        which each gate follows its functional enable.
      - medium
-     - open: a scan mode with scan_en free was tried. Its hold repair moved
-       the repairs of the histogram write path, which then missed setup by
-       1.8 ns at global route, so it was not taken into the release
-     - open
+     - fixed: the capture mode (test_mode 1, scan_en 0, clk at 40 ns through
+       the test clock muxes) times the capture cycle with no exception, in the
+       flow from the clock tree on and in sign-off at every corner. No capture
+       path failed hold on the release 1.1 layout. The spread layout of
+       release 1.2 broke scan_en's tree and a lockup latch's clock, and both
+       were fixed in the flow (runs/capture-mode.rst)
+     - sign-off's timing in capture (runs/signoff-1.2.rst); make
+       capture-paths, which also times scan_en with the tester's strobes
    * - 5
      - The savings column sums to 24.05 mW, and the savings are applied to a
        different layout than the target.
@@ -381,8 +385,11 @@ runs/signoff-gated.rst), and release 1.1 carries them as they stand here
      - Utilization falls to about 51.5% against the 53% target on the locked
        core.
      - medium
-     - open: reported against 53% on the locked core
-     - runs/signoff-gated.rst
+     - fixed: reported with and without the spare groups. The placed layout
+       of release 1.2 gives 52.3% of the core less the reserved corner with
+       them and 51.9% without, within 2 points of the 53% from which the core
+       was sized
+     - make check; runs/signoff-1.2.rst
    * - 8
      - The area reason for leaving busy groups ungated does not hold.
      - medium
