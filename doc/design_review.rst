@@ -315,8 +315,8 @@ The clock gating of release 1.1 (Clocks, section Clock gating, and Power grid,
 section Power on the sustained workload) was reviewed by a reviewer who saw
 only the requirements and those sections. The findings stand as follows, with
 the figures of the gated layouts (runs/clock-gating-layout.rst and
-runs/signoff-gated.rst), and release 1.1 carries them as they stand here
-(runs/signoff-1.1.rst).
+runs/signoff-gated.rst). Release 1.1 left findings 4, 7, 11, 12, 13 and 15
+open (runs/signoff-1.1.rst), and release 1.2 closes them as the rows say.
 
 .. list-table::
    :header-rows: 1
