@@ -405,6 +405,45 @@ the bound covers it. Note that it makes the views' early output delays up to
 55 ps later than sign-off's at the slow corner, which a board's hold check on
 those outputs would read as margin.
 
+Release 1.2 against both timers
+-------------------------------
+
+The functional constraints of release 1.2 disable the select arcs of the two
+test clock muxes (``set_disable_timing -from S -to X``), since ``test_mode``
+holds the select in every mode and sign-off's timer had counted its slew into
+the late clock edge. ``make views`` and then ``make view-checks`` ran on the
+release 1.2 layout of commit 928b0ee (flow run R of runs/global-route.rst),
+with the parasitics of the whole sign-off run of runs/signoff-1.2.rst, and
+every check passed: view-lef with 65 pins and 81 shapes equal, view-lib and
+view-lib-signoff at every corner with no value outside its bound, and view-sdc
+in all four modes. The worst difference of the view from each timer, view less
+timer in picoseconds, over both conditions:
+
+=======  ==========  ===========  =====  =====  =========  =========  =======
+Corner   Timer       Parasitics   Setup  Hold   Delay max  Delay min  Failing
+=======  ==========  ===========  =====  =====  =========  =========  =======
+slow     router's    view's       1.0    -0.9   7.3        -4.6       0
+slow     sign-off's  view's       -1.1   -2.7   6.9        -4.1       0
+slow     sign-off's  sign-off's   -60.7  56.4   25.4       -22.9      0
+typ      router's    view's       -4.3   3.9    2.6        -2.5       0
+typ      sign-off's  view's       -4.7   -4.5   2.4        -2.7       0
+typ      sign-off's  sign-off's   -51.7  45.0   -19.9      -22.6      0
+fast     router's    view's       1.1    -1.0   2.3        -2.1       0
+fast     sign-off's  view's       1.3    -2.9   2.1        -2.3       0
+fast     sign-off's  sign-off's   -42.2  37.5   -17.7      -18.7      0
+=======  ==========  ===========  =====  =====  =========  =========  =======
+
+On the view's parasitics the view differs from both timers by the same small
+amounts, and the ``ring_in`` hold values, 9.9 ps apart from sign-off's timer on
+release 1.1, no longer stand out (2.7 ps at most). The remaining differences
+are the view writer's interpolation (7.3 ps on a
+``scan_out`` delay at the slow corner, 4.7 ps on the setup of ``trace_data[3]``
+at the typical corner), inside 0.5% or 5 ps. On sign-off's parasitics the
+differences are sign-off's extraction against the flow's, as on release 1.1.
+They are largest on ``trace_data[3]`` (61 ps of setup at the slow corner, with
+an extraction shift of 62 ps on the same arc) and on the ``scan_out`` delays
+(21 to 25 ps), and each lies within its own extraction shift plus the bound.
+
 Faults
 ------
 
