@@ -125,3 +125,24 @@ workload    VSS   59.70      3.45       0.288   1721, 1338         15.75
 
 The worst drop uses 32% of the 19.2 mV at the virus power. The maps above this section are of the
 earlier layout and no longer stand in doc/.
+
+Layout of release 1.2
+---------------------
+
+``make -j2 ir-maps`` ran again on the layout of commit 928b0ee (flow run R of runs/global-route.rst, eco at
++0.769 ns setup and +0.116 ns hold), with the cells spread at 45% and the spare groups placed, and redrew
+the four maps in doc/:
+
+==========  ====  =========  =========  ======  =================  ===========
+Run         Net   Power      Worst      Worst   Worst point (um)   Margin
+                  (mW)       (mV)       (%)                        (mV)
+==========  ====  =========  =========  ======  =================  ===========
+virus       VDD   73.02      5.89       0.491   1905, 1387         13.31
+virus       VSS   73.02      3.68       0.307   1828, 1437         15.52
+workload    VDD   60.40      5.21       0.435   1618, 2203         13.99
+workload    VSS   60.40      3.17       0.265   1222, 1859         16.02
+==========  ====  =========  =========  ======  =================  ===========
+
+The worst drop uses 31% of the 19.2 mV at the virus power. The six pads of each net carry 51.40 mA (VDD)
+and 51.55 mA (VSS) against the 51.33 mA of load that the IR check feeds at virus power, the west pair
+19.66 and 19.20 mA of it.
