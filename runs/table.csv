@@ -39,3 +39,9 @@ gating-entry-registers,eco,-0.146,,0.090,30,0,,RTL of e6aacf4 on the flow of 451
 gating-synthesis-aim,eco,0.303,,0.107,12,0,,layout of 9b29815; synthesis aims at 90% of the period; skew 0.716 ns func and 0.764 ns scan (memory pins early and gated registers late); sign-off run passed every check but the record and two pending rows that no longer failed
 gating-default-tree,eco,0.040,,0.111,7,0,,layout of dee64d9; the tree counts the time behind each gate and the eco buffers the test clock mux scan input; skew 0.535 ns func and mbist and 0.568 ns scan; hold buffers 2.56%
 release-1.1,sign-off,0.147,,0.110,,0,813591,clean clone of 574c9b7; make signoff and --release both SIGNOFF PASS; every own check passes; workload 59.7 mW
+route-capture-mode,eco,0.091,,0.111,6,0,,run A of runs/global-route.rst; the flow times the capture mode; 8286 gcell edges over the adjusted capacity by 23272 tracks; global route -0.218 ns repaired and +0.084 ns routed
+route-sparse-channels,global route,,,,12,,,run E; channels under the macros at 40% density moved their logic into the side bands; 16526 edges over by 44959 tracks; stopped
+route-repair-rounds,eco,-0.196,,0.044,0,0,,run H; clock channel 142 um and lower adjustments with three repair rounds at global route; +0.016 ns at global route and -1.033 ns routed
+route-density-45,eco,0.106,,0.138,0,0,,run I; cells spread at 45%; global route +0.019 ns and routed +0.068 ns; 9145 edges over by 21215 tracks
+route-channels,eco,0.746,,0.134,0,0,,run L; density 45%, clock channel 142 um, tables' channels 90 um, adjustments 0.3/0.2/0.1/0.1, spare groups; 20 edges over by one track each
+route-release-1.2,eco,0.769,,0.116,0,0,,run R; L with the lockup latch ahead of its clock gate and scan_en free in the flow's capture mode; 15 edges over by one track each; skew 0.551 ns over every sink
