@@ -84,7 +84,11 @@ the edge (CAPTURE_SCAN_EN_DELAYS="-1.5 16.0") on the release 1.1 layout::
     scan_en hold    8834 paths, worst -2.520 ns at u_core.u_reg_block.g_monitor[9].u_clock_gate.u_cell_copy_3/SCE
     capture_paths FAIL: scan_en hold -2.520 ns at u_core.u_reg_block.g_monitor[9].u_clock_gate.u_cell_copy_3/SCE
 
-Sign-off's figures for the capture mode on the release layout are in runs/signoff-1.2.rst.
+In the whole sign-off run of runs/signoff-1.2.rst the capture mode passed at every corner. Its worst hold
+is +0.341, +0.222 and +0.117 ns at the slow, typical and fast corners, the last from
+u_mbist_ctrl.bus_addr_q[4] into queue 4's A_BIST_ADDR[4], and its worst setup +2.624, +3.191 and
++3.491 ns, all at the falling-edge trig_clk divider (rst_n recovery and scan_in[0] at SCD). Removal is
++1.190 ns at the slow corner.
 
 Not checked
 -----------
