@@ -97,7 +97,8 @@ The flow of release 1.2 is run R. Against the targets:
 * Global route against detailed route: +0.545 against +0.781 ns (0.236 ns) in R, +0.628 against
   +0.745 ns (0.117 ns) in L, +0.646 against +0.759 ns in O, +0.361 against +0.387 ns in K.
 
-Per-stage setup and hold (ns) of the release layouts:
+Per-stage setup and hold (ns) of the release layouts, from the flow's reports and the whole sign-off runs
+(runs/signoff-1.1.rst, runs/signoff-1.2.rst):
 
 ==========================  ================  ================
 Stage                       Release 1.1       Release 1.2
@@ -108,6 +109,7 @@ Global route, before repair -2.735/-0.135     -0.882/+0.027
 Global route, repaired      -0.551/+0.102     +0.545/+0.100
 Detailed route              -0.398/+0.082     +0.781/+0.065
 ECO                         +0.040/+0.111     +0.769/+0.116
+Sign-off                    +0.147/+0.110     +0.816/+0.117
 ==========================  ================  ================
 
 Not checked
