@@ -21,9 +21,10 @@ POWER_SPEF ?= $(wildcard $(basename $(POWER_DEF)).spef)
 POWER_WORKLOAD_TEST ?= workload
 POWER_VIRUS_TEST ?= virus
 
-OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-reset power-compare mbist-netlist cases view-checks spares
+OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-reset power-compare mbist-netlist cases view-checks spares \
+	capture-paths
 
-.PHONY: own-checks capture-paths $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:
 	@failed=""; \
