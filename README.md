@@ -23,14 +23,16 @@ The specification is [doc/plan.rst](doc/plan.rst), the behaviour at the pins and
 
 ## Status
 
-The layout of commit 928b0ee went through a whole sign-off run (runs/signoff-1.2.rst): **SIGNOFF PASS**,
-with all 30 checks that have something to judge passed in the four modes (func, scan, capture,
-mbist) at the slow, typical and fast corners, and `make own-checks` passed every check on the same layout.
-This is the layout of release 1.2, whose release runs from a clean checkout are recorded in
-runs/release-1.2.rst. The figures below come from that run and the own checks, IR maps and views beside
-it. Release 1.1 is commit 574c9b7 (runs/release-1.1.rst), release 1.0.1 is commit 4a71115
-(runs/release-1.0.1.rst) and release 1.0 is commit 7291b4f (runs/release-1.0.rst). Each stays buildable
-from its own commit.
+The chip is **signed off** at release 1.2, commit 80edc28. From a clean clone of that commit, with the
+locked files beside it, `make signoff` and then `signoff run signoff/hinnoya.toml --release` both gave
+**SIGNOFF PASS** (31 checks) on 2026-12-24, and every own check passed (runs/release-1.2.rst). Before
+it, the layout of commit 928b0ee, identical to the release's, went through a whole sign-off run
+(runs/signoff-1.2.rst): **SIGNOFF PASS**, with all 30 checks that have something to judge passed in the
+four modes (func, scan, capture, mbist) at the slow, typical and fast corners, and `make own-checks`
+passed every check on the same layout. The figures below come from that run and the own checks, IR maps
+and views beside it, and the release runs gave the same. Release 1.1 is commit 574c9b7
+(runs/release-1.1.rst), release 1.0.1 is commit 4a71115 (runs/release-1.0.1.rst) and release 1.0 is
+commit 7291b4f (runs/release-1.0.rst). Each stays buildable from its own commit.
 
 Release 1.2 keeps the RTL of release 1.1 and changes the layout and its checks:
 
