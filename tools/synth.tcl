@@ -24,7 +24,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 set sources {}
-set list [open rtl/files.f]
+# the RTL's file list: the revision's by default, release 1.2's for the base
+set rtl_list [expr {[info exists ::env(RTL_LIST)] ? $::env(RTL_LIST) : "rtl/files.f"}]
+set list [open $rtl_list]
 foreach line [split [read $list] "\n"] {
     set line [string trim $line]
     if {$line ne "" && ![string match "#*" $line] && ![string match "//*" $line]} {
