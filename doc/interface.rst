@@ -122,7 +122,8 @@ specification, section Pad ring.
      - 8
      - trig_clk
      - east
-     - Trigger pins, one pulse per bound violation
+     - Trigger pins, one pulse per bound violation, and drop alerts on
+       trig_out[7]
 
 Board timing
 ~~~~~~~~~~~~
@@ -398,7 +399,8 @@ the core is in reset or the clear engine runs.
      - CTRL
      - config
      - RW
-     - [0] merge_enable, [1] trigger_enable, [8] core_reset, [9] trace_reset
+     - [0] merge_enable, [1] trigger_enable, [2] drop_alert, [8] core_reset,
+       [9] trace_reset
    * - 0x008
      - STATUS
      - config
@@ -536,10 +538,57 @@ the core is in reset or the clear engine runs.
      - RO
      - Bits 63:32 of the last word read
 
-Unlisted bits read 0. CTRL resets to 0x0000_0003 (merge and triggers enabled,
-no soft reset). The counters (MSG_COUNT to PARITY_ERRORS and DROPS_CORE0 to 7)
-stop at 0xFFFF_FFFF. A soft reset bit in CTRL holds its domain in reset for as
-long as it is 1.
+Unlisted bits read 0. The counters (MSG_COUNT to PARITY_ERRORS and
+DROPS_CORE0 to 7) stop at 0xFFFF_FFFF.
+
+CTRL resets to 0x0000_0003 (merge and triggers enabled, drop alert off, no soft
+reset). It belongs to the configuration part, so only rst_n clears its bits.
+Every other reset leaves them as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 8 58
+
+   * - Bit
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0
+     - merge_enable
+     - RW
+     - 1
+     - Events leave the merge only while it is 1. Table accesses pass either way.
+   * - 1
+     - trigger_enable
+     - RW
+     - 1
+     - Bound violations and drop alerts reach trig_out only while it is 1
+   * - 2
+     - drop_alert
+     - RW
+     - 0
+     - With trigger_enable at 1, every event dropped on a full queue pulses
+       trig_out[7] (see `Trigger port`_). Release 1.3 only.
+   * - 8
+     - core_reset
+     - RW
+     - 0
+     - Holds the core in reset for as long as it is 1
+   * - 9
+     - trace_reset
+     - RW
+     - 0
+     - Holds the trace receiver and the clock-crossing FIFO in reset for as
+       long as it is 1
+
+Release 1.3 is a metal revision of release 1.2 that adds drop_alert and keeps
+ID. On release 1.2 bit 2 is an unlisted bit and reads 0 whatever was written,
+so software detects the revision by writing CTRL with bit 2 set and reading it
+back. Bit 2 then reads 1 on release 1.3 and 0 on release 1.2. Because a write
+sets every CTRL bit, the check reads CTRL first, writes that value with bit 2
+set, and afterwards writes the original value back. Software that must keep the
+behaviour of release 1.2 writes bit 2 as 0.
 
 MBIST_STATUS keeps its value until the next start or rst_n. Its fail bits are
 sticky for the run.
@@ -743,6 +792,24 @@ the merge output to the pin (specification, section Triggers). The finish is
 safe when it arrives if every other core has sent a message since the last
 core reset whose timestamp is no older than the finish and no more than 2^30
 ticks behind the newest timestamp.
+
+Drop alert
+~~~~~~~~~~
+
+While CTRL.trigger_enable and CTRL.drop_alert are both 1, every event dropped
+on a full queue (counted in DROPS) requests a pulse on trig_out[7].
+The pulse follows the rules of a violation. Requests within one trig_clk period
+give one pulse, requests in consecutive periods keep the pin high, and the pin
+is low during every core reset. Drop requests are ORed with the requests of the
+monitor slots whose trigger pin is 7, so the pin alone does not tell a drop
+from a violation. DROPS and VIOLATIONS do, or pin 7 can be left to the alert by
+giving no slot that pin. With drop_alert at 0, trig_out[7] carries violations
+alone, as on release 1.2.
+
+A dropped event raises trig_out[7] in at most 175 ns, counted from the
+trace_clk edge that samples its beat 1 to the first trig_clk rising edge at
+which trig_out[7] is high. The request leaves from the demux and waits for
+neither the queue nor the merge (specification, section Triggers).
 
 Resets
 ------
