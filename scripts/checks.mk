@@ -4,8 +4,8 @@ CHECK_STA := openroad -no_splash -no_init -exit
 
 # the latest layout and netlist of the flow: final, then clock tree, then placement
 # parasitics are read from a SPEF beside the layout, else estimated from placement
-CHECK_DEF ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.def build/flow/cts.def) build/flow/place.def)
-CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.v build/flow/cts.v) build/flow/place.v)
+CHECK_DEF ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.def build/base/cts.def) build/base/place.def)
+CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.v build/base/cts.v) build/base/place.v)
 
 CLOCK_DEF ?= $(CHECK_DEF)
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF))_slow.spef)

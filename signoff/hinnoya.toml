@@ -10,6 +10,12 @@ synth = "build/flow/synth/hinnoya_chip.v"
 def = "$layout/hinnoya_chip.def"
 gds = "$layout/hinnoya_chip.gds"
 
+# the first metal revision: release 1.2's final layout with spare cells joined in its metal layers
+[frozen]
+start = "build/base/final/hinnoya_chip.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+reason = "release 1.3 changes only Metal1 to TopMetal2, their vias and fill, so the base masks of release 1.2 stay"
+
 # the kit's cells and its pads
 [platform]
 lef = [
