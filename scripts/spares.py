@@ -10,7 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument('def_file')
 parser.add_argument('--bound', type=float, required=True)
 parser.add_argument('--groups', default='flow/spares.tcl')
-parser.add_argument('--lef', nargs='+', default=[os.path.join(platform, 'lef/sg13g2_stdcell.lef')]
+parser.add_argument('--lef', nargs='+', default=[os.path.join(platform, 'lef', name) for name in
+                                                ('sg13g2_stdcell.lef', 'sg13g2_io.lef', 'bondpad_70x70.lef')]
                     + sorted(glob.glob(os.path.join(platform, 'lef/RM_IHPSG13_*.lef'))))
 parser.add_argument('--liberty', default=os.path.join(platform, 'lib/sg13g2_stdcell_slow_1p08V_125C.lib'))
 args = parser.parse_args()
@@ -45,7 +46,7 @@ def read_recipe(path):
 
 
 def read_lef(paths):
-    sizes, pins = {}, {}
+    sizes, pins, core = {}, {}, set()
     master = pin = None
     for line in (line for path in paths for line in open(path)):
         words = line.split()
@@ -54,6 +55,10 @@ def read_lef(paths):
         if words[0] == 'MACRO':
             master = words[1]
             pins[master] = {}
+        elif words[0] == 'SITE' and words[-1] != ';' or words[0] == 'END' and len(words) > 1 and words[1] == master:
+            master = pin = None
+        elif words[0] == 'CLASS' and master and not pin and words[1] == 'CORE':
+            core.add(master)
         elif words[0] == 'SIZE' and master:
             sizes[master] = (float(words[1]), float(words[3]))
         elif words[0] == 'PIN' and master:
@@ -64,7 +69,7 @@ def read_lef(paths):
             pins[master][pin] = 'SUPPLY'
         elif words[0] == 'END' and len(words) > 1 and words[1] == pin:
             pin = None
-    return sizes, pins
+    return sizes, pins, core
 
 
 # flops and latches, clock gates left out
@@ -85,7 +90,7 @@ def read_registers(path):
 
 
 recipe, ties = read_recipe(args.groups)
-sizes, pins = read_lef(args.lef)
+sizes, pins, core_masters = read_lef(args.lef)
 register_masters = read_registers(args.liberty)
 if not register_masters:
     fail(f'no flop or latch in {args.liberty}')
@@ -93,7 +98,7 @@ for name, (master, tied) in recipe.items():
     if master not in pins:
         fail(f'spare master {master} is in no LEF')
 
-# components and the spare nets
+# components, top pins and every net's pins
 try:
     text = open(args.def_file).read()
 except OSError as error:
@@ -107,6 +112,7 @@ scale = float(units.group(1))
 rows = [(int(x), int(y)) for x, y in re.findall(r'^ROW \S+ \S+ (\d+) (\d+)', text, re.M)]
 row_ends = [int(x) + int(count) * int(step) for x, count, step in
             re.findall(r'^ROW \S+ \S+ (\d+) \d+ \S+ DO (\d+) BY 1 STEP (\d+)', text, re.M)]
+top_inputs = set(re.findall(r'^\s*- (\S+) \+ NET \S+ \+ DIRECTION (?:INPUT|INOUT)', text, re.M))
 del text
 
 cells = {}
@@ -115,16 +121,23 @@ for name, master, status, x, y in re.findall(
         components.group(1), re.M):
     cells[name] = (master, status, int(x) / scale if x else None, int(y) / scale if y else None)
 
+
+def direction(inst, pin):
+    return pins.get(cells.get(inst, ('',))[0], {}).get(pin)
+
+
 connections = {}
-driver_of = {}
+drivers = {}
 for block in re.split(r'^\s*- ', nets.group(1), flags=re.M)[1:]:
     net = block.split(None, 1)[0]
     for inst, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', block.split(' + ', 1)[0]):
-        if not inst.startswith('spare_'):
-            continue
-        connections[(inst, pin)] = net
-        if pins.get(cells.get(inst, ('',))[0], {}).get(pin) == 'OUTPUT':
-            driver_of[net] = (inst, pin)
+        if inst.startswith('spare_'):
+            connections[(inst, pin)] = net
+        if inst == 'PIN':
+            if pin in top_inputs:
+                drivers.setdefault(net, []).append((inst, pin))
+        elif direction(inst, pin) == 'OUTPUT':
+            drivers.setdefault(net, []).append((inst, pin))
 
 # groups
 groups = {}
@@ -135,8 +148,31 @@ for name in cells:
 if not groups:
     fail(f'no spare groups in {args.def_file}')
 
+tie_of = {tie_cell: tie for tie, (tie_cell, tie_pin) in ties.items()}
+
+
+# a cell as the plan leaves it: inputs on its own group's tie nets, other pins open
+def is_tied(group, members, cell):
+    master, tied = recipe[cell]
+    name = members[cell]
+    for pin, kind in pins[master].items():
+        net = connections.get((name, pin))
+        if cell in tie_of and kind == 'OUTPUT':
+            if net != f'spare_{group}_{tie_of[cell]}':
+                return False
+        elif kind == 'INPUT' and pin in tied:
+            tie_cell, tie_pin = ties[tied[pin]]
+            if net is None or drivers.get(net) != [(members[tie_cell], tie_pin)]:
+                return False
+        elif kind in ('INPUT', 'OUTPUT', 'INOUT') and net is not None:
+            return False
+    return True
+
+
 problems = [f'group {group} is missing' for group in range(max(groups)) if group not in groups]
 centres = []
+complete = set()
+used = []
 spare_area = 0.0
 for group, members in sorted(groups.items()):
     missing = [cell for cell in recipe if cell not in members]
@@ -157,29 +193,38 @@ for group, members in sorted(groups.items()):
         width, height = sizes[master]
         boxes.append((x, y, x + width, y + height))
         spare_area += width * height
-        for pin, direction in pins[master].items():
-            net = connections.get((name, pin))
-            # a cell with nothing to tie, the antenna diode, keeps its pin open
-            if direction == 'INPUT' and not tied and net is None:
+    if len(boxes) < len(recipe):
+        continue
+    centres.append((group, (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                    (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+
+    # a cell still in the plan's state, or one that a change has taken into use
+    taken = [cell for cell in recipe if not is_tied(group, members, cell)]
+    if not taken:
+        complete.add(group)
+        continue
+    for cell in taken:
+        master, tied = recipe[cell]
+        name = members[cell]
+        pin_nets = []
+        outputs = 0
+        for pin, kind in sorted(pins[master].items(), key=lambda item: item[1] != 'INPUT'):
+            if kind not in ('INPUT', 'OUTPUT', 'INOUT'):
                 continue
-            if direction == 'INPUT':
-                if pin not in tied:
-                    problems.append(f'{name}/{pin} is not in the group plan')
-                    continue
-                tie_cell, tie_pin = ties[tied[pin]]
-                if net is None or driver_of.get(net) != (members[tie_cell], tie_pin):
-                    problems.append(f'{name}/{pin} is not tied by {members[tie_cell]}/{tie_pin}')
-            elif direction == 'OUTPUT':
-                is_tie = any(members[tie_cell] == name for tie_cell, tie_pin in ties.values())
-                if is_tie and net is None:
-                    problems.append(f'tie output {name}/{pin} drives no net')
-                elif not is_tie and net is not None:
-                    problems.append(f'{name}/{pin} is on net {net}, not open')
-            elif direction == 'INOUT' and net is not None:
-                problems.append(f'{name}/{pin} is on net {net}, not open')
-    if len(boxes) == len(recipe):
-        centres.append((group, (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
-                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+            net = connections.get((name, pin))
+            pin_nets.append((pin, net or 'open'))
+            if kind == 'INPUT' and net is None:
+                problems.append(f'{name}/{pin} is used and floating, on no net')
+            elif kind == 'INPUT' and not drivers.get(net):
+                problems.append(f'{name}/{pin} is used and floating, net {net} has no driver')
+            elif kind == 'OUTPUT' and net is not None:
+                outputs += 1
+                if len(drivers.get(net, [])) > 1:
+                    problems.append(f'{name}/{pin} drives net {net} with '
+                                    + ' '.join('/'.join(driver) for driver in drivers[net] if driver != (name, pin)))
+        if outputs == 0 and any(kind == 'OUTPUT' for kind in pins[master].values()):
+            problems.append(f'{name} has its inputs cut or moved and drives nothing')
+        used.append((group, cell, master, pin_nets))
 
 # bands between and beside the macro stacks
 core_left = min(x for x, y in rows) / scale
@@ -204,42 +249,69 @@ if stacks:
 else:
     edges = [core_left, (core_left + core_right) / 2, core_right]
     names = ['west half', 'east half']
-counts = [0] * len(names)
+counts = [[0, 0] for name in names]
 for group, x, y in centres:
     for index in range(len(names)):
         if edges[index] <= x < edges[index + 1] or index == len(names) - 1:
-            counts[index] += 1
+            counts[index][0] += 1
+            counts[index][1] += group in complete
             break
 
-# registers to their nearest group
+# registers to their nearest complete group
 logic_area = 0.0
 farthest = (0.0, None)
 registers = 0
+complete_centres = [(x, y) for group, x, y in centres if group in complete]
 for name, (master, status, x, y) in cells.items():
     if name.startswith('spare_') or master not in sizes or master.startswith('RM_') or x is None:
         continue
-    if not re.match(r'sg13g2_(decap|fill|antenna)', master):
+    if master in core_masters and not re.match(r'sg13g2_(decap|fill|antenna)', master):
         logic_area += sizes[master][0] * sizes[master][1]
     if master in register_masters:
         registers += 1
         width, height = sizes[master]
         cx, cy = x + width / 2, y + height / 2
-        distance = min((math.hypot(cx - gx, cy - gy) for group, gx, gy in centres), default=math.inf)
+        distance = min((math.hypot(cx - gx, cy - gy) for gx, gy in complete_centres), default=math.inf)
         if distance > farthest[0]:
             farthest = (distance, name)
 
 print(f'spares in {args.def_file}')
-print(f'{"band":<10} {"x from um":>10} {"x to um":>10} {"groups":>7}')
+print(f'{"band":<10} {"x from um":>10} {"x to um":>10} {"groups":>7} {"complete":>9}')
 for index, name in enumerate(names):
-    print(f'{name:<10} {edges[index] - core_left:>10.1f} {edges[index + 1] - core_left:>10.1f} {counts[index]:>7}')
+    print(f'{name:<10} {edges[index] - core_left:>10.1f} {edges[index + 1] - core_left:>10.1f} '
+          f'{counts[index][0]:>7} {counts[index][1]:>9}')
 share = 100 * spare_area / logic_area if logic_area else 0.0
-print(f'groups {len(groups)}, complete {len(centres)}, cells {sum(len(m) for m in groups.values())}, '
+used_groups = sorted({group for group, cell, master, pin_nets in used})
+print(f'groups {len(groups)}, complete {len(complete)}, used {len(used_groups)}, '
+      f'cells {sum(len(m) for m in groups.values())}, used {len(used)}, '
       f'area {spare_area:.1f} um2 ({share:.2f}% of {logic_area:.0f} um2 of logic)')
-print(f'registers {registers}, farthest {farthest[0]:.1f} um from a group ({farthest[1]}), bound {args.bound:g} um')
+if used:
+    print('used cells')
+    print(f'{"group":>5}  {"cell":<7} {"master":<16} {"pin":<8} net')
+    for group, cell, master, pin_nets in used:
+        for index, (pin, net) in enumerate(pin_nets):
+            lead = f'{group:>5}  {cell:<7} {master:<16}' if index == 0 else ' ' * 31
+            print(f'{lead} {pin:<8} {net}')
+spans = []
+for group in sorted(complete):
+    if spans and spans[-1][1] == group - 1:
+        spans[-1][1] = group
+    else:
+        spans.append([group, group])
+print('complete groups: ' + (' '.join(f'{a}' if a == b else f'{a}-{b}' for a, b in spans) or 'none'))
+print(f'registers {registers}, farthest {farthest[0]:.1f} um from a complete group ({farthest[1]}), '
+      f'bound {args.bound:g} um')
 if registers == 0:
     problems.append('no register found')
+
+# a change uses up groups, so the bound fails a layout whose spares are all unused and is reported on one that uses some
 if farthest[0] > args.bound:
-    problems.append(f'register {farthest[1]} is {farthest[0]:.1f} um from the nearest group, over {args.bound:g} um')
+    over = (f'register {farthest[1]} is {farthest[0]:.1f} um from the nearest complete group, '
+            f'{farthest[0] - args.bound:.1f} um over the bound of {args.bound:g} um')
+    if used:
+        print(f'over the bound: {over}')
+    else:
+        problems.append(over)
 if problems:
     for problem in problems[:20]:
         print(problem)
