@@ -1,0 +1,1 @@
+tests/benches/drop_alert_tb.sv

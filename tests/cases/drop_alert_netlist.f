@@ -1,0 +1,2 @@
+tests/models/bondpad.sv
+tests/benches/drop_alert_tb.sv
