@@ -211,3 +211,28 @@ name = "capture_reset"
 patch = "tests/faults/capture_reset.patch"
 command = "make case-capture-reset"
 says = "ACT_OVERRUNS after a reset on the overrun pulse"
+
+# the drop alert, each planted error caught by one of its directed cases
+[[fault]]
+name = "drop_alert_ignored"
+patch = "tests/faults/drop_alert_ignored.patch"
+command = "make case-drop-alert-rate"
+says = "with CTRL 0x2: high samples of trig_out[7] is"
+
+[[fault]]
+name = "drop_trigger_enable_ignored"
+patch = "tests/faults/drop_trigger_enable_ignored.patch"
+command = "make case-drop-alert-rate"
+says = "with CTRL 0x4: high samples of trig_out[7] is"
+
+[[fault]]
+name = "drop_alert_pin6"
+patch = "tests/faults/drop_alert_pin6.patch"
+command = "make case-drop-alert-rate"
+says = "high samples of trig_out[6] is"
+
+[[fault]]
+name = "drop_request_kept"
+patch = "tests/faults/drop_request_kept.patch"
+command = "make case-drop-alert-capture"
+says = "high samples on every pin after the reset"
