@@ -39,11 +39,12 @@ Target                        Drives                                  Checks
                               and 0x5                                 at least one round gives 8. With CTRL 0x3 pin 7
                                                                       pulses for the violation only, with 0x5 never.
                                                                       VIOLATIONS reads 19
-``case-drop-alert-register``  CTRL written 0x7, 0x4, 0xFC and         CTRL reads 0x3 after rst_n, and each written value
-                              0xFFFF_FC03. MBIST started in           with the unlisted bits at 0. ID is unchanged.
-                              mid-alert. A second rst_n               trig_out low and CTRL 0x6 during MBIST. After
-                                                                      MBIST, drops alert with CTRL not written, and the
-                                                                      first message after STATUS reads 0 is counted.
+``case-drop-alert-register``  The revision check of software (CTRL    CTRL reads 0x3 after rst_n, 0x7 in the revision
+                              read, written back with bit 2 set,      check and 0x3 once restored, and each other value
+                              read, restored). CTRL written 0x7,      as written with the unlisted bits at 0. ID is
+                              0x4, 0xFC and 0xFFFF_FC03. MBIST        unchanged. trig_out low and CTRL 0x6 during MBIST.
+                              started in mid-alert. A second rst_n    After MBIST, drops alert with CTRL not written, and
+                                                                      the first message after STATUS reads 0 is counted.
                                                                       After rst_n, CTRL reads 0x3 and drops give no
                                                                       pulse
 ``case-drop-alert-resets``    CTRL.core_reset written in mid-alert    trig_out low from the write's reply to the
@@ -75,8 +76,8 @@ Results
 -------
 
 All runs were made on 2026-12-24 with seed 1 (the bench draws nothing at random). The RTL was the
-revision's (rtl/ with the three files changed from release 1.2), run by the six
-``make case-drop-alert-*`` targets at commit 808c052. The netlist was the revision's synthesized
+revision's, which came in with commit 35f2395, run by the six ``make case-drop-alert-*`` targets on
+the bench as committed with this record. The netlist was the revision's synthesized
 netlist, ``build/flow/synth/hinnoya_chip.v`` of 07:41 (28,362 cells, sha256 29fd2a8c...51dae365). It
 was copied to a folder of its own and given to ``make case-drop-alert-netlist`` as
 ``DROP_ALERT_NETLIST``. It has no spare cells yet. The netlist starts from unknown register states and
@@ -88,7 +89,7 @@ Case       RTL    Checks  Synthesized netlist  Checks  High edges of pin 7  RTL 
 rate       pass   190     pass                 190     132                  0.6 s
 latency    pass   105     pass                 105     51                   0.5 s
 shared     pass   98      pass                 98      108 (pin 2: 1)       1.0 s
-register   pass   119     pass                 119     257                  1.0 s
+register   pass   121     pass                 121     257                  1.0 s
 resets     pass   123     pass                 123     366                  0.7 s
 capture    pass   17      pass                 17      35                   0.4 s
 =========  =====  ======  ===================  ======  ===================  ============
@@ -100,6 +101,7 @@ the RTL logs::
     alert on in one trig_clk period: 7 drops out of the FIFO in consecutive core cycles, trig_out[7] high at 4 trig_clk edges
     alert with CTRL 0x4: 64 drops at the port's peak, trig_out[7] high at 0 trig_clk edges
     alert shared with slot 5 on pin 7: 4 rounds with its request in a drop's trig_clk period, 4 apart
+    register CTRL 0x3, 0x7 with bit 2 written, so bit 2 reads 1
     reset chip: CTRL 0x3 at the third ring_clk edge, 35 drops with trig_out[7] low
     reset capture 1: clock held 1 edges after a beat 1, 0 high samples after the reset
 
@@ -143,8 +145,8 @@ drop_request_kept failed the capture case in its second round only, where the cl
 after a beat 1. The first line there was ``trig_out rose to 10000000 where every pin must stay low``.
 
 The cases were also seen to fail on three bad inputs. On release 1.2's RTL the rate case printed
-``CTRL with the alert on is 0x2, expected 0x6`` and the register case ``CTRL written 0x7 is 0x3,
-expected 0x7``. On a copy of the synthesized netlist with the pads of trig_out[6] and trig_out[7]
+``CTRL with the alert on is 0x2, expected 0x6``, and the register case ``CTRL written back with bit 2
+is 0x3, expected 0x7`` and ``register CTRL 0x3, 0x3 with bit 2 written, so bit 2 reads 0``. On a copy of the synthesized netlist with the pads of trig_out[6] and trig_out[7]
 swapped, the rate case failed with 132 high edges on pin 6. With no file at ``DROP_ALERT_NETLIST``,
 the netlist target failed with ``no netlist at``.
 

@@ -702,9 +702,21 @@ module drop_alert_tb;
   // CTRL bit 2 written and read back, kept by a core reset that does not write CTRL, cleared by rst_n
   task automatic case_register();
     logic [31:0] status;
+    logic [31:0] original;
+    logic [31:0] revision;
     power_up();
     reg_expect("ID", REG_ID, CHIP_ID);
-    reg_expect("CTRL after rst_n", REG_CTRL, MERGE | TRIGGER);
+
+    // the revision check of software: CTRL read, written back with bit 2, read again, then restored
+    reg_read(REG_CTRL, original);
+    expect_value("CTRL after rst_n", original, MERGE | TRIGGER);
+    reg_write(REG_CTRL, original | ALERT);
+    reg_read(REG_CTRL, revision);
+    expect_value("CTRL written back with bit 2", revision, original | ALERT);
+    reg_write(REG_CTRL, original);
+    reg_expect("CTRL restored", REG_CTRL, original);
+    $display("register CTRL 0x%0h, 0x%0h with bit 2 written, so bit 2 reads %0d", original, revision, revision[2]);
+
     reg_write(REG_CTRL, MERGE | TRIGGER | ALERT);
     reg_expect("CTRL written 0x7", REG_CTRL, MERGE | TRIGGER | ALERT);
     reg_write(REG_CTRL, ALERT);
