@@ -68,6 +68,36 @@ scan-shift:
 	grep -q '^scan shift at' $(CHECKS)/scan_shift/sim.log || tail -5 $(CHECKS)/scan_shift/sim.log; \
 	grep -q '^scan_shift PASS' $(CHECKS)/scan_shift/sim.log && [ $$traced -eq 0 ] && [ $$simulated -eq 0 ]
 
+# scan capture on the final netlist, against the synthesized netlist loaded with the same state and clocked once
+SCAN_CAPTURE ?= build/views/scan_capture
+SCAN_REFERENCE ?= build/flow/synth/hinnoya_chip.v
+SCAN_PATTERNS ?= 8
+
+.PHONY: scan-capture
+
+# the reference runs once for each pattern, so that the memories and their read data start unknown in every
+# capture as they are in the netlist run, where the shifts write and read them. Registers off the chains (used spare
+# flops) start unknown on both sides, and the chained registers that capture them are masked
+scan-capture:
+	@rm -rf $(SCAN_CAPTURE)
+	@mkdir -p $(SCAN_CAPTURE)
+	@set -e; \
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CAPTURE)/shift_plusargs $(SCAN_CAPTURE)/chains.txt; \
+	python3 scripts/scan_capture.py prepare $(SCAN_CAPTURE)/chains.txt $(SCAN_NETLIST) $(SCAN_REFERENCE) $(SCAN_CAPTURE) \
+		$(SCAN_PATTERNS); \
+	$(CHECK_SIM) $(SCAN_CAPTURE)/netlist.log $(SCAN_NETLIST) scan_capture scripts/scan_capture.sv tests/models/bondpad.sv \
+		$$(cat $(SCAN_CAPTURE)/plusargs) +load=$(SCAN_CAPTURE)/patterns.mem +unload=$(SCAN_CAPTURE)/unload.txt \
+		|| { tail -5 $(SCAN_CAPTURE)/netlist.log; echo "scan_capture FAIL"; false; }; \
+	grep '^scan capture at' $(SCAN_CAPTURE)/netlist.log; \
+	for pattern in $$(seq 0 $$(($(SCAN_PATTERNS) - 1))); do \
+		$(CHECK_SIM) $(SCAN_CAPTURE)/reference_$$pattern.log $(SCAN_CAPTURE)/reference.v scan_capture_reference \
+			scripts/scan_capture_reference.sv $$(cat $(SCAN_CAPTURE)/plusargs) \
+			+state=$(SCAN_CAPTURE)/reference_state_$$pattern.mem +captured=$(SCAN_CAPTURE)/reference_captured_$$pattern.txt \
+			|| { tail -5 $(SCAN_CAPTURE)/reference_$$pattern.log; echo "scan_capture FAIL"; false; }; \
+	done; \
+	grep -h '^reference capture of' $(SCAN_CAPTURE)/reference_*.log | sort | uniq -c; \
+	python3 scripts/scan_capture.py compare $(SCAN_CAPTURE)/chains.txt $(SCAN_CAPTURE) $(SCAN_PATTERNS)
+
 xprop-reset:
 	@mkdir -p $(CHECKS)/xprop_reset
 	@$(CHECK_SIM) $(CHECKS)/xprop_reset/sim.log $(XPROP_DESIGN) xprop_reset scripts/xprop_reset.sv; \

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
+import os
 import random
 import re
 import sys
 
+from scan_shift import parse
+
 CHAINS = 4
 SEED = 2026
 FLOP = re.compile(r"^(\s*)(sg13g2_dfrbpq_[12])(\s+)(\\\S+ |\S+)(\s*\()", re.M)
+LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                       "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 
 
 def read_map(path):
@@ -22,11 +27,75 @@ def read_map(path):
     return lengths, flops
 
 
+# each cell's input and output pins, and whether it is a flop, a latch or a clock gate
+def read_liberty(path):
+    cells = {}
+    cell = pin = None
+    for line in open(path):
+        found = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+        if found:
+            cell = found.group(1)
+            cells[cell] = {"inputs": set(), "outputs": set(), "kind": "logic"}
+            continue
+        if cell is None:
+            continue
+        found = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+        if found:
+            pin = found.group(1)
+            continue
+        found = re.match(r'\s*direction\s*:\s*"?(input|output)"?', line)
+        if found and pin:
+            cells[cell][found.group(1) + "s"].add(pin)
+            pin = None
+        elif "clock_gating_integrated_cell" in line:
+            cells[cell]["kind"] = "gate"
+        elif re.match(r"\s*(ff|latch)\s*\(", line) and cells[cell]["kind"] == "logic":
+            cells[cell]["kind"] = line.split("(")[0].strip()
+    return cells
+
+
+# chained registers that capture a value of an unscanned register: the loads of its outputs are followed through
+# logic, latches, clock gates and other unscanned registers to the chained registers
+def masks_of(instances, chained, library):
+    loads = {}
+    for name, (master, connections) in instances.items():
+        for pin, net in connections.items():
+            if net and pin not in library.get(master, {}).get("outputs", ()):
+                loads.setdefault(net, []).append((name, pin))
+
+    def outputs(name):
+        master, connections = instances[name]
+        return [connections[pin] for pin in library[master]["outputs"] if connections.get(pin)]
+
+    sources = sorted(name for name, (master, connections) in instances.items()
+                     if library.get(master, {}).get("kind") == "ff" and name.lstrip("\\") not in chained
+                     and outputs(name))
+    masks = {}
+    ends = set()
+    seen = set()
+    queue = [net for name in sources for net in outputs(name)]
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin in loads.get(net, ()):
+            master = instances[name][0]
+            bare = name.lstrip("\\")
+            if master not in library:
+                ends.add(f"{bare}/{pin}")
+            elif bare in chained:
+                masks.setdefault(bare, set()).add(pin)
+            else:
+                queue += outputs(name)
+    return [name.lstrip("\\") for name in sources], masks, sorted(ends)
+
+
 def pattern_lines(bits):
     return ["".join(str(bits[chain][cycle]) for chain in reversed(range(CHAINS))) for cycle in range(len(bits[0]))]
 
 
-def prepare(map_path, synth_path, folder, count):
+def prepare(map_path, netlist_path, synth_path, folder, count):
     lengths, flops = read_map(map_path)
     if sorted(lengths) != list(range(CHAINS)) or min(lengths.values()) <= 0:
         print(f"FAIL the chain map has lengths {lengths}")
@@ -58,11 +127,33 @@ def prepare(map_path, synth_path, folder, count):
     if others:
         failures.append(f"the synthesized netlist has registers of kinds {others}, which the reference cannot load")
     missing = sorted(chained - set(names))
-    extra = sorted(set(names) - chained)
     if missing:
         failures.append(f"{len(missing)} chained registers are not in the synthesized netlist, such as {missing[0]}")
-    if extra:
-        failures.append(f"{len(extra)} registers of the synthesized netlist are on no chain, such as {extra[0]}")
+
+    # registers off the chains start unknown in both runs, and the chained registers that capture them are masked
+    library = read_liberty(LIBERTY)
+    sources, masks, ends = masks_of(parse(netlist_path), chained, library)
+    extra = sorted(set(names) - chained)
+    reference_sources, reference_masks, reference_ends = masks_of(parse(synth_path), chained, library)
+    if len(extra) != len(sources):
+        failures.append(f"{len(extra)} registers of the synthesized netlist are on no chain, against "
+                        f"{len(sources)} unscanned registers in use in the netlist, such as {(extra or sources)[0]}")
+    if set(masks) != set(reference_masks):
+        only = sorted(set(masks) ^ set(reference_masks))
+        failures.append(f"the netlist and the reference mask different registers, such as {only[0]}")
+    for name, reached in sorted(masks.items()):
+        if "SCD" in reached:
+            failures.append(f"an unscanned register reaches the scan input of {name}")
+    depth_of = {flop["name"]: (flop["chain"], flop["depth"]) for flop in flops}
+    print(f"unscanned registers in use: {' '.join(sources) or 'none'}")
+    print(f"unscanned registers of the reference: {' '.join(reference_sources) or 'none'}")
+    for name in sorted(masks):
+        print(f"masked {name} (chain {depth_of[name][0]}, depth {depth_of[name][1]}, "
+              f"pin {' '.join(sorted(masks[name]))})")
+    if ends or reference_ends:
+        print(f"unscanned registers also reach {' '.join(sorted(set(ends) | set(reference_ends)))}")
+    with open(f"{folder}/masks.txt", "w") as handle:
+        handle.write("".join(f"{name}\n" for name in sorted(masks)))
     with open(f"{folder}/reference.v", "w") as handle:
         handle.write(text)
     with open(f"{folder}/reference_names.txt", "w") as handle:
@@ -72,11 +163,11 @@ def prepare(map_path, synth_path, folder, count):
     for index, bits in enumerate(patterns[:count]):
         state = {flop["name"]: bits[flop["chain"]][cycles - flop["depth"]] ^ flop["from_input"] for flop in flops}
         with open(f"{folder}/reference_state_{index}.mem", "w") as handle:
-            handle.write("".join(f"{state.get(name, 0)}\n" for name in names))
+            handle.write("".join(f"{state.get(name, 'x')}\n" for name in names))
     with open(f"{folder}/plusargs", "w") as handle:
         handle.write(f"+cycles={cycles} +registers={len(names)} +patterns={count}\n")
 
-    print(f"{len(flops)} chained registers, {len(names)} in the synthesized netlist, "
+    print(f"{len(flops)} chained registers, {len(names)} in the synthesized netlist, {len(masks)} masked, "
           f"{count} patterns of {cycles} cycles")
     for failure in failures:
         print(f"FAIL {failure}")
@@ -87,6 +178,7 @@ def compare(map_path, folder, count):
     lengths, flops = read_map(map_path)
     cycles = max(lengths.values())
     names = open(f"{folder}/reference_names.txt").read().split()
+    masks = set(open(f"{folder}/masks.txt").read().split())
     captured = []
     loaded = []
     for index in range(count):
@@ -114,6 +206,7 @@ def compare(map_path, folder, count):
         length = lengths[chain]
         by_depth = {flop["depth"]: flop for flop in flops if flop["chain"] == chain and flop["phase"] == 0}
         hidden = sum(1 for flop in flops if flop["chain"] == chain and flop["phase"] != 0)
+        masked = sum(1 for flop in by_depth.values() if flop["name"] in masks)
         absent = [depth for depth in range(1, length + 1) if depth not in by_depth]
         if absent:
             failures.append(f"chain {chain} has no register at {len(absent)} depths, the first {absent[0]}")
@@ -123,7 +216,7 @@ def compare(map_path, folder, count):
             first = ""
             for cycle in range(length):
                 flop = by_depth.get(length - cycle)
-                if flop is None:
+                if flop is None or flop["name"] in masks:
                     continue
                 expected = captured[index][flop["name"]]
                 if expected not in "01":
@@ -153,16 +246,16 @@ def compare(map_path, folder, count):
                 shift_wrong += 1
         if shift_wrong or shifted < cycles - 1:
             failures.append(f"chain {chain}: {shift_wrong} of {shifted} shifted bits differ")
-        chain_rows.append((chain, length, *totals[:3], hidden, totals[3], shifted, shift_wrong))
+        chain_rows.append((chain, length, *totals[:3], hidden, masked, totals[3], shifted, shift_wrong))
 
     print(f"{'pattern':>7} {'compared':>9} {'changed':>8} {'unknown':>8} {'differ':>7}")
     pattern_rows.append(["all"] + [sum(row[column] for row in pattern_rows) for column in range(1, 5)])
     for row in pattern_rows:
         print("".join(f"{value:>{width}}" for value, width in zip(row, (7, 10, 9, 9, 8))))
-    print(f"{'chain':>5} {'length':>7} {'compared':>9} {'changed':>8} {'unknown':>8} {'hidden':>7} {'differ':>7} "
-          f"{'shifted':>8} {'differ':>7}")
+    print(f"{'chain':>5} {'length':>7} {'compared':>9} {'changed':>8} {'unknown':>8} {'hidden':>7} {'masked':>7} "
+          f"{'differ':>7} {'shifted':>8} {'differ':>7}")
     for row in chain_rows:
-        print("".join(f"{value:>{width}}" for value, width in zip(row, (5, 8, 10, 9, 9, 8, 8, 9, 8))))
+        print("".join(f"{value:>{width}}" for value, width in zip(row, (5, 8, 10, 9, 9, 8, 8, 8, 9, 8))))
     for failure in failures:
         print(f"FAIL {failure}")
     print("scan_capture PASS" if not failures else "scan_capture FAIL")
@@ -171,5 +264,5 @@ def compare(map_path, folder, count):
 
 if __name__ == "__main__":
     if sys.argv[1] == "prepare":
-        sys.exit(prepare(*sys.argv[2:5], int(sys.argv[5])))
+        sys.exit(prepare(*sys.argv[2:6], int(sys.argv[6])))
     sys.exit(compare(*sys.argv[2:4], int(sys.argv[4])))

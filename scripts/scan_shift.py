@@ -30,8 +30,17 @@ def parse(path):
             continue
         master, name, pins = match.groups()
         connections = {}
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()\s]*)\s*\)", pins):
-            connections[pin] = net.strip()
+        # an escaped bus name keeps its bit apart, as in \bus [7], and a bus pin takes a list, highest bit first
+        single = re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s+(?:\[\d+\])?|[^(){}\s]*)\s*\)", pins)
+        buses = re.findall(r"\.(\w+)\s*\(\s*\{([^{}]*)\}\s*\)", pins)
+        if len(single) + len(buses) != len(re.findall(r"\.\w+\s*\(", pins)):
+            raise ValueError(f"cannot read every pin of {name} in {path}")
+        for pin, net in single:
+            connections[pin] = re.sub(r"\s+", "", net)
+        for pin, nets in buses:
+            bits = [re.sub(r"\s+", "", net) for net in nets.split(",")]
+            for index, net in enumerate(bits):
+                connections[f"{pin}[{len(bits) - 1 - index}]"] = net
         instances[name] = (master, connections)
     return instances
 
