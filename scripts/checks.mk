@@ -73,7 +73,7 @@ SCAN_CAPTURE ?= build/views/scan_capture
 SCAN_REFERENCE ?= build/flow/synth/hinnoya_chip.v
 SCAN_PATTERNS ?= 8
 
-.PHONY: scan-capture
+.PHONY: scan-capture scan-coverage
 
 # the reference runs once for each pattern, so that the memories and their read data start unknown in every
 # capture as they are in the netlist run, where the shifts write and read them. Registers off the chains (used spare
@@ -97,6 +97,14 @@ scan-capture:
 	done; \
 	grep -h '^reference capture of' $(SCAN_CAPTURE)/reference_*.log | sort | uniq -c; \
 	python3 scripts/scan_capture.py compare $(SCAN_CAPTURE)/chains.txt $(SCAN_CAPTURE) $(SCAN_PATTERNS)
+
+# stuck-at sites that a capture no longer tests, counted from the netlist's chains and masks
+scan-coverage:
+	@mkdir -p $(CHECKS)/scan_coverage
+	@python3 scripts/scan_shift.py $(SCAN_NETLIST) $(CHECKS)/scan_coverage/shift_plusargs $(CHECKS)/scan_coverage/chains.txt \
+		> $(CHECKS)/scan_coverage/chains.log || { cat $(CHECKS)/scan_coverage/chains.log; false; }
+	@python3 scripts/scan_capture.py coverage $(CHECKS)/scan_coverage/chains.txt $(SCAN_NETLIST) \
+		$(CHECKS)/scan_coverage/sites.txt
 
 xprop-reset:
 	@mkdir -p $(CHECKS)/xprop_reset

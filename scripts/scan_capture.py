@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import glob
 import os
 import random
 import re
@@ -9,8 +10,10 @@ from scan_shift import parse
 CHAINS = 4
 SEED = 2026
 FLOP = re.compile(r"^(\s*)(sg13g2_dfrbpq_[12])(\s+)(\\\S+ |\S+)(\s*\()", re.M)
-LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                       "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+PLATFORM_LIB = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lib")
+LIBERTY = [os.path.join(PLATFORM_LIB, "sg13g2_stdcell_slow_1p08V_125C.lib")]
+PAD_LIBERTY = [os.path.join(PLATFORM_LIB, "sg13g2_io_slow_1p08V_3p0V_125C.lib")] + sorted(
+    glob.glob(os.path.join(PLATFORM_LIB, "RM_IHPSG13_1P_*_slow_1p08V_125C.lib")))
 
 
 def read_map(path):
@@ -27,31 +30,37 @@ def read_map(path):
     return lengths, flops
 
 
-# each cell's input and output pins, and whether it is a flop, a latch or a clock gate
-def read_liberty(path):
+# each cell's input and output pins, and whether it is a flop, a latch, a clock gate or logic; pads and memories are
+# read for their pins alone
+def read_liberty(paths, pads=()):
     cells = {}
-    cell = pin = None
-    for line in open(path):
-        found = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
-        if found:
-            cell = found.group(1)
-            cells[cell] = {"inputs": set(), "outputs": set(), "kind": "logic"}
-            continue
-        if cell is None:
-            continue
-        found = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
-        if found:
-            pin = found.group(1)
-            continue
-        found = re.match(r'\s*direction\s*:\s*"?(input|output)"?', line)
-        if found and pin:
-            cells[cell][found.group(1) + "s"].add(pin)
-            pin = None
-        elif "clock_gating_integrated_cell" in line:
-            cells[cell]["kind"] = "gate"
-        elif re.match(r"\s*(ff|latch)\s*\(", line) and cells[cell]["kind"] == "logic":
-            cells[cell]["kind"] = line.split("(")[0].strip()
+    for path in list(paths) + list(pads):
+        cell = pin = None
+        for line in open(path):
+            found = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+            if found:
+                cell = found.group(1)
+                cells[cell] = {"inputs": set(), "outputs": set(), "kind": "other" if path in pads else "logic"}
+                continue
+            if cell is None:
+                continue
+            found = re.match(r'\s*(?:pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+            if found:
+                pin = found.group(1)
+                continue
+            found = re.match(r'\s*direction\s*:\s*"?(input|output)"?', line)
+            if found and pin:
+                cells[cell][found.group(1) + "s"].add(pin)
+                pin = None
+            elif "clock_gating_integrated_cell" in line:
+                cells[cell]["kind"] = "gate"
+            elif re.match(r"\s*(ff|latch)\s*\(", line) and cells[cell]["kind"] == "logic":
+                cells[cell]["kind"] = line.split("(")[0].strip()
     return cells
+
+
+def is_output(library, master, pin):
+    return pin.split("[")[0] in library.get(master, {}).get("outputs", ())
 
 
 # chained registers that capture a value of an unscanned register: the loads of its outputs are followed through
@@ -60,7 +69,7 @@ def masks_of(instances, chained, library):
     loads = {}
     for name, (master, connections) in instances.items():
         for pin, net in connections.items():
-            if net and pin not in library.get(master, {}).get("outputs", ()):
+            if net and not is_output(library, master, pin):
                 loads.setdefault(net, []).append((name, pin))
 
     def outputs(name):
@@ -82,7 +91,7 @@ def masks_of(instances, chained, library):
         for name, pin in loads.get(net, ()):
             master = instances[name][0]
             bare = name.lstrip("\\")
-            if master not in library:
+            if library.get(master, {}).get("kind", "other") == "other":
                 ends.add(f"{bare}/{pin}")
             elif bare in chained:
                 masks.setdefault(bare, set()).add(pin)
@@ -131,7 +140,7 @@ def prepare(map_path, netlist_path, synth_path, folder, count):
         failures.append(f"{len(missing)} chained registers are not in the synthesized netlist, such as {missing[0]}")
 
     # registers off the chains start unknown in both runs, and the chained registers that capture them are masked
-    library = read_liberty(LIBERTY)
+    library = read_liberty(LIBERTY, PAD_LIBERTY)
     sources, masks, ends = masks_of(parse(netlist_path), chained, library)
     extra = sorted(set(names) - chained)
     reference_sources, reference_masks, reference_ends = masks_of(parse(synth_path), chained, library)
@@ -262,7 +271,144 @@ def compare(map_path, folder, count):
     return 1 if failures else 0
 
 
+# stuck-at sites (every input and output pin of a standard cell) that a single capture can no longer test because
+# the pin is observed only at masked registers, or its net is driven only from unscanned registers
+def coverage(map_path, netlist_path, sites_path=None):
+    lengths, flops = read_map(map_path)
+    chained = {flop["name"] for flop in flops}
+    library = read_liberty(LIBERTY, PAD_LIBERTY)
+    try:
+        instances = parse(netlist_path)
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        return 1
+    cells = {name: master for name, (master, connections) in instances.items()
+             if library.get(master, {}).get("kind", "other") != "other"}
+    if not cells or not chained:
+        print(f"FAIL no standard cell or no chained register in {netlist_path}")
+        return 1
+    sources, masks, ends = masks_of(instances, chained, library)
+    unscanned = {f"\\{name}" for name in sources} | set(sources)
+
+    drivers = {}
+    loads = {}
+    for name, (master, connections) in instances.items():
+        for pin, net in connections.items():
+            if net:
+                (drivers if is_output(library, master, pin) else loads).setdefault(net, []).append((name, pin))
+
+    def kind(name):
+        master = cells.get(name)
+        if master is None:
+            return "other"
+        if library[master]["kind"] == "ff":
+            return "unscanned" if name in unscanned else "chained"
+        return "logic"
+
+    def ends_at(name, pin):
+        bare = name.lstrip("\\")
+        if kind(name) == "chained":
+            return "masked" if bare in masks and pin != "SCD" else "observed"
+        return "observed" if kind(name) == "other" else None
+
+    # nets from which an observed or a masked end is reached, walking back through logic and unscanned registers
+    def reach(target):
+        reached = set()
+        queue = [net for net, pins in loads.items() if any(ends_at(name, pin) == target for name, pin in pins)]
+        while queue:
+            net = queue.pop()
+            if net in reached:
+                continue
+            reached.add(net)
+            for name, pin in drivers.get(net, ()):
+                if kind(name) in ("logic", "unscanned"):
+                    master, connections = instances[name]
+                    queue += [connections[input_pin] for input_pin in library[master]["inputs"]
+                              if connections.get(input_pin)]
+        return reached
+
+    observed = reach("observed")
+    masked = reach("masked")
+
+    # nets driven from a chained register, a pad, a memory or a top port, and nets driven from unscanned registers
+    def spread(starts):
+        reached = set()
+        queue = list(starts)
+        while queue:
+            net = queue.pop()
+            if net in reached:
+                continue
+            reached.add(net)
+            for name, pin in loads.get(net, ()):
+                if kind(name) == "logic":
+                    master, connections = instances[name]
+                    queue += [connections[output_pin] for output_pin in library[master]["outputs"]
+                              if connections.get(output_pin)]
+        return reached
+
+    controlled = spread([net for net in loads if not drivers.get(net)]
+                        + [net for net, pins in drivers.items() if any(kind(name) in ("chained", "other")
+                                                                      for name, pin in pins)])
+    from_unscanned = spread([net for net, pins in drivers.items() if any(kind(name) == "unscanned"
+                                                                        for name, pin in pins)])
+
+    sites = 0
+    lost = {"observe": 0, "control": 0, "either": 0}
+    spare_sites = 0
+    lost_cells = set()
+    listed = []
+    for name, master in cells.items():
+        inputs = library[master]["inputs"]
+        outputs = library[master]["outputs"]
+        connections = instances[name][1]
+        output_nets = [connections[pin] for pin in outputs if connections.get(pin)]
+        for pin in sorted(inputs | outputs):
+            sites += 1
+            net = connections.get(pin)
+            if not net:
+                continue
+            if pin in outputs:
+                seen, dropped = net in observed, net in masked
+            elif kind(name) in ("logic", "unscanned"):
+                seen = any(output in observed for output in output_nets)
+                dropped = any(output in masked for output in output_nets)
+            else:
+                seen, dropped = ends_at(name, pin) == "observed", ends_at(name, pin) == "masked"
+            unobserved = dropped and not seen
+            uncontrolled = net in from_unscanned and net not in controlled
+            lost["observe"] += unobserved
+            lost["control"] += uncontrolled
+            if unobserved or uncontrolled:
+                bare = name.lstrip("\\")
+                listed.append(f"{bare} {master} {pin} {net}"
+                              f"{' unobserved' if unobserved else ''}{' uncontrolled' if uncontrolled else ''}\n")
+                lost["either"] += 1
+                lost_cells.add(name)
+                spare_sites += name.startswith("spare_")
+
+    pinned = sum(1 for master in cells.values() if library[master]["inputs"] or library[master]["outputs"])
+    print(f"fault sites in {netlist_path}: {pinned} standard cells with pins, {sites} pins, {2 * sites} stuck-at faults")
+    print(f"unscanned registers in use: {' '.join(sources) or 'none'}")
+    for name in sorted(masks):
+        print(f"masked {name}")
+    print(f"{'sites no longer tested':<40} {'pins':>6} {'faults':>7} {'share':>8}")
+    for label, count in (("observed only at masked registers", lost["observe"]),
+                         ("controlled only from unscanned registers", lost["control"]),
+                         ("either", lost["either"]),
+                         ("  on used spare cells", spare_sites),
+                         ("  on other cells", lost["either"] - spare_sites)):
+        print(f"{label:<40} {count:>6} {2 * count:>7} {100 * count / sites:>7.3f}%")
+    print(f"cells with such a site: {len(lost_cells)}, of which spare cells "
+          f"{sum(1 for name in lost_cells if name.startswith('spare_'))}")
+    if sites_path:
+        with open(sites_path, "w") as handle:
+            handle.writelines(listed)
+    return 0
+
+
 if __name__ == "__main__":
     if sys.argv[1] == "prepare":
         sys.exit(prepare(*sys.argv[2:6], int(sys.argv[6])))
+    if sys.argv[1] == "coverage":
+        sys.exit(coverage(*sys.argv[2:5]))
     sys.exit(compare(*sys.argv[2:4], int(sys.argv[4])))
