@@ -563,13 +563,13 @@ Every other reset leaves them as written.
      - trigger_enable
      - RW
      - 1
-     - Bound violations and drop alerts reach trig_out only while it is 1
+     - Bound violations and drops request trig_out pulses only while it is 1
    * - 2
      - drop_alert
      - RW
      - 0
      - With trigger_enable at 1, every event dropped on a full queue pulses
-       trig_out[7] (see `Trigger port`_). Release 1.3 only.
+       trig_out[7] (see `Drop alert`_). Release 1.3 only.
    * - 8
      - core_reset
      - RW
@@ -582,13 +582,29 @@ Every other reset leaves them as written.
      - Holds the trace receiver and the clock-crossing FIFO in reset for as
        long as it is 1
 
-Release 1.3 is a metal revision of release 1.2 that adds drop_alert and keeps
-ID. On release 1.2 bit 2 is an unlisted bit and reads 0 whatever was written,
-so software detects the revision by writing CTRL with bit 2 set and reading it
-back. Bit 2 then reads 1 on release 1.3 and 0 on release 1.2. Because a write
-sets every CTRL bit, the check reads CTRL first, writes that value with bit 2
-set, and afterwards writes the original value back. Software that must keep the
-behaviour of release 1.2 writes bit 2 as 0.
+Release 1.3 is a metal revision of release 1.2 that adds drop_alert. ID is
+unchanged on purpose, since it is a constant that synthesis built without tie
+cells into the read multiplexer of the base layers, which a metal-only change
+could alter only by rewiring constant bits, and since software written for
+release 1.2 then identifies the chip unchanged. Release 1.2 ignores bit 2 of a
+CTRL write and reads it as 0, so software tells the releases apart by writing
+the bit and reading it back. A write sets every CTRL bit, so the check is a
+read-modify-write:
+
+1. Read CTRL and keep the value.
+2. Write the kept value with bit 2 set.
+3. Read CTRL. Bit 2 is 1 on release 1.3 and 0 on release 1.2.
+4. Write the kept value back.
+
+On release 1.2 the check changes nothing. On release 1.3 the alert is on from
+the write of step 2 to that of step 4, so a drop in that time pulses
+trig_out[7] if trigger_enable is 1. Software that must not see such a pulse
+clears trigger_enable in the write of step 2 as well. The violations of that
+time then raise no pin either, but are still logged and counted.
+
+Software written for release 1.2 that writes bit 2 as 1 turns the alert on
+when it runs on release 1.3. To keep the behaviour of release 1.2, it must
+write bit 2 as 0.
 
 MBIST_STATUS keeps its value until the next start or rst_n. Its fail bits are
 sticky for the run.
@@ -783,33 +799,89 @@ trig_clk, at which the board samples it. trig_clk runs from the release of
 rst_n, and trig_out is low during every core reset.
 
 Seen from the pins, a finish that is safe when it arrives, with the merge idle
-and its queue empty, raises the pin in at most 175 ns. The time is counted from the trace_clk
-edge that samples beat 1 to the first trig_clk rising edge at which
-trig_out[pin] is high. It is made up of two trace_clk cycles in the receiver,
-up to four core cycles through the clock crossing and into the queue, four for
+and its queue empty, raises the pin in at most 175 ns. The time is counted from
+the trace_clk edge that samples beat 1 to the first trig_clk rising edge at
+which trig_out[pin] is high. The finish is safe when it arrives if every other
+core has sent a message since the last core reset whose timestamp is no older
+than the finish and no more than 2^30 ticks behind the newest timestamp.
+
+The bound is judged by the testbench's measurement at the pins
+(+test=trigger_latency), which gave 154.03 ns in the whole sign-off run of
+release 1.2 on 2026-12-24 (record Whole sign-off run of release 1.2). The
+measurement carries no pad or clock-tree delay and never samples a clock
+crossing late. The delays below are left out of it, and added to it they give
+at most 170.8 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 28
+
+   * - Delay left out
+     - At most (ns)
+     - Source
+   * - Write pointer sampled one core cycle late, since the crossing paths
+       are bounded only by one core period
+     - 7.30
+     - Specification, section Timing budgets
+   * - trace_clk pad and tree to the receiver
+     - 1.51
+     - make clock-report
+   * - clk pad and tree to the trig_clk divider
+     - 2.48
+     - make clock-report
+   * - Divider clock-to-output (0.77 ns) and trig_clk output pad into 10 pF
+       (4.72 ns)
+     - 5.49
+     - Timing report of trig_out[7]
+   * - Total
+     - 16.78
+     -
+
+The last three rows are for the slow corner on the revision layout of
+2026-12-24, without the 5% derates. The insertion figures are the largest over
+all sinks of each clock, from make clock-report, and the last row comes from a
+timing report of trig_out[7] in the func mode, run by hand on the same layout.
+
+The register stages of the path are two trace_clk cycles in the receiver, up
+to four core cycles through the clock crossing and into the queue, four for
 the queue write and refill, up to three for the select and pop, and ten from
-the merge output to the pin (specification, section Triggers). The finish is
-safe when it arrives if every other core has sent a message since the last
-core reset whose timestamp is no older than the finish and no more than 2^30
-ticks behind the newest timestamp.
+the merge output to the pin (specification, section Triggers). They add up to
+20 ns + 21 core cycles = 173.3 ns, and with the delays above to 190.1 ns, so
+the count is an upper estimate and not the figure that the bound is judged by.
 
 Drop alert
 ~~~~~~~~~~
 
 While CTRL.trigger_enable and CTRL.drop_alert are both 1, every event dropped
-on a full queue (counted in DROPS) requests a pulse on trig_out[7].
-The pulse follows the rules of a violation. Requests within one trig_clk period
-give one pulse, requests in consecutive periods keep the pin high, and the pin
-is low during every core reset. Drop requests are ORed with the requests of the
-monitor slots whose trigger pin is 7, so the pin alone does not tell a drop
-from a violation. DROPS and VIOLATIONS do, or pin 7 can be left to the alert by
-giving no slot that pin. With drop_alert at 0, trig_out[7] carries violations
-alone, as on release 1.2.
+on a full queue requests a pulse on trig_out[7], also after DROPS or
+DROPS_COREn has stopped at 0xFFFF_FFFF. Messages lost in the clock-crossing
+FIFO (FIFO_LOST), format and framing errors and parity errors give no alert.
 
-A dropped event raises trig_out[7] in at most 175 ns, counted from the
-trace_clk edge that samples its beat 1 to the first trig_clk rising edge at
-which trig_out[7] is high. The request leaves from the demux and waits for
-neither the queue nor the merge (specification, section Triggers).
+The pulse follows the rules of a violation. Requests within one trig_clk period
+give one pulse, and the pin is low during every core reset. Drops in every
+trig_clk period, as in a sustained overflow, keep trig_out[7] high for as long
+as they last, so the pin does not count drops. Drop requests are ORed with the
+requests of the monitor slots whose trigger pin is 7, which is set in the pin
+field (bits 60:58) of the slot's bounds word (see `Tables`_). The pin alone
+does not tell a drop from a violation. DROPS and VIOLATIONS count both kinds,
+but they cannot tell which of them raised a given pulse. Pin 7 is left to the
+alert by giving no slot that pin. With drop_alert at 0, trig_out[7] carries
+violations alone, as on release 1.2.
+
+The demux marks a drop with a pulse of one core cycle, and both CTRL bits are
+sampled at the clk edge that ends it (specification, section Triggers). A CTRL
+write takes effect at one clk edge. A drop whose pulse starts at that edge or
+later takes the written value, and a drop whose pulse ends at that edge or
+earlier takes the old one. A request once sampled reaches trig_out[7] even if
+a later write clears either bit, and trig_out[7] loads at the second or third
+clk edge after the sampling edge.
+
+A dropped event raises trig_out[7] in at most 175 ns, counted as for a
+violation. The bound is judged by the directed case at the pins
+(make case-drop-alert-latency), whose 48 single drops took at most 89.33 ns on
+the RTL on 2026-12-24 (record Drop alert cases). The request leaves from the
+demux and waits for neither the queue nor the merge, and its worst case with
+the delays above is derived in the specification, section Triggers.
 
 Resets
 ------
