@@ -428,29 +428,19 @@ these notes are unchanged.
 
 The revision adds the drop alert, built from spare cells. While
 CTRL.trigger_enable (bit 1) and CTRL.drop_alert (bit 2) are both 1, every event
-dropped on a full queue pulses trig_out[7] under the pulse rules of a bound
-violation, within 175 ns of the trace_clk edge that samples its beat 1. The
-requests of monitor slots whose trigger pin is 7 are ORed with it, so a board
-that wants the alert alone on that pin gives no slot pin 7. drop_alert resets
-to 0 with rst_n and is kept through every other reset. While it is 0 the chip
-behaves as release 1.2 at every pin and register. The alert's two flops are
-spare flops, which are on no scan chain, so the chains keep their length and
-the scan patterns must mask the two flops. The Hinnoya-RTA interface gives the
-bit in section Registers and the pulse in section Trigger port.
+dropped on a full queue pulses trig_out[7] under the pulse and latency rules of
+a bound violation. The requests of monitor slots whose trigger pin is 7 are
+ORed with it, so a board that wants the alert alone on that pin gives no slot
+pin 7. drop_alert resets to 0 with rst_n and is kept through every other reset.
+While it is 0 the chip behaves as release 1.2 at every pin and register. The
+alert's two flops are spare flops, which are on no scan chain, so the chains
+keep their length and the scan patterns must mask the two flops. The
+Hinnoya-RTA interface gives the bit in section Registers and the pulse in
+section Trigger port.
 
-ID reads 0x4852_4131 on both releases. Software tells them apart by CTRL bit 2,
-which release 1.2 reads as 0 whatever was written. It:
-
-1. reads CTRL (0x004) and keeps the value,
-2. writes the kept value with bit 2 set,
-3. reads CTRL, whose bit 2 is 1 on release 1.3 and 0 on release 1.2,
-4. writes the kept value back.
-
-Writing the kept value rather than a constant leaves the enables and soft
-resets as they were. On release 1.3 a drop between steps 2 and 4 pulses
-trig_out[7] while trigger_enable is 1, so the check is made before trace
-traffic starts. Software written for release 1.2 must write CTRL bit 2 as 0 to
-keep that release's behaviour on release 1.3.
+ID reads 0x4852_4131 on both releases. Software tells them apart by writing
+CTRL bit 2 and reading it back, which the Hinnoya-RTA interface gives in
+section Registers with the effects of the check on each release.
 
 Hand-off views
 --------------
