@@ -308,7 +308,7 @@ def coverage(map_path, netlist_path, sites_path=None):
     def ends_at(name, pin):
         bare = name.lstrip("\\")
         if kind(name) == "chained":
-            return "masked" if bare in masks and pin != "SCD" else "observed"
+            return "masked" if pin in masks.get(bare, ()) else "observed"
         return "observed" if kind(name) == "other" else None
 
     # nets from which an observed or a masked end is reached, walking back through logic and unscanned registers
