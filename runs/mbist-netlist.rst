@@ -44,6 +44,18 @@ not a cycle count.
 The stuck run was seen to fail once. With the stuck plusargs on the unchanged netlist it reported
 ``MBIST_STATUS at the end is 0x2, expected 0x2000006`` and that no stuck macro model was in place.
 
+Release 1.3
+-----------
+
+On 2026-12-24 ``make mbist-netlist`` passed on release 1.3's final netlist
+(sha256 f3db70cb5fad8df2...), which builds the drop alert from spare cells,
+and on release 1.2's final netlist rebuilt as its base (e6c82862685243d1...),
+with MBIST_NETLIST set to each. Both runs gave the status and access counts
+of the table above (0x0000_0002 and 0x0200_0006, 2,560 BIST accesses at every
+256-word macro and 640 at the bounds table), and done was seen 21.20 us after
+the start packet. The run record Scan and MBIST on the release 1.3 netlist
+gives the details.
+
 Not checked
 -----------
 
