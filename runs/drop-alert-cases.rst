@@ -28,8 +28,10 @@ Target                        Drives                                  Checks
                               full queue at the port's peak with      high at exactly one trig_clk edge per drop and
                               CTRL 0x2, 0x6, 0x4, 0x2 and 0x6. Seven  stays high through consecutive periods. With 0x2
                               messages written while clk runs at a    or 0x4 pin 7 never rises. The seven bunched drops
-                              tenth of its rate, then dropped in      give 4 to 6 high edges, fewer than the drops
-                              consecutive core cycles
+                              tenth of its rate, then dropped in      give 4 to 6 high edges, fewer than the drops. The
+                              consecutive core cycles. Two framing    errors count 2 and 3, DROPS stays, and every pin
+                              errors and three format errors for the  stays low
+                              full core with CTRL 0x6
 ``case-drop-alert-latency``   48 single drops with the port idle, at  Each drop raises pin 7 at one trig_clk edge only,
                               phases spread over the trig_clk period  within 175 ns. The worst and best are printed
 ``case-drop-alert-shared``    Slot 5 (task 20) with a response bound  One high edge on pin 7 for a violation alone and
@@ -86,7 +88,7 @@ runs with the kit's cell, pad and SRAM models and no timing.
 =========  =====  ======  ===================  ======  ===================  ============
 Case       RTL    Checks  Synthesized netlist  Checks  High edges of pin 7  RTL run time
 =========  =====  ======  ===================  ======  ===================  ============
-rate       pass   190     pass                 190     132                  0.6 s
+rate       pass   194     pass                 194     132                  0.6 s
 latency    pass   105     pass                 105     51                   0.5 s
 shared     pass   98      pass                 98      108 (pin 2: 1)       1.0 s
 register   pass   121     pass                 121     257                  1.0 s
@@ -144,11 +146,13 @@ drop_request_kept            drop_request_q without a  ``make case-drop-alert-ca
 drop_request_kept failed the capture case in its second round only, where the clock was held one edge
 after a beat 1. The first line there was ``trig_out rose to 10000000 where every pin must stay low``.
 
-The cases were also seen to fail on three bad inputs. On release 1.2's RTL the rate case printed
+The cases were also seen to fail on four bad inputs. On release 1.2's RTL the rate case printed
 ``CTRL with the alert on is 0x2, expected 0x6``, and the register case ``CTRL written back with bit 2
 is 0x3, expected 0x7`` and ``register CTRL 0x3, 0x3 with bit 2 written, so bit 2 reads 0``. On a copy of the synthesized netlist with the pads of trig_out[6] and trig_out[7]
 swapped, the rate case failed with 132 high edges on pin 6. With no file at ``DROP_ALERT_NETLIST``,
-the netlist target failed with ``no netlist at``.
+the netlist target failed with ``no netlist at``. With format errors ORed into the drop request in a
+copy of the RTL, the rate case failed on the error messages with ``trig_out rose to 10000000 where
+every pin must stay low``.
 
 Still to run
 ------------

@@ -10,6 +10,7 @@ module drop_alert_tb;
   localparam logic [15:0] REG_MBIST_CTRL = 16'h014;
   localparam logic [15:0] REG_MBIST_STATUS = 16'h018;
   localparam logic [15:0] REG_MSG_COUNT = 16'h020;
+  localparam logic [15:0] REG_FORMAT_ERRORS = 16'h024;
   localparam logic [15:0] REG_FRAMING_ERRORS = 16'h028;
   localparam logic [15:0] REG_DROPS = 16'h030;
   localparam logic [15:0] REG_VIOLATIONS = 16'h040;
@@ -551,6 +552,27 @@ module drop_alert_tb;
     drop_burst("with CTRL 0x2 again", 64, 1'b0);
     reg_write(REG_CTRL, TRIGGER | ALERT);
     drop_burst("with CTRL 0x6 again", 32, 1'b1);
+
+    // discarded beats and messages for the full core raise no alert
+    reg_read(REG_DROPS, drops_before);
+    hold_pins_low("on trace errors with the alert on");
+    core_time[FULL_CORE] += 8;
+    beats.push_back({2'b11, 32'h0});
+    beats.push_back({2'b10, core_time[FULL_CORE]});
+    beats.push_back({2'b01, 11'h001, 6'h0, 3'(FULL_CORE), 4'(EV_START), 8'd200});
+    beats.push_back({2'b10, core_time[FULL_CORE]});
+    beats.push_back({2'b01, 17'h0, 3'(FULL_CORE), 4'd0, 8'd200});
+    beats.push_back({2'b10, core_time[FULL_CORE]});
+    beats.push_back({2'b01, 17'h0, 3'(FULL_CORE), 4'd9, 8'd200});
+    beats.push_back({2'b10, core_time[FULL_CORE]});
+    wait_beats();
+    #400.0;
+    pins_low = 1'b0;
+    reg_expect("FRAMING_ERRORS after the error beats", REG_FRAMING_ERRORS, 2);
+    reg_expect("FORMAT_ERRORS after the error messages", REG_FORMAT_ERRORS, 3);
+    reg_expect("DROPS after the error beats", REG_DROPS, drops_before);
+    $display("alert on trace errors: 2 framing and 3 format errors for the full core, trig_out low");
+
     reg_read(REG_DROPS, drops_after);
     reg_expect("DROPS_CORE of the full core", REG_DROPS_CORE + 16'(4 * FULL_CORE), drops_after);
   endtask
