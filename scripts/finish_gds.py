@@ -145,9 +145,28 @@ note("fill area %.2f mm2 of %.2f" % (open_area.area() * 1e-12, pya.Region(top.bb
 # Activ and GatPoly fill on alternate squares outside the cells, 1.1 um from their outlines
 front_open = open_area - (cell_outlines + memory_outlines).sized(um(1.1))
 fill_layers = {}
-fill_layers[(1, 22)] = checkered(front_open, um(4.0), um(6.0), 0)
-fill_layers[(5, 22)] = checkered(front_open, um(4.0), um(6.0), 1)
-note("Activ and GatPoly fill")
+keep_front_fill = globals().get("keep_front_fill")
+if keep_front_fill is None:
+    fill_layers[(1, 22)] = checkered(front_open, um(4.0), um(6.0), 0)
+    fill_layers[(5, 22)] = checkered(front_open, um(4.0), um(6.0), 1)
+    note("Activ and GatPoly fill")
+else:
+    # a metal revision takes this fill from the base's GDS, because those masks are not made again
+    front = pya.Layout()
+    front.read(keep_front_fill)
+    if abs(front.dbu - layout.dbu) > 1e-9:
+        raise RuntimeError("%s has another database unit" % keep_front_fill)
+    for key in [(1, 22), (5, 22)]:
+        fill = pya.Region(front.top_cell().begin_shapes_rec(front.layer(*key)))
+        if fill.is_empty():
+            raise RuntimeError("no fill on %d/%d in %s" % (key + (keep_front_fill,)))
+        # a cell that the revision placed anew must not sit under the old fill
+        covered = fill.not_inside(front_open)
+        if not covered.is_empty():
+            raise RuntimeError("%d fill shapes on %d/%d from %s reach the cells" % ((covered.count(),) + key +
+                                                                                   (keep_front_fill,)))
+        fill_layers[key] = fill
+    note("Activ and GatPoly fill kept from " + keep_front_fill)
 
 # metal fill clear of any metal, in the rows only above Metal1 and over the memories only on Metal5
 # above Metal1 the open areas take dense squares and the gaps between wires take bars along the layer's
