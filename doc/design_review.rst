@@ -617,3 +617,170 @@ requirements, these two sections and the capture constraints.
      - fixed: the reason is stated. They make a fix in the metal layers
        possible, which keeps the base masks of a revision
      - Spare cells, first paragraph
+
+Drop alert and metal revision review
+------------------------------------
+
+The drop alert and the metal revision of release 1.3 were reviewed in the
+interface (Registers, Trigger port with Drop alert), the specification
+(Triggers, Drop alert, and Spare cells) and the integration notes (Metal
+revision). The reviewer saw only the requirements and these sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The violation count (20 ns and 21 core cycles, 173.3 ns) leaves out a
+       late crossing cycle and the pad and clock delays, which would take it
+       over 175 ns, and the alert is stated against that bound.
+     - high
+     - documented: the bound is judged by the testbench's measurement at
+       the pins (154 ns, with no pad or tree delay), the left-out delays are
+       tabled (16.78 ns at most, so at most 170.8 ns), and the stage count is
+       called an upper estimate. The alert has its own worst case of
+       106.1 ns with those delays. The stage count of a violation itself
+       stays above 175 ns with every delay added, so the margin of the
+       violation bound rests on the measurement alone
+     - bench +test=trigger_latency; make case-drop-alert-latency
+   * - 2
+     - The unscanned spare flops make the scan flops that capture from them
+       unknown, and the loss of coverage is not recorded.
+     - high
+     - fixed: make scan-capture derives the masked flops from the netlist
+       (rdata_q[2] and trigger_request[7]) and masks them on both sides, and
+       make scan-coverage counts the stuck-at faults lost (914 of 299,432,
+       0.305%, a structural estimate)
+     - make scan-capture; make scan-coverage (run record Scan of the
+       metal revision)
+   * - 3
+     - It is not said whether the pin 7 gates join trigger_request[7]
+       before or after its scan multiplexer.
+     - high
+     - documented: both new terms end at the functional D inputs, ahead of
+       the scan cells' own multiplexers (Spare cells)
+     - make scan-shift on the final netlist
+   * - 4
+     - The equivalence run of the revision is not defined, and leaving out
+       spares that drive nothing must not leave out the used ones.
+     - high
+     - none needed in the design: sign-off's equiv compares the final
+       netlist, used spares included, with the synthesis of the changed RTL,
+       and its rtl check with the RTL. A proof of the revision against
+       release 1.2 with the alert held off was not run. The locked testbench
+       passing unchanged on the revision's RTL and netlist stands for it
+     - sign-off equiv, rtl, bench, gatesim
+   * - 5
+     - The clock domain of drop_alert and trigger_enable is not stated, and
+       a ring-clock CTRL would make the request an unsynchronized crossing.
+     - medium
+     - none needed: CTRL is clocked by clk like the drop pulses and the
+       trigger unit; the ring crossing lies in the ring node
+     - sign-off crossings
+   * - 6
+     - A CTRL write that meets a drop in flight has no defined outcome.
+     - medium
+     - documented: both CTRL bits are sampled at the clk edge that ends the
+       drop pulse (interface, Drop alert)
+     - not tested cycle by cycle; make case-drop-alert-register writes
+       between drops
+   * - 7
+     - The revision check writes every CTRL bit, and its side effects are
+       not stated.
+     - medium
+     - documented: the check is a read-modify-write, a drop during it
+       pulses pin 7 on release 1.3 only with trigger_enable set, and
+       software may clear trigger_enable for the check
+     - make case-drop-alert-register (the check run as written)
+   * - 8
+     - The rerouted clock leaves may lose a routing rule, and a new sink
+       changes skew.
+     - medium
+     - none needed: neither leaf carries a non-default rule in the base,
+       each goes from 3 to 4 sinks, and skew over every sink is measured
+       again
+     - make clock-report (0.559 ns against 0.6 ns, insertion 2.480 ns)
+   * - 9
+     - The new paths and the newly loaded nets have no sign-off timing.
+     - medium
+     - reported: the whole sign-off run times every mode and corner, and its
+       record gives the new paths' slack
+     - run record Whole sign-off run of release 1.3
+   * - 10
+     - Refilling every metal changes every metal and via mask, and the
+       reserved corner and seal ring must stay clear.
+     - medium
+     - accepted: every metal mask is new in a metal revision; the fill
+       keeps the reserved corner and the seal ring clear as before, and the
+       base layers are compared
+     - sign-off frozen; make mask-xor; sign-off drc; make check
+   * - 11
+     - The group is said to hold 15 cells, and 99 groups of 14 in a run
+       record.
+     - medium
+     - fixed: the 14 cells were the first placement's, before the diode
+       joined; every group holds 15
+     - make spares
+   * - 12
+     - The requirements keep the frozen RTL and scripts and bring an RTL
+       change as a patch in eco/, with a sign-off configuration of its own.
+     - medium
+     - deviation: rtl/ holds the revision's RTL and release 1.2's three
+       changed files stand unchanged in rtl/release-1.2, from which make
+       rebuilds the base and checks its sha256; the layout scripts are
+       unchanged. The revision is judged by the one sign-off configuration
+       with a frozen table
+     - the revision stage's sha256 check; sign-off frozen
+   * - 13
+     - The tests of the change are not listed.
+     - medium
+     - fixed: the directed cases are listed with what each drives and
+       checks
+     - make cases (run record Drop alert cases)
+   * - 14
+     - DROPS saturates while drops go on, so "each event that DROPS
+       counts" is ambiguous.
+     - low
+     - documented: the alert follows every dropped event
+     - the RTL's request term has no saturation term; no case runs with
+       DROPS saturated
+   * - 15
+     - DROPS and VIOLATIONS cannot tell which kind raised a pulse.
+     - low
+     - documented
+     - none needed
+   * - 16
+     - Pin 7 staying high under constant drops, the errors that raise no
+       alert and where a slot's pin is set are not said.
+     - low
+     - documented in the interface's Drop alert
+     - make case-drop-alert-rate (drops in consecutive trig_clk periods)
+   * - 17
+     - The netlist names of the new registers are not given.
+     - low
+     - fixed: Spare cells maps each RTL register to its spare cell, net and
+       clock leaf
+     - make spares (lists every used cell with its nets)
+   * - 18
+     - Four modes conflict with the three of the requirements.
+     - low
+     - none needed: the capture mode of release 1.2 times the capture cycle
+       of scan test beside func, scan and mbist
+     - sign-off timing in capture
+   * - 19
+     - ID is unchanged, so software must write to tell the revisions apart.
+     - low
+     - documented: ID stays so that release 1.2 software identifies the
+       chip unchanged, and a metal change of it would need tie cells that
+       the base does not hold
+     - make case-drop-alert-register
+   * - 20
+     - Files are cited by name and some delays are not quantified.
+     - low
+     - fixed: records are cited by title and the delays are given
+     - none needed
