@@ -434,7 +434,14 @@ ORed with it, so a board that wants the alert alone on that pin gives no slot
 pin 7. drop_alert resets to 0 with rst_n and is kept through every other reset.
 While it is 0 the chip behaves as release 1.2 at every pin and register. The
 alert's two flops are spare flops, which are on no scan chain, so the chains
-keep their length and the scan patterns must mask the two flops. The
+keep their length. Their values are unknown to the tester, so the capture
+patterns must mask the two chained flops that capture from them,
+u_core.u_reg_block.rdata_q[2] (chain 2, depth 317) and
+u_core.u_trigger_unit.trigger_request[7] (chain 0, depth 1,083). ``make
+scan-capture`` derives these masks from the final netlist, and ``make
+scan-coverage`` counts the stuck-at faults that scan no longer reaches, 914 of
+299,432 (0.305%), as a structural estimate (record Scan of the metal
+revision). The
 Hinnoya-RTA interface gives the bit in section Registers and the pulse in
 section Trigger port.
 
