@@ -216,3 +216,4 @@ include scripts/views.mk
 include scripts/docs.mk
 include scripts/cases.mk
 include scripts/power.mk
+include scripts/masks.mk
