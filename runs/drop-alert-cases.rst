@@ -79,25 +79,32 @@ Results
 
 All runs were made on 2026-12-24 with seed 1 (the bench draws nothing at random). The RTL was the
 revision's, which came in with commit 35f2395, run by the six ``make case-drop-alert-*`` targets on
-the bench as committed with this record. The netlist was the revision's synthesized
-netlist, ``build/flow/synth/hinnoya_chip.v`` of 07:41 (28,362 cells, sha256 29fd2a8c...51dae365). It
+the bench as committed with this record. The synthesized netlist was the revision's, ``build/flow/synth/hinnoya_chip.v`` of 07:41 (28,362 cells, sha256 29fd2a8c...51dae365). It
 was copied to a folder of its own and given to ``make case-drop-alert-netlist`` as
-``DROP_ALERT_NETLIST``. It has no spare cells yet. The netlist starts from unknown register states and
+``DROP_ALERT_NETLIST``. It has no spare cells yet. Each netlist starts from unknown register states and
 runs with the kit's cell, pad and SRAM models and no timing.
 
-=========  =====  ======  ===================  ======  ===================  ============
-Case       RTL    Checks  Synthesized netlist  Checks  High edges of pin 7  RTL run time
-=========  =====  ======  ===================  ======  ===================  ============
-rate       pass   194     pass                 194     132                  0.6 s
-latency    pass   105     pass                 105     51                   0.5 s
-shared     pass   98      pass                 98      108 (pin 2: 1)       1.0 s
-register   pass   121     pass                 121     257                  1.0 s
-resets     pass   123     pass                 123     366                  0.7 s
-capture    pass   17      pass                 17      35                   0.4 s
-=========  =====  ======  ===================  ======  ===================  ============
+The final netlist, ``build/flow/final/hinnoya_chip.v`` of 08:30 (sha256 f3db70cb...0541ab7, the same
+before and after the run), holds the metal change and the 99 flops of the spare groups (sg13g2_dfrbp_1),
+which start unknown until the bench's rst_n. ``make case-drop-alert-netlist`` ran on it at 08:45 with the
+results in a folder of its own, because the own checks were writing build/cases at the time.
 
-The netlist took 0.6 to 2.2 s a case and printed the same result lines as the RTL in every case. From
-the RTL logs::
+=========  =====  ======  ===========  ======  =============  ======  =====================
+Case       RTL    Checks  Synthesized  Checks  Final netlist  Checks  High edges of pin 7
+                          netlist                                     (RTL, final)
+=========  =====  ======  ===========  ======  =============  ======  =====================
+rate       pass   194     pass         194     pass           194     132, 132
+latency    pass   105     pass         105     pass           105     51, 51
+shared     pass   98      pass         98      pass           98      108, 108 (pin 2: 1)
+register   pass   121     pass         121     pass           121     257, 256
+resets     pass   123     pass         123     pass           123     366, 366
+capture    pass   17      pass         17      pass           17      35, 35
+=========  =====  ======  ===========  ======  =============  ======  =====================
+
+The RTL took 0.4 to 1.0 s a case, the synthesized netlist 0.6 to 2.2 s and the final netlist 49 s for
+all six. The synthesized netlist printed the same result lines as the RTL in every case. The final
+netlist did too, except in the register case, where the queue refilled after MBIST dropped one event
+fewer and its worst drop took 89.13 ns. From the RTL logs::
 
     alert with CTRL 0x6: 96 drops at the port's peak, trig_out[7] high at 96 trig_clk edges, longest run 3
     alert on in one trig_clk period: 7 drops out of the FIFO in consecutive core cycles, trig_out[7] high at 4 trig_clk edges
@@ -117,7 +124,7 @@ Single drops (latency case)                                           48     74.
 Drops at the port's peak (rate, shared, register and resets cases)    304    74.93      89.33
 ====================================================================  =====  =========  ==========
 
-The worst drop took 89.33 ns against the bound of 175 ns, on the RTL and on the synthesized netlist.
+The worst drop took 89.33 ns against the bound of 175 ns, on the RTL and on both netlists.
 This equals the worst case counted in the Hinnoya-RTA specification (section Drop alert, 89.3 ns), and
 the best lies 0.2 ns above the shortest that it counts (74.7 ns). The two violations of slot 5 that
 were timed raised pin 7 in 150.33 and 140.53 ns from the finish's beat 1.
@@ -154,13 +161,8 @@ the netlist target failed with ``no netlist at``. With format errors ORed into t
 copy of the RTL, the rate case failed on the error messages with ``trig_out rose to 10000000 where
 every pin must stay low``.
 
-Still to run
-------------
-
-The cases have not run on the revision's final netlist, ``build/flow/final/hinnoya_chip.v`` with its
-spare flops, because the metal change was still being built. The file there at 07:44 came from a
-revision run that another one followed, and it was not taken as final.
-``make case-drop-alert-netlist`` runs the cases once the final netlist is in place.
+Not run
+-------
 
 The faults check of sign-off (``signoff run signoff/hinnoya.toml --only faults``) was not run. It takes
 every [[fault]] entry, and the view faults need the final layout, which was being rebuilt. The four
