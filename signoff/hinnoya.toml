@@ -236,3 +236,12 @@ name = "drop_request_kept"
 patch = "tests/faults/drop_request_kept.patch"
 command = "make case-drop-alert-capture"
 says = "high samples on every pin after the reset"
+
+# the revision's masks, with one logic cell of its GDS moved by a site
+[[fault]]
+name = "mask_cell_moved"
+build = "klayout -zz -rd gds_path=build/flow/final/hinnoya_chip.gds -r tests/faults/move_cell.py"
+command = "make mask-xor"
+says = "base layers differ; the placements of 1 cells differ"
+needs = ["build/flow/final/hinnoya_chip.gds", "build/base/final/hinnoya_chip.gds",
+         "build/flow/final/hinnoya_chip.def", "build/base/final/hinnoya_chip.def"]
