@@ -144,7 +144,8 @@ placed layout, the floorplan check and the spare groups on the placed layout. Ot
 | Target | What it does |
 |---|---|
 | `make synth floorplan scan pdn place cts route eco` | the flow stage by stage, each from its predecessor's database |
-| `make gds` | cells, memories, pads and bond pads merged, fill and seal ring |
+| `make gds` | cells, memories, pads and bond pads merged, fill and seal ring; the revision keeps the base's Activ and GatPoly fill |
+| `make mask-xor` | every layer below Metal1 of the revision's GDS against the base's, flat, with the placements of every cell that draws one (runs/mask-xor.rst) |
 | `make views` | the hand-off views in build/flow/views |
 | `make own-checks` | clock insertion and skew, hold-buffer area, scan shift and capture, outputs after reset, virus against workload power, MBIST on the final netlist, the directed cases, the view checks, the spare groups and the capture cycle's hold and scan_en |
 | `make signoff` | every level from a clean checkout to GDS and views, then the whole sign-off and the own checks |
