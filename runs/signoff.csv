@@ -13,8 +13,8 @@ hinnoya,hold_slack_ns,0.116868
 hinnoya,max_delays_ns,7.299
 hinnoya,multicycles,3
 hinnoya,period_ns,7.299
-hinnoya,power_mw,73.0169
-hinnoya,setup_slack_ns,0.816185
-hinnoya,synth_cells,28353
-hinnoya,timed_endpoints,81232
-hinnoya,wire_length_um,4.01353e+06
+hinnoya,power_mw,73.0474
+hinnoya,setup_slack_ns,0.705215
+hinnoya,synth_cells,28328
+hinnoya,timed_endpoints,81248
+hinnoya,wire_length_um,4.01874e+06
