@@ -57,10 +57,15 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 		|| (tail -20 $(LOGS)/synth.log; false)
 	touch $@
 
-$(BASE)/lib/%.lib $(BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
-	@mkdir -p $(@D)
-	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
-	grep -q 'max_capacitance : 0.064' $@ || (rm -f $@; false)
+# two rules, since one pattern rule with two targets makes only one of them
+define memory_view_rule
+$(1)/lib/%.lib: $(PLATFORM_LIB)/%.lib
+	@mkdir -p $$(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $$< > $$@
+	grep -q 'max_capacitance : 0.064' $$@ || (rm -f $$@; false)
+endef
+$(eval $(call memory_view_rule,$(BASE)))
+$(eval $(call memory_view_rule,$(BUILD)))
 
 $(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY) $(MEMORY_VIEWS)
 	rm -f $(STAMPS)/floorplan-*
