@@ -46,3 +46,5 @@ route-density-45,eco,0.106,,0.138,0,0,,run I; cells spread at 45%; global route 
 route-channels,eco,0.746,,0.134,0,0,,run L; density 45%, clock channel 142 um, tables' channels 90 um, adjustments 0.3/0.2/0.1/0.1, spare groups; 20 edges over by one track each
 route-release-1.2,eco,0.769,,0.116,0,0,,run R; L with the lockup latch ahead of its clock gate and scan_en free in the flow's capture mode; 15 edges over by one track each; skew 0.551 ns over every sink
 release-1.2,sign-off,0.816,,0.117,0,0,823095,clean clone of 80edc28; make signoff and --release both SIGNOFF PASS (31 checks); every own check passes; workload 60.40 mW; capture mode judged
+revision-1.3,revision,0.638,,0.116,0,0,823095,metal revision of release 1.2 by spare cells (6 groups 12 cells); base DEF sha256 equal to release 1.2's; 33 nets routed again; 0 cells added removed moved or resized
+signoff-1.3,sign-off,0.705,,0.117,0,0,823095,whole sign-off run on the revision; SIGNOFF PASS (31 checks); frozen 68 nets rerouted; skew 0.559 ns over every sink; workload 60.43 mW
