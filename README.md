@@ -33,14 +33,16 @@ layout from its RTL (rtl/release-1.2) and checks its DEF sha256, and the revisio
 and routes the touched nets again (specification, section Spare cells). No cell was added, removed,
 moved or resized, and every base layer of the GDS equals release 1.2's (`make mask-xor`).
 
-The whole sign-off run on the revision's layout (runs/signoff-1.3.rst, 2026-12-24, commit 8e75c1e's
-flow with the layout rebuilt identically since) gave **SIGNOFF PASS**, 31 checks in the four modes at
-three corners, with the frozen check judging base layers, pins, pin order, outline and ports and
-equivalence against the changed RTL. `make own-checks` passed on the same layout, the drop alert's six
-directed cases included at RTL and on the final netlist (runs/drop-alert-cases.rst). The release runs
-from a clean clone are not yet made, so the chip stays **signed off at release 1.2** (commit 80edc28,
-runs/release-1.2.rst) until they pass. Release 1.1 is commit 574c9b7, release 1.0.1 commit 4a71115 and
-release 1.0 commit 7291b4f; each stays buildable from its own commit.
+Release 1.3 is commit 4cd991b. From a clean clone of that commit, with the
+locked files beside it, `make signoff` gave **SIGNOFF PASS** (32 checks, 10:52 to 11:52) on 2026-12-24
+with every own check passing (runs/release-1.3.rst). The release run, `signoff run signoff/hinnoya.toml
+--release`, was started in the same clone at 12:41 and had not ended when this README was written, so
+release 1.3 is not yet signed off and the chip stays **signed off at release 1.2** until that run passes. The frozen check judged the base layers, pins, pin order, outline and ports
+against release 1.2's final layout, and equivalence was proved against the changed RTL. The figures below
+come from the whole sign-off run on the same layout (runs/signoff-1.3.rst, 08:29 to 09:26) and the own
+checks, IR maps and views beside it, and the release runs gave the same. Release 1.2 is commit 80edc28
+(runs/release-1.2.rst), release 1.1 commit 574c9b7, release 1.0.1 commit 4a71115 and release 1.0 commit
+7291b4f; each stays buildable from its own commit.
 
 Closed: timing in every mode and corner with extracted parasitics and 5% OCV, the capture cycle, clock
 insertion and skew over every sink, hold-buffer area, IR drop, the virus drawing more than the workload,
