@@ -15,7 +15,7 @@ Run                                            Date                        Verdi
 ``make signoff``, base, revision, GDS, views   2026-12-24, 10:21 to 10:52  built
 ``make signoff``, sign-off part                2026-12-24, 10:52 to 11:52  SIGNOFF PASS, 32 checks
 ``make signoff``, own checks                   2026-12-24, 11:52 to 12:18  every own check passes
-``signoff run ... --release``                  2026-12-24, from 12:41      not ended at this record
+``signoff run ... --release``                  2026-12-24, 12:41 to 15:05  SIGNOFF PASS, 32 checks
 =============================================  ==========================  ============================
 
 The sign-off part of ``make signoff`` passed every check, with rebuilt and levels having nothing to
@@ -36,7 +36,8 @@ hold +0.117 ns and virus power 73.05 mW as in the whole run)::
 The faults check ran the four planted errors of the drop alert and the moved-cell GDS of the mask
 comparison among its 16 entries. ``make own-checks`` in the same clone passed every check of its list,
 among them the drop alert's cases at RTL and on the final netlist, scan shift and capture with the two
-masks, MBIST on the final netlist, the view checks and ``make mask-xor``. signoff/pending holds no row.
+masks, MBIST on the final netlist, the view checks and ``make mask-xor``. The release run passed the same 32 checks, faults 16 of 16 and record 21 of 21 among them. signoff/pending
+holds no row, and the chip is signed off at this release.
 
 What the revision changes: CTRL bit 2 (drop_alert) and the drop alert on trig_out[7], built from twelve
 spare cells of six groups in the metal and via layers alone. Software detects it by writing CTRL bit 2 and

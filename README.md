@@ -35,9 +35,8 @@ moved or resized, and every base layer of the GDS equals release 1.2's (`make ma
 
 Release 1.3 is commit 4cd991b. From a clean clone of that commit, with the
 locked files beside it, `make signoff` gave **SIGNOFF PASS** (32 checks, 10:52 to 11:52) on 2026-12-24
-with every own check passing (runs/release-1.3.rst). The release run, `signoff run signoff/hinnoya.toml
---release`, was started in the same clone at 12:41 and had not ended when this README was written, so
-release 1.3 is not yet signed off and the chip stays **signed off at release 1.2** until that run passes. The frozen check judged the base layers, pins, pin order, outline and ports
+with every own check passing, and `signoff run signoff/hinnoya.toml --release` gave **SIGNOFF PASS**
+(32 checks, 12:41 to 15:05), so the chip is **signed off at release 1.3** (runs/release-1.3.rst). The frozen check judged the base layers, pins, pin order, outline and ports
 against release 1.2's final layout, and equivalence was proved against the changed RTL. The figures below
 come from the whole sign-off run on the same layout (runs/signoff-1.3.rst, 08:29 to 09:26) and the own
 checks, IR maps and views beside it, and the release runs gave the same. Release 1.2 is commit 80edc28
