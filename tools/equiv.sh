@@ -23,7 +23,7 @@ lib_flags=$(for lib in $libs $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib; d
 cp tools/pad_models.v "$work/in/pads.v"
 gatesyn ref --top hinnoya_chip $lib_flags -G WINDOW=$window --remove-port scan_out \
     --threads 8 --findings "$work/in/findings.txt" -o "$work/in/ref.v" \
-    tools/pad_models.v $(cat "${RTL_LIST:-rtl/files.f}")  # the revision's RTL, or release 1.2's for the base
+    tools/pad_models.v $(cat "${RTL_LIST:-rtl/files.f}")  # rtl/, or a patched copy
 
 # the copies lose the scan_out port and its pads, as the reference does
 for pair in "$stitched stitched" "$netlist net"; do

@@ -19,6 +19,8 @@ sources=(
 )
 if [ "$design" = rtl ]; then
     sources+=(-f rtl/files.f)
+elif [ "${design%.f}" != "$design" ]; then
+    sources+=(-f "$design")
 else
     sources+=("$design")
 fi

@@ -24,7 +24,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 set sources {}
-# the RTL's file list: the revision's by default, release 1.2's for the base
+# the RTL file list: rtl/files.f, or the list of a patched copy
 set rtl_list [expr {[info exists ::env(RTL_LIST)] ? $::env(RTL_LIST) : "rtl/files.f"}]
 set list [open $rtl_list]
 foreach line [split [read $list] "\n"] {
