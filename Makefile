@@ -1,43 +1,36 @@
 include tools/tools.mk
 
-# the base is release 1.2's layout, rebuilt from its RTL; the revision changes its metal layers alone and is
-# written to $(BUILD), which the sign-off configuration and the project checks read
-BASE := build/base
 BUILD := build/flow
-STAMPS := $(BASE)/stamps
-LOGS := $(BASE)/logs
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
 WINDOW ?= 3
 
-export FLOW_BUILD := $(BASE)
+export FLOW_BUILD := $(BUILD)
 
-.PHONY: synth floorplan scan pdn place cts route base-gds revision-synth revision gds eco equiv early check image picture congestion model test ci views signoff clean
+.PHONY: synth floorplan scan pdn place cts route gds eco equiv early check image picture congestion model test ci views signoff clean
 
 # stage keys: a stage reruns when the content of its inputs changes
 chain = $(firstword $(shell echo '$(1)' | cat - $(2) | sha256sum))
 
-BASE_RTL_LIST := rtl/release-1.2/files.f
-BASE_RTL := $(shell cat $(BASE_RTL_LIST))
 RTL := $(shell cat rtl/files.f)
 SDC := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
 # run-time copies of the memory views with DOUT's capacitance limit in the library's unit
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-MEMORY_VIEW_NAMES := $(foreach size,256x48 256x64 64x64,$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,\
-	RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
-MEMORY_VIEWS := $(addprefix $(BASE)/lib/,$(MEMORY_VIEW_NAMES))
+MEMORY_VIEWS := $(foreach size,256x48 256x64 64x64,$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,\
+	$(BUILD)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
 HOOKS = $(wildcard $(FLOW_HOOKS)/$(1).tcl)
 
-SYNTH_KEY := $(call chain,WINDOW=$(WINDOW),$(BASE_RTL_LIST) $(BASE_RTL) $(SYNTH_SCRIPT) $(SDC))
+SYNTH_KEY := $(call chain,WINDOW=$(WINDOW),rtl/files.f $(RTL) $(SYNTH_SCRIPT) $(SDC))
 FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),flow/floorplan.tcl flow/pads.tcl $(SETTINGS) \
-	$(addprefix $(PLATFORM_LIB)/,$(MEMORY_VIEW_NAMES)))
+	$(patsubst $(BUILD)/lib/%,$(PLATFORM_LIB)/%,$(MEMORY_VIEWS)))
 SCAN_KEY := $(call chain,$(FLOORPLAN_KEY),flow/scan_insert.tcl)
 PDN_KEY := $(call chain,$(SCAN_KEY),flow/pdn.tcl)
 PLACE_KEY := $(call chain,$(PDN_KEY),flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/gate_split.tcl $(SDC) $(call HOOKS,place))
 CTS_KEY := $(call chain,$(PLACE_KEY),flow/cts.tcl flow/gate_split.tcl $(call HOOKS,cts))
 ROUTE_KEY := $(call chain,$(CTS_KEY),flow/route.tcl $(call HOOKS,route))
 ECO_KEY := $(call chain,$(ROUTE_KEY),flow/eco.tcl $(call HOOKS,eco))
-BASE_FINAL := $(BASE)/final/hinnoya_chip
 FINAL := $(BUILD)/final/hinnoya_chip
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
@@ -48,24 +41,19 @@ place: $(STAMPS)/place-$(PLACE_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
 eco: $(STAMPS)/eco-$(ECO_KEY)
-base-gds: $(BASE_FINAL).gds
+gds: $(FINAL).gds
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	@mkdir -p $(STAMPS) $(LOGS)
 	rm -f $(STAMPS)/synth-*
-	SYNTH_OUT=$(BASE)/synth RTL_LIST=$(BASE_RTL_LIST) WINDOW=$(WINDOW) $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 \
+	SYNTH_OUT=$(BUILD)/synth WINDOW=$(WINDOW) $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 \
 		|| (tail -20 $(LOGS)/synth.log; false)
 	touch $@
 
-# two rules, since one pattern rule with two targets makes only one of them
-define memory_view_rule
-$(1)/lib/%.lib: $(PLATFORM_LIB)/%.lib
-	@mkdir -p $$(@D)
-	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $$< > $$@
-	grep -q 'max_capacitance : 0.064' $$@ || (rm -f $$@; false)
-endef
-$(eval $(call memory_view_rule,$(BASE)))
-$(eval $(call memory_view_rule,$(BUILD)))
+$(BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@ || (rm -f $@; false)
 
 $(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY) $(MEMORY_VIEWS)
 	rm -f $(STAMPS)/floorplan-*
@@ -111,52 +99,25 @@ $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	touch $@
 
 # cells, memories, pads and bond pads merged, then the seal ring and fill
-$(BASE_FINAL).gds: $(STAMPS)/eco-$(ECO_KEY) scripts/finish_gds.py
-	klayout -zz -rd def_path=$(BASE_FINAL).def -rd out_path=$@ -r scripts/finish_gds.py > $(LOGS)/gds.log 2>&1 \
+$(FINAL).gds: $(STAMPS)/eco-$(ECO_KEY) scripts/finish_gds.py
+	klayout -zz -rd def_path=$(FINAL).def -rd out_path=$@ -r scripts/finish_gds.py > $(LOGS)/gds.log 2>&1 \
 		|| (tail -20 $(LOGS)/gds.log; false)
 
-# the revision: the changed RTL, synthesized only to prove the metal change equal to it, and the metal change on
-# the base's final database, which must be release 1.2's
-REVISION_STAMPS := $(BUILD)/stamps
-BASE_DEF_SHA256 := f83f250e1fbe75fce4d5c01c8d2f82b1c69e64708c60c8f597165bc8bfbdd8fd
-REVISION_SYNTH_KEY := $(call chain,WINDOW=$(WINDOW),rtl/files.f $(RTL) $(SYNTH_SCRIPT) $(SDC))
-REVISION_KEY := $(call chain,$(ECO_KEY) $(REVISION_SYNTH_KEY),flow/revision.tcl $(SETTINGS) $(call HOOKS,eco))
-
-revision-synth: $(REVISION_STAMPS)/synth-$(REVISION_SYNTH_KEY)
-revision: $(REVISION_STAMPS)/revision-$(REVISION_KEY)
-gds: $(FINAL).gds
-
-$(REVISION_STAMPS)/synth-$(REVISION_SYNTH_KEY):
-	@mkdir -p $(REVISION_STAMPS) $(BUILD)/logs
-	rm -f $(REVISION_STAMPS)/synth-*
-	SYNTH_OUT=$(BUILD)/synth RTL_LIST=rtl/files.f WINDOW=$(WINDOW) $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/logs/synth.log 2>&1 \
-		|| (tail -20 $(BUILD)/logs/synth.log; false)
-	touch $@
-
-$(REVISION_STAMPS)/revision-$(REVISION_KEY): $(STAMPS)/eco-$(ECO_KEY) $(REVISION_STAMPS)/synth-$(REVISION_SYNTH_KEY) \
-		$(addprefix $(BUILD)/lib/,$(MEMORY_VIEW_NAMES))
-	rm -f $(REVISION_STAMPS)/revision-*
-	@echo "$(BASE_DEF_SHA256)  $(BASE_FINAL).def" | sha256sum -c --quiet \
-		|| { echo "the rebuilt base is not release 1.2's final layout"; false; }
-	FLOW_BUILD=$(BUILD) REVISION_BASE=$(BASE_FINAL).odb $(PNR) flow/revision.tcl > $(BUILD)/logs/revision.log 2>&1 \
-		|| (tail -20 $(BUILD)/logs/revision.log; false)
-	touch $@
-
-# the base's placed netlist against release 1.2's RTL
+# the placed netlist against the RTL
 equiv: place
-	RTL_LIST=$(BASE_RTL_LIST) WINDOW=$(WINDOW) $(EQUIV_SCRIPT) $(BASE) > $(LOGS)/equiv.log 2>&1 \
+	WINDOW=$(WINDOW) $(EQUIV_SCRIPT) $(BUILD) > $(LOGS)/equiv.log 2>&1 \
 		|| (tail -20 $(LOGS)/equiv.log; false)
 
 # constraints and taps on the placed design
 early: place
-	signoff run signoff/hinnoya.toml --early $(BASE)/place.def
+	signoff run signoff/hinnoya.toml --early $(BUILD)/place.def
 
 check: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
-	$(MAKE) spares SPARES_DEF=$(BASE)/place.def
+	$(MAKE) spares SPARES_DEF=$(BUILD)/place.def
 
 image: place
-	klayout -zz -rd def_path=$(BASE)/place.def -rd image_path=doc/layout_placed.png -rd width=800 \
+	klayout -zz -rd def_path=$(BUILD)/place.def -rd image_path=doc/layout_placed.png -rd width=800 \
 		-r scripts/layout_image.py
 
 # the routed layout for the README: the floorplan from the instances' outlines, and the Metal3 and Metal4 wires
@@ -168,8 +129,8 @@ picture: $(FINAL).gds
 		-rd "layers=Metal3 Metal4 Metal4.OBS" -r scripts/layout_image.py
 
 # gcell edges over the global router's capacity, on the placement that it routed
-CONGESTION_DEF ?= $(BASE)/cts.def
-CONGESTION_REPORT ?= $(BASE)/reports/route_congestion.rpt
+CONGESTION_DEF ?= $(BUILD)/cts.def
+CONGESTION_REPORT ?= $(BUILD)/reports/route_congestion.rpt
 CONGESTION_IMAGE ?= doc/congestion.png
 congestion: route
 	klayout -zz -rd def_path=$(CONGESTION_DEF) -rd report_path=$(CONGESTION_REPORT) \
@@ -181,7 +142,7 @@ model:
 test:
 	signoff run signoff/hinnoya.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/test
 
-ci: test place equiv early check
+ci: test place equiv early check eco-test
 
 # hand-off views: the final layout, netlist and parasitics, each mode's constraints, the abstract, and a timing view
 # for each sign-off corner, each written in a session of its own
@@ -192,7 +153,7 @@ VIEW_MODES := func scan mbist
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_ENV = VIEW_FINAL=$(VIEW_FINAL) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK)
 
-views: $(FINAL).gds flow/views.tcl
+views: $(VIEW_FINAL).gds flow/views.tcl
 	@test $(VIEW_FINAL).gds -nt $(VIEW_FINAL).odb || { echo "$(VIEW_FINAL).gds is older than the final database"; exit 1; }
 	rm -rf $(VIEWS) $(VIEW_WORK)
 	@mkdir -p $(VIEWS) $(VIEW_WORK)
@@ -207,10 +168,15 @@ views: $(FINAL).gds flow/views.tcl
 			|| { tail -20 $(VIEW_WORK)/$$corner.log; exit 1; }; \
 	done
 
-# every stage from a clean build to GDS and the views, the whole sign-off and the project checks
-signoff: gds views
-	signoff run signoff/hinnoya.toml -j 8 --out build/signoff/hinnoya
-	$(MAKE) own-checks
+# every stage from a clean build to GDS and the views, for the frozen design and its revisions, then the whole
+# sign-off of each configuration side by side, and the project checks of each
+signoff: gds views eco-gds eco-views
+	$(MAKE) --no-print-directory -j 2 -O signoff-frozen signoff-eco
+	$(MAKE) --no-print-directory -j 2 -O own-checks own-checks-eco
+
+.PHONY: signoff-frozen
+signoff-frozen:
+	signoff run signoff/hinnoya.toml -j 6 --out build/signoff/hinnoya
 
 clean:
 	rm -rf $(BUILD)
@@ -221,4 +187,6 @@ include scripts/views.mk
 include scripts/docs.mk
 include scripts/cases.mk
 include scripts/power.mk
-include scripts/masks.mk
+
+# the metal revisions of the frozen design
+include eco/drop_alert/eco.mk

@@ -6,7 +6,6 @@ module trigger_unit (
   input  logic        clear_bounds,
   input  logic [7:0]  clear_index,
   input  logic        trigger_enable,
-  input  logic        drop_request,
   input  logic        trig_phase,
   input  logic        slot_valid_s2,
   input  logic [5:0]  slot_s2,
@@ -204,18 +203,13 @@ module trigger_unit (
   logic       pseudo_valid_s6;
   logic [7:0] trigger_request;
 
-  // drop requests take one register on their way from the queues, then join pin 7's requests
-  logic       drop_request_q;
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pseudo_valid_s6 <= 1'b0;
-      drop_request_q <= 1'b0;
       trigger_request <= 8'd0;
     end else begin
       pseudo_valid_s6 <= pseudo_valid_s5;
-      drop_request_q <= drop_request;
-      trigger_request <= (trigger_fire_s5 ? 8'd1 << trigger_pin_s5 : 8'd0) | {drop_request_q, 7'd0};
+      trigger_request <= trigger_fire_s5 ? 8'd1 << trigger_pin_s5 : 8'd0;
     end
 
   // open while the reset is low, so that a simulation that starts in reset still clocks the reset in

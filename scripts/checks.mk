@@ -4,8 +4,8 @@ CHECK_STA := openroad -no_splash -no_init -exit
 
 # the latest layout and netlist of the flow: final, then clock tree, then placement
 # parasitics are read from a SPEF beside the layout, else estimated from placement
-CHECK_DEF ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.def build/base/cts.def) build/base/place.def)
-CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.v build/base/cts.v) build/base/place.v)
+CHECK_DEF ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.def build/flow/cts.def) build/flow/place.def)
+CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.v build/flow/cts.v) build/flow/place.v)
 
 CLOCK_DEF ?= $(CHECK_DEF)
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF))_slow.spef)
@@ -21,8 +21,7 @@ POWER_SPEF ?= $(wildcard $(basename $(POWER_DEF)).spef)
 POWER_WORKLOAD_TEST ?= workload
 POWER_VIRUS_TEST ?= virus
 
-OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-reset power-compare mbist-netlist cases view-checks spares mask-xor \
-	capture-paths
+OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-reset power-compare mbist-netlist cases view-checks spares capture-paths
 
 .PHONY: own-checks $(OWN_CHECKS)
 

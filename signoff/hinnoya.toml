@@ -10,12 +10,6 @@ synth = "build/flow/synth/hinnoya_chip.v"
 def = "$layout/hinnoya_chip.def"
 gds = "$layout/hinnoya_chip.gds"
 
-# the first metal revision: release 1.2's final layout with spare cells joined in its metal layers
-[frozen]
-start = "build/base/final/hinnoya_chip.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-reason = "release 1.3 changes only Metal1 to TopMetal2, their vias and fill, so the base masks of release 1.2 stay"
-
 # the kit's cells and its pads
 [platform]
 lef = [
@@ -211,37 +205,3 @@ name = "capture_reset"
 patch = "tests/faults/capture_reset.patch"
 command = "make case-capture-reset"
 says = "ACT_OVERRUNS after a reset on the overrun pulse"
-
-# the drop alert, each planted error caught by one of its directed cases
-[[fault]]
-name = "drop_alert_ignored"
-patch = "tests/faults/drop_alert_ignored.patch"
-command = "make case-drop-alert-rate"
-says = "with CTRL 0x2: high samples of trig_out[7] is"
-
-[[fault]]
-name = "drop_trigger_enable_ignored"
-patch = "tests/faults/drop_trigger_enable_ignored.patch"
-command = "make case-drop-alert-rate"
-says = "with CTRL 0x4: high samples of trig_out[7] is"
-
-[[fault]]
-name = "drop_alert_pin6"
-patch = "tests/faults/drop_alert_pin6.patch"
-command = "make case-drop-alert-rate"
-says = "high samples of trig_out[6] is"
-
-[[fault]]
-name = "drop_request_kept"
-patch = "tests/faults/drop_request_kept.patch"
-command = "make case-drop-alert-capture"
-says = "high samples on every pin after the reset"
-
-# the revision's masks, with one logic cell of its GDS moved by a site
-[[fault]]
-name = "mask_cell_moved"
-build = "klayout -zz -rd gds_path=build/flow/final/hinnoya_chip.gds -r tests/faults/move_cell.py"
-command = "make mask-xor"
-says = "base layers differ; the placements of 1 cells differ"
-needs = ["build/flow/final/hinnoya_chip.gds", "build/base/final/hinnoya_chip.gds",
-         "build/flow/final/hinnoya_chip.def", "build/base/final/hinnoya_chip.def"]

@@ -1,7 +1,7 @@
 deliberate test bug: drop_request_q has no reset, so a drop request taken at the edge before a reset reaches trig_out[7] after it
 
---- a/rtl/trigger_unit.sv
-+++ b/rtl/trigger_unit.sv
+--- a/build/eco/drop_alert/src/rtl/trigger_unit.sv
++++ b/build/eco/drop_alert/src/rtl/trigger_unit.sv
 @@ -210,14 +210,15 @@
    always_ff @(posedge clk or negedge rst_n)
      if (!rst_n) begin

@@ -1,7 +1,7 @@
 deliberate test bug: the drop request is formed without CTRL.trigger_enable, so drops raise trig_out[7] with the trigger pins off
 
---- a/rtl/hinnoya_core.sv
-+++ b/rtl/hinnoya_core.sv
+--- a/build/eco/drop_alert/src/rtl/hinnoya_core.sv
++++ b/build/eco/drop_alert/src/rtl/hinnoya_core.sv
 @@ -372,7 +372,7 @@
      .clear_bounds(clear_bounds),
      .clear_index(clear_index),

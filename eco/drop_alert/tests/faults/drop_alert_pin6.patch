@@ -1,7 +1,7 @@
 deliberate test bug: the drop request joins the requests of pin 6 instead of pin 7
 
---- a/rtl/trigger_unit.sv
-+++ b/rtl/trigger_unit.sv
+--- a/build/eco/drop_alert/src/rtl/trigger_unit.sv
++++ b/build/eco/drop_alert/src/rtl/trigger_unit.sv
 @@ -215,7 +215,7 @@
      end else begin
        pseudo_valid_s6 <= pseudo_valid_s5;

@@ -1,7 +1,7 @@
 deliberate test bug: the drop request is formed without CTRL.drop_alert, so every drop raises trig_out[7] while the trigger pins are enabled
 
---- a/rtl/hinnoya_core.sv
-+++ b/rtl/hinnoya_core.sv
+--- a/build/eco/drop_alert/src/rtl/hinnoya_core.sv
++++ b/build/eco/drop_alert/src/rtl/hinnoya_core.sv
 @@ -372,7 +372,7 @@
      .clear_bounds(clear_bounds),
      .clear_index(clear_index),

@@ -1,0 +1,1 @@
+eco/drop_alert/tests/benches/drop_alert_tb.sv

@@ -1,0 +1,2 @@
+tests/models/bondpad.sv
+eco/drop_alert/tests/benches/drop_alert_tb.sv

@@ -1,1 +1,0 @@
-tests/benches/drop_alert_tb.sv

@@ -1,2 +1,0 @@
-tests/models/bondpad.sv
-tests/benches/drop_alert_tb.sv
