@@ -449,6 +449,30 @@ ID reads 0x4852_4131 on both releases. Software tells them apart by writing
 CTRL bit 2 and reading it back, which the Hinnoya-RTA interface gives in
 section Registers with the effects of the check on each release.
 
+The revision is built as an ECO of release 1.2 (``eco/drop_alert``, run by
+``make eco``) and judged by a sign-off configuration of its own,
+``signoff/hinnoya_drop_alert.toml``. Release 1.3.1 rebuilds the masks of
+release 1.3 in this form, and ``make eco-masks`` fails unless the final DEF and
+GDS (dates zeroed) of both have these digests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layout
+     - sha256
+   * - release 1.2, final DEF
+     - f83f250e1fbe75fce4d5c01c8d2f82b1c69e64708c60c8f597165bc8bfbdd8fd
+   * - release 1.2, GDS
+     - b7f765162cdd79f5eb92f67dfe93ab782422f844edce194be88b226b61f841d5
+   * - release 1.3, final DEF
+     - 858d676c39972f0f1e1da0717ec0e1385a3b2b7a45937b05f20608f4dad91554
+   * - release 1.3, GDS
+     - 574ace48ef9f18e3acfe12926a3e7c542aafbf5d8aa4d704f79517c71ad919d6
+
+The hand-off views of the revision are built by ``make eco-views`` into
+build/eco/drop_alert/views.
+
 Hand-off views
 --------------
 

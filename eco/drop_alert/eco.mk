@@ -12,9 +12,10 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_FINAL := $(ECO_BUILD)/final/hinnoya_chip
 
-# release 1.2's final DEF, which the revision starts from, and release 1.3's final DEF and GDS (dates zeroed by
-# scripts/gds_digest.py), which this build must give again
+# release 1.2's final DEF and GDS, which the revision starts from, and release 1.3's, which this build must give
+# again; the GDS digests have the dates zeroed (scripts/gds_digest.py)
 FROZEN_DEF_SHA256 := f83f250e1fbe75fce4d5c01c8d2f82b1c69e64708c60c8f597165bc8bfbdd8fd
+FROZEN_GDS_SHA256 := b7f765162cdd79f5eb92f67dfe93ab782422f844edce194be88b226b61f841d5
 ECO_DEF_SHA256 := 858d676c39972f0f1e1da0717ec0e1385a3b2b7a45937b05f20608f4dad91554
 ECO_GDS_SHA256 := 574ace48ef9f18e3acfe12926a3e7c542aafbf5d8aa4d704f79517c71ad919d6
 
@@ -81,14 +82,16 @@ $(ECO_FINAL).gds: $(ECO_STAMPS)/revision-$(ECO_REVISION_KEY) $(FINAL).gds script
 		-r scripts/finish_gds.py > $(ECO_LOGS)/gds.log 2>&1 \
 		|| (rm -f $@; tail -20 $(ECO_LOGS)/gds.log; false)
 
-# the frozen design's final DEF and the revision's final DEF and GDS against the digests of releases 1.2 and 1.3
+# the final DEF and GDS of the frozen design and of the revision against those of releases 1.2 and 1.3
 eco-masks:
+	@mkdir -p $(ECO_LOGS)
+	@printf '%s  %s\n' $(FROZEN_GDS_SHA256) $(FINAL).gds $(ECO_GDS_SHA256) $(ECO_FINAL).gds > $(ECO_LOGS)/gds_expected.txt
 	@echo "$(FROZEN_DEF_SHA256)  $(FINAL).def" | sha256sum -c \
 		&& echo "$(ECO_DEF_SHA256)  $(ECO_FINAL).def" | sha256sum -c \
-		&& python3 scripts/gds_digest.py $(ECO_FINAL).gds > $(ECO_LOGS)/gds_digest.txt \
+		&& python3 scripts/gds_digest.py $(FINAL).gds $(ECO_FINAL).gds > $(ECO_LOGS)/gds_digest.txt \
 		&& cat $(ECO_LOGS)/gds_digest.txt \
-		&& echo "$(ECO_GDS_SHA256)  $(ECO_FINAL).gds" | cmp -s - $(ECO_LOGS)/gds_digest.txt \
-		&& echo "eco_masks PASS: the revision's final DEF and GDS are release 1.3's" \
+		&& cmp -s $(ECO_LOGS)/gds_expected.txt $(ECO_LOGS)/gds_digest.txt \
+		&& echo "eco_masks PASS: the final DEF and GDS are release 1.2's and 1.3's" \
 		|| { echo "eco_masks FAIL: a digest differs from release 1.2's or 1.3's"; false; }
 
 # hand-off views of the revision
