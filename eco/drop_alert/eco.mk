@@ -60,6 +60,8 @@ $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY): $(ECO_STAMPS)/copy-$(ECO_COPY_KEY)
 		> $(ECO_LOGS)/synth.log 2>&1 || (tail -20 $(ECO_LOGS)/synth.log; false)
 	touch $@
 
+ECO_MEMORY_VIEWS := $(patsubst $(BUILD)/lib/%,$(ECO_BUILD)/lib/%,$(MEMORY_VIEWS))
+
 $(ECO_BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
 	@mkdir -p $(@D)
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
@@ -67,7 +69,7 @@ $(ECO_BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
 
 # the metal change on the frozen design's final database, which must be release 1.2's
 $(ECO_STAMPS)/revision-$(ECO_REVISION_KEY): $(STAMPS)/eco-$(ECO_KEY) $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) \
-		$(addprefix $(ECO_BUILD)/lib/,$(MEMORY_VIEW_NAMES))
+		$(ECO_MEMORY_VIEWS)
 	@$(MAKE) --no-print-directory eco-fresh
 	rm -f $(ECO_STAMPS)/revision-*
 	@echo "$(FROZEN_DEF_SHA256)  $(FINAL).def" | sha256sum -c --quiet \
