@@ -1,5 +1,21 @@
 `timescale 1ns / 1ps
 
+// edge times and deposits shared by the bench and the views bound into the design
+package drop_alert_view;
+  localparam int FULL_CORE = 3;
+
+  string source = "";
+  int registers = 0;
+  real trigger_enable_change = -1.0;
+  real drop_alert_change = -1.0;
+  real drop_start = -1.0;
+
+  event deposit;
+  logic [31:0] deposit_value;
+  int deposited_bits = 0;
+  string deposit_method = "";
+endpackage
+
 module drop_alert_tb;
 
   localparam logic [15:0] REG_ID = 16'h000;
@@ -39,7 +55,7 @@ module drop_alert_tb;
   localparam int TBL_BOUNDS = 5;
 
   // the core whose queue is kept full, and the messages that certainly fill it
-  localparam int FULL_CORE = 3;
+  localparam int FULL_CORE = drop_alert_view::FULL_CORE;
   localparam int FILL_MESSAGES = 262;
   localparam real LATENCY_BOUND = 175.0;
   localparam real TRACE_PERIOD = 10.0;
@@ -933,6 +949,222 @@ module drop_alert_tb;
     end
   endtask
 
+  // CTRL written against one drop, the write's take edge placed from two clk edges before the drop pulse starts
+  // to two edges after it ends, counted from the edge at which the pulse starts
+  localparam int FIRST_OFFSET = -2;
+  localparam int LAST_OFFSET = 3;
+
+  // Beat 0 queued this long after the ring edge that starts the write puts
+  // the drop pulse near the take edge. Each trial then moves it by as many
+  // clk periods as the last one missed its edge by.
+  localparam real DROP_DELAY = 2760.0;
+
+  function automatic string padded(string text, int width);
+    string result;
+    result = text;
+    while (result.len() < width)
+      result = {result, " "};
+    return result;
+  endfunction
+
+  function automatic string signed_offset(int offset);
+    return offset > 0 ? $sformatf("+%0d", offset) : $sformatf("%0d", offset);
+  endfunction
+
+  task automatic write_trial(logic [31:0] old_value, logic [31:0] new_value, logic alert_bit, real delay,
+                             output int offset, output int pulses, output logic timed);
+    real start;
+    real take;
+    real rise;
+    real edges;
+    int first_sample;
+    reg_write(REG_CTRL, old_value);
+    #300.0;
+    first_sample = pin7_times.size();
+    @(posedge ring_clk);
+    start = $realtime;
+    fork
+      reg_write(REG_CTRL, new_value);
+      begin
+        #(delay);
+        burst(FULL_CORE, 1);
+      end
+    join
+    wait_beats();
+    #400.0;
+
+    pulses = pin7_since(first_sample);
+    take = alert_bit ? drop_alert_view::drop_alert_change : drop_alert_view::trigger_enable_change;
+    rise = drop_alert_view::drop_start;
+    timed = take > start && rise > start;
+    edges = (take - rise) / clk_period;
+    offset = timed ? int'(edges) : 0;
+    if (timed && (edges - offset > 0.05 || edges - offset < -0.05))
+      fail($sformatf("CTRL changed %0.3f ns from the drop pulse, away from a clk edge", take - rise));
+    $display("write trial: CTRL 0x%0h to 0x%0h, beat 0 queued at %0.1f ns, CTRL changed at %0.3f ns, drop pulse at %0.3f ns, edge %s, %0d high samples",
+             old_value, new_value, delay, take - start, rise - start, signed_offset(offset), pulses);
+  endtask
+
+  task automatic case_write();
+    string names [4];
+    logic [31:0] old_values [4];
+    logic [31:0] new_values [4];
+    int trials [4][FIRST_OFFSET:LAST_OFFSET];
+    int expected [4][FIRST_OFFSET:LAST_OFFSET];
+    int seen [4][FIRST_OFFSET:LAST_OFFSET];
+    int outside;
+    int total;
+    int offset;
+    int pulses;
+    int want;
+    logic timed;
+    logic [31:0] sampled;
+    real delay;
+    names = '{"drop_alert set", "drop_alert cleared", "trigger_enable set", "trigger_enable cleared"};
+    old_values = '{TRIGGER, TRIGGER | ALERT, ALERT, TRIGGER | ALERT};
+    new_values = '{TRIGGER | ALERT, TRIGGER, TRIGGER | ALERT, ALERT};
+    outside = 0;
+    total = 0;
+    power_up();
+    expect_value("CTRL bits and drop pulses found in the design", drop_alert_view::registers, 3);
+    if (drop_alert_view::registers != 3)
+      return;
+    reg_write(REG_CTRL, TRIGGER);
+    fill_queue("write");
+
+    delay = DROP_DELAY;
+    for (int d = 0; d < 4; d++) begin
+      for (int o = FIRST_OFFSET; o <= LAST_OFFSET; o++) begin
+        trials[d][o] = 0;
+        expected[d][o] = 0;
+        seen[d][o] = 0;
+      end
+      for (int target = FIRST_OFFSET; target <= LAST_OFFSET; target++) begin
+        for (int attempt = 0; attempt < 8 && trials[d][target] == 0; attempt++) begin
+          write_trial(old_values[d], new_values[d], d < 2, delay, offset, pulses, timed);
+          total++;
+          if (!timed) begin
+            fail($sformatf("%s: the trial showed no CTRL change or no drop pulse", names[d]));
+            break;
+          end
+
+          // a write at the pulse's first edge or before is sampled, one at its last edge or after is not
+          sampled = offset <= 0 ? new_values[d] : old_values[d];
+          want = (sampled & (TRIGGER | ALERT)) == (TRIGGER | ALERT) ? 1 : 0;
+          expect_value($sformatf("%s, write edge %s from the drop pulse: high samples of trig_out[7]",
+                                 names[d], signed_offset(offset)), pulses, want);
+          if (offset >= FIRST_OFFSET && offset <= LAST_OFFSET) begin
+            trials[d][offset]++;
+            expected[d][offset] += want;
+            seen[d][offset] += pulses;
+          end else begin
+            outside++;
+          end
+          delay += (offset - target) * clk_period;
+        end
+        if (trials[d][target] == 0)
+          fail($sformatf("%s: no trial placed the write edge at %s", names[d], signed_offset(target)));
+      end
+      reg_expect($sformatf("CTRL after the trials of %s", names[d]), REG_CTRL, new_values[d]);
+    end
+
+    $display("alert write: edges timed by %s", drop_alert_view::source);
+    $display("alert write: CTRL change             edge  trials  sampled  expected  seen");
+    for (int d = 0; d < 4; d++)
+      for (int o = FIRST_OFFSET; o <= LAST_OFFSET; o++)
+        $display("alert write: %s%s%s%s%s%0d", padded(names[d], 24), padded(signed_offset(o), 6),
+                 padded($sformatf("%0d", trials[d][o]), 8), padded($sformatf("0x%0h", o <= 0 ? new_values[d] : old_values[d]), 9),
+                 padded($sformatf("%0d", expected[d][o]), 10), seen[d][o]);
+    $display("alert write: %0d trials, %0d of them with the write edge outside %0d to +%0d", total, outside,
+             FIRST_OFFSET, LAST_OFFSET);
+  endtask
+
+  // DROPS and DROPS_CORE3 deposited just below the top, then counted to 0xFFFF_FFFF by real drops and held there
+  localparam logic [31:0] DEPOSIT = 32'hFFFF_FFF0;
+
+  function automatic logic [31:0] saturated(logic [31:0] value, int count);
+    logic [32:0] sum;
+    sum = value + 33'(count);
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  endfunction
+
+  task automatic deposit_drop_counters(logic [31:0] value);
+    int bits_before;
+    bits_before = drop_alert_view::deposited_bits;
+    @(negedge clk);
+    #1.0;
+    drop_alert_view::deposit_value = value;
+    -> drop_alert_view::deposit;
+    #1.0;
+    expect_value("register bits of DROPS and DROPS_CORE3 deposited", drop_alert_view::deposited_bits - bits_before, 64);
+    $display("alert saturated: DROPS and DROPS_CORE%0d deposited at 0x%08h, %s (%0d bits)", FULL_CORE, value,
+             drop_alert_view::deposit_method, drop_alert_view::deposited_bits - bits_before);
+  endtask
+
+  task automatic saturated_burst(string what, int count, logic alert_on);
+    logic [31:0] drops_before;
+    logic [31:0] core_before;
+    logic [31:0] drops_after;
+    logic [31:0] core_after;
+    int first_sample;
+    int first_beat;
+    int pulses;
+    logic held;
+    reg_read(REG_DROPS, drops_before);
+    reg_read(REG_DROPS_CORE + 16'(4 * FULL_CORE), core_before);
+    first_sample = pin7_times.size();
+    first_beat = beat1_times.size();
+    held = pins_low;
+    if (!alert_on)
+      hold_pins_low({what, ", drops alone"});
+
+    burst(FULL_CORE, count);
+    wait_beats();
+    #400.0;
+    pins_low = held;
+
+    reg_read(REG_DROPS, drops_after);
+    reg_read(REG_DROPS_CORE + 16'(4 * FULL_CORE), core_after);
+    pulses = pin7_since(first_sample);
+    expect_value({what, ": DROPS"}, drops_after, saturated(drops_before, count));
+    expect_value({what, ": DROPS_CORE3"}, core_after, saturated(core_before, count));
+    expect_value({what, ": high samples of trig_out[7]"}, pulses, alert_on ? count : 0);
+    if (alert_on && pulses == count)
+      for (int k = 0; k < count; k++)
+        record_latency(what, pin7_times[first_sample + k] - beat1_times[first_beat + k]);
+    $display("alert saturated %s: %0d drops, DROPS 0x%08h to 0x%08h, DROPS_CORE%0d 0x%08h to 0x%08h, trig_out[7] high at %0d trig_clk edges",
+             what, count, drops_before, drops_after, FULL_CORE, core_before, core_after, pulses);
+  endtask
+
+  task automatic case_saturated();
+    int singles;
+    int first_sample;
+    power_up();
+    reg_write(REG_CTRL, TRIGGER | ALERT);
+    fill_queue("saturated");
+    deposit_drop_counters(DEPOSIT);
+    reg_expect("DROPS after the deposit", REG_DROPS, DEPOSIT);
+    reg_expect("DROPS_CORE3 after the deposit", REG_DROPS_CORE + 16'(4 * FULL_CORE), DEPOSIT);
+
+    saturated_burst("through the top", 32, 1'b1);
+    saturated_burst("at the top", 96, 1'b1);
+    singles = 8;
+    first_sample = pin7_times.size();
+    for (int k = 0; k < singles; k++) begin
+      #(200.0 + 0.913 * k);
+      isolated_drop($sformatf("single drop %0d at the top", k));
+    end
+    reg_expect("DROPS after the single drops", REG_DROPS, 32'hFFFF_FFFF);
+    reg_expect("DROPS_CORE3 after the single drops", REG_DROPS_CORE + 16'(4 * FULL_CORE), 32'hFFFF_FFFF);
+    $display("alert saturated: %0d single drops at the top, trig_out[7] high at %0d trig_clk edges", singles,
+             pin7_since(first_sample));
+
+    reg_write(REG_CTRL, TRIGGER);
+    saturated_burst("at the top with CTRL 0x2", 32, 1'b0);
+    reg_write(REG_CTRL, TRIGGER | ALERT);
+    saturated_burst("at the top with CTRL 0x6 again", 32, 1'b1);
+  endtask
+
   initial begin
     int seed;
     errors = 0;
@@ -976,6 +1208,8 @@ module drop_alert_tb;
       "drop_alert_register": case_register();
       "drop_alert_resets": case_resets();
       "drop_alert_capture": case_capture();
+      "drop_alert_write": case_write();
+      "drop_alert_saturated": case_saturated();
       default: fail($sformatf("unknown case %s", name));
     endcase
     finish_run();

@@ -1,0 +1,2 @@
++case=drop_alert_saturated
++seed=1
