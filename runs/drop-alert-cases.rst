@@ -172,3 +172,162 @@ The runs carry no timing. The crossing paths, which the specification bounds by 
 add up to one core cycle (96.6 ns in its count), and the pads and clock trees add a few nanoseconds.
 A zero-delay run shows neither. Test mode was entered with rst_n alone, because a core reset through
 CTRL has no effect there.
+
+Write against a drop
+--------------------
+
+``make case-drop-alert-write`` checks the rule of the Hinnoya-RTA interface, section Drop alert, for a
+CTRL write that meets a drop. Both CTRL bits are sampled at the clk edge that ends the demux's one-cycle
+drop pulse. A write that takes effect at the edge where the pulse starts, or earlier, therefore counts for
+the drop, and one that takes effect at the edge where the pulse ends, or later, does not. A request once
+sampled still reaches trig_out[7] after a write has cleared either bit.
+
+The queue of core 3 is filled with the merge stopped (CTRL 0x2). Each trial writes the old CTRL value,
+then starts the packet with the new value at a ring_clk edge and queues one message for core 3 a set time
+after that edge, so that exactly one event is dropped near the write. The write's take edge (the clk edge
+at which the CTRL register changes) and the first edge of the drop pulse are not seen at the pins, so the
+bench times them through views bound into the design. Each view file is listed only in the file list of
+its own design, and the bench compiles against either.
+
+======================  ==========================================================================
+Design                  Signals timed
+======================  ==========================================================================
+RTL                     reg_block.ctrl_value bits 1 and 2, event_demux.drop_pulse[3]
+Final netlist           Flops ``\u_core.u_reg_block.trigger_enable_q$_DFFE_PN1P_`` (holds bit 1
+                        inverted), ``spare_76_flop`` (drop_alert_q, placed in a spare flop by the
+                        revision) and ``\u_core.u_event_demux.drop_pulse[3]$_DFF_PN0_``
+======================  ==========================================================================
+
+The edge of a trial is the take edge less the first edge of the drop pulse, in clk periods. A change
+that does not fall on a clk edge fails the case. The message is first queued 2,760 ns after the ring_clk
+edge, and each later trial moves it by as many clk periods as the last one missed its target edge by.
+Because clk is in no fixed phase with trace_clk and ring_clk, a trial can land an edge away from its
+target, so trials are repeated until each edge from -2 to +3 has been hit for each of the four writes, at
+most eight times an edge. Every trial is judged, including those that land outside that range. It must
+give one high sample of trig_out[7] when the sampled CTRL value has bits 1 and 2 set, and none otherwise.
+CTRL is read back after the trials of each write.
+
+Each cell below gives the trials with a pulse on trig_out[7] over the trials at that edge. Edge -2 is a
+write that took effect two clk edges before the drop pulse started, edge 0 one at the edge where it
+started and edge +1 one at the edge where it ended. The figures come from
+``make eco-cases CASES_OUT=build/cases-new`` of 2026-12-24 16:11. ``make eco-cases-netlist`` on release
+1.3's final netlist, run right after it, placed all 51 trials on the same edges and gave the same counts.
+
+========================  =====  =====  =====  =====  =====  =====  =====  =====
+Write                     Old    New    -2     -1     0      +1     +2     +3
+========================  =====  =====  =====  =====  =====  =====  =====  =====
+drop_alert set            0x2    0x6    2/2    4/4    1/1    0/2    0/2    0/1
+drop_alert cleared        0x6    0x2    0/2    0/2    0/1    2/2    1/1    1/1
+trigger_enable set        0x4    0x6    2/2    2/2    2/2    0/1    0/4    0/1
+trigger_enable cleared    0x6    0x4    0/3    0/3    0/1    4/4    1/1    1/1
+CTRL value sampled                      new    new    new    old    old    old
+========================  =====  =====  =====  =====  =====  =====  =====  =====
+
+Five of the 51 trials landed outside the table (one at -3, four at +4) and also matched the rule. The
+case made 64 checks. From the RTL log::
+
+    write trial: CTRL 0x2 to 0x6, beat 0 queued at 2760.0 ns, CTRL changed at 2822.440 ns, drop pulse at 2829.740 ns, edge -1, 1 high samples
+    alert write: edges timed by the RTL signals reg_block.ctrl_value and event_demux.drop_pulse
+    alert write: 51 trials, 5 of them with the write edge outside -2 to +3
+
+Planted error
+~~~~~~~~~~~~~
+
+``eco/drop_alert/tests/faults/drop_alert_sampled_late.patch`` registers the drop pulse once more in
+hinnoya_core before it meets the CTRL bits, so they are sampled one clk edge late. It was applied to the
+patched copy with ``patch -p2 -d build``, the case was run and the patch was reversed, after which
+``sha256sum -c build/eco/drop_alert/copy.sha256`` passed. ``patch -p1`` from the project root does not
+find the file, because build is a symbolic link, and the same holds for the four earlier patches. The case
+failed at edge +1 in all four writes (9 of 64 checks) and nowhere else, and its first failure was::
+
+    CASE FAIL at 86686.4 ns: drop_alert set, write edge +1 from the drop pulse: high samples of trig_out[7] is 0x1, expected 0x0
+
+On release 1.2's final netlist (sha256 e6c82862...34120952), where spare flop 76 is unused, the case
+failed 40 of 42 checks, first with ``drop_alert set: the trial showed no CTRL change or no drop pulse``.
+
+Runs
+~~~~
+
+All runs were made on 2026-12-24 with seed 1 and wrote to build/cases-new. The final netlist was
+``/var/cache/hinnoya/rel13/build/flow/final/hinnoya_chip.v`` (sha256 f3db70cb...0541ab7, the same at
+15:57 and at 16:13, after the last run). The durations of single cases within a run are taken from the
+times of their logs.
+
+====================================================  =====  ======================  =====================
+Run                                                   Start  Duration                Result
+====================================================  =====  ======================  =====================
+write case with drop_alert_sampled_late.patch         16:11  1.6 s                   fails, 9 of 64 checks
+saturated case with drop_alert_saturated_gated.patch  16:11  0.6 s                   fails, 19 of 34 checks
+``make eco-cases``, patched RTL                       16:11  6.6 s (write 1.5 s,     all eight pass
+                                                             saturated 0.7 s)
+``make eco-cases-netlist``, final netlist             16:11  91 s (write 31.4 s,     all eight pass
+                                                             saturated 9.3 s)
+write case, release 1.2's final netlist               16:12  23.1 s                  fails, 40 of 42 checks
+saturated case, release 1.2's final netlist           16:13  8.1 s                   fails, 19 of 34 checks
+====================================================  =====  ======================  =====================
+
+The six earlier cases made the same checks as before (194, 105, 98, 121, 123 and 17) on both designs. A
+copy of the bench from before the two new cases, run on both designs between 16:02 and 16:05, printed the
+same result lines in all six as the runs of 16:11.
+
+Left out
+~~~~~~~~
+
+Each trial has one drop and one write of one bit, with the other bit at 1. Writes of both bits at once,
+writes of merge_enable or core_reset near a drop, and drops on other cores were not tried. The runs carry
+no timing, so the order of the CTRL register and drop_request_q at the shared edge is that of zero-delay
+registers, and their setup and hold are left to the timing sign-off. The take edge and the drop pulse are
+read inside the design. The netlist names belong to release 1.3's final netlist, and on a netlist without
+them the case fails on the count of signals found. No [[fault]] entry was added for the new patch.
+
+Counters at the top
+-------------------
+
+``make case-drop-alert-saturated`` checks that the alert goes on once DROPS and DROPS_COREn have stopped
+at 0xFFFF_FFFF. With CTRL 0x6 and the queue of core 3 full, DROPS (g_counter[4]) and DROPS_CORE3
+(g_counter[15]) are deposited at 0xFFFF_FFF0 in the low phase of clk. The case checks that 64 register
+bits took the deposit and prints how it was made.
+
+======================  ==============================================================================
+Design                  Deposit
+======================  ==============================================================================
+RTL                     Both count_q registers forced and released at once, after which each keeps
+                        the value until it next counts
+Final netlist           Each of the 64 flops ``\u_core.u_reg_block.g_counter[4].count_q[i]$_DFF_PN0_``
+                        and ``g_counter[15].count_q[i]$_DFF_PN0_`` loaded by forcing the data and clock
+                        nets inside the cell model (int_fwire_d, delayed_CLK) for one rising edge.
+                        The state sits in the model's primitive, which a force on Q would not load.
+======================  ==============================================================================
+
+Real drops then take both counters through the top and hold them there. Each step reads both counters
+over the ring and counts the high samples of trig_out[7]. The steps below are from the run of
+``make eco-cases`` at 16:11, and ``make eco-cases-netlist`` right after it printed the same lines apart
+from the deposit's description.
+
+======================================  =====  ===================  ============================
+Step                                    Drops  DROPS, DROPS_CORE3   High samples of trig_out[7]
+======================================  =====  ===================  ============================
+Deposit                                        0xFFFF_FFF0
+Burst through the top (15 counted)      32     0xFFFF_FFFF          32
+Burst at the top                        96     0xFFFF_FFFF          96
+Single drops with the port idle         8      0xFFFF_FFFF          8
+Burst with CTRL 0x2, pins held low      32     0xFFFF_FFFF          0
+Burst with CTRL 0x6 again               32     0xFFFF_FFFF          32
+======================================  =====  ===================  ============================
+
+Every burst runs at the port's peak. The 168 drops with the alert on took 74.93 to 89.33 ns from beat 1
+to pin 7, as in the other cases. The case made 202 checks on each design.
+
+``eco/drop_alert/tests/faults/drop_alert_saturated_gated.patch`` gates CTRL.drop_alert in reg_block with
+DROPS below 0xFFFF_FFFF. Applied and reversed as above, it failed 19 of 34 checks, with 15 pulses for the
+first burst, none after it, and the first failure::
+
+    CASE FAIL at 40003.1 ns: through the top: high samples of trig_out[7] is 0xf, expected 0x20
+
+On release 1.2's final netlist the deposit took, and the case failed 19 of 34 checks with no pulse at
+all. Both runs are in the table of `Runs`_.
+
+Only DROPS and DROPS_CORE3 were deposited, and only core 3 drops, so the other seven DROPS_COREn and the
+other counters stay below the top. The counters were not counted up from 0, and no core reset or rst_n
+was applied at the top. The netlist deposit relies on the names of the nets inside the kit's flop model.
+No [[fault]] entry was added for the new patch.
