@@ -159,7 +159,7 @@ workload = "$workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
-# the drop alert, each planted error (a patch on the patched copy) caught by one of its directed cases
+# the drop alert, each planted error (a change of the revision's RTL patch) caught by one of its directed cases
 [[fault]]
 name = "drop_alert_ignored"
 patch = "eco/drop_alert/tests/faults/drop_alert_ignored.patch"
@@ -183,6 +183,18 @@ name = "drop_request_kept"
 patch = "eco/drop_alert/tests/faults/drop_request_kept.patch"
 command = "make case-drop-alert-capture"
 says = "high samples on every pin after the reset"
+
+[[fault]]
+name = "drop_alert_sampled_late"
+patch = "eco/drop_alert/tests/faults/drop_alert_sampled_late.patch"
+command = "make case-drop-alert-write"
+says = "write edge +1 from the drop pulse: high samples of trig_out[7] is"
+
+[[fault]]
+name = "drop_alert_saturated_gated"
+patch = "eco/drop_alert/tests/faults/drop_alert_saturated_gated.patch"
+command = "make case-drop-alert-saturated"
+says = "through the top: high samples of trig_out[7] is"
 
 # the revision's masks, with one logic cell of its GDS moved by a site
 [[fault]]

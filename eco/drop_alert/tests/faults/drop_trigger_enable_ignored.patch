@@ -1,13 +1,13 @@
 deliberate test bug: the drop request is formed without CTRL.trigger_enable, so drops raise trig_out[7] with the trigger pins off
 
---- a/build/eco/drop_alert/src/rtl/hinnoya_core.sv
-+++ b/build/eco/drop_alert/src/rtl/hinnoya_core.sv
-@@ -372,7 +372,7 @@
-     .clear_bounds(clear_bounds),
-     .clear_index(clear_index),
-     .trigger_enable(trigger_enable),
--    .drop_request(|drop_pulse && drop_alert && trigger_enable),
-+    .drop_request(|drop_pulse && drop_alert),
-     .trig_phase(trig_phase),
-     .slot_valid_s2(slot_valid_s2),
-     .slot_s2(slot_s2),
+--- a/eco/drop_alert/rtl.patch
++++ b/eco/drop_alert/rtl.patch
+@@ -12,7 +12,7 @@
+      .clear_bounds(clear_bounds),
+      .clear_index(clear_index),
+      .trigger_enable(trigger_enable),
+-+    .drop_request(|drop_pulse && drop_alert && trigger_enable),
+++    .drop_request(|drop_pulse && drop_alert),
+      .trig_phase(trig_phase),
+      .slot_valid_s2(slot_valid_s2),
+      .slot_s2(slot_s2),
