@@ -10,6 +10,7 @@ PNR := laypnr -exit
 SIM := poppy sim
 EQUIV := eqcheck
 EQUIV_SCRIPT := tools/equiv.sh
+ALERT_OFF_SCRIPT := tools/alert_off.sh
 
 # tool settings that OpenROAD lacks, sourced by the layout stages
 export FLOW_HOOKS := tools/hooks
