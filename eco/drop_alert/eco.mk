@@ -165,10 +165,12 @@ own-checks-eco: $(ECO_STAMPS)/copy-$(ECO_COPY_KEY)
 signoff-eco: $(ECO_STAMPS)/copy-$(ECO_COPY_KEY)
 	signoff run signoff/hinnoya_drop_alert.toml -j 6 --out build/signoff/hinnoya_drop_alert
 
-# for CI: the patched copy, the locked bench on it, and the short cases at RTL
+# for CI: the patched copy, the locked bench on it, the short cases at RTL and the alert-off proof
 eco-test: $(ECO_STAMPS)/copy-$(ECO_COPY_KEY)
 	signoff run signoff/hinnoya_drop_alert.toml -j 4 --only lock,design,bench --out $(ECO_BUILD)/test
-	$(MAKE) --no-print-directory case-drop-alert-register case-drop-alert-rate
+	$(MAKE) --no-print-directory case-drop-alert-register case-drop-alert-rate case-drop-alert-write \
+		case-drop-alert-saturated
+	$(MAKE) --no-print-directory eco-alert-off
 
 # the patched RTL with the alert held off against the frozen RTL
 include $(ECO)/alert_off.mk
