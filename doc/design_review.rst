@@ -686,9 +686,11 @@ revision). The reviewer saw only the requirements and these sections.
      - A CTRL write that meets a drop in flight has no defined outcome.
      - medium
      - documented: both CTRL bits are sampled at the clk edge that ends the
-       drop pulse (interface, Drop alert)
-     - not tested cycle by cycle; make case-drop-alert-register writes
-       between drops
+       drop pulse (interface, Drop alert). Release 1.3.1 adds the case
+       that places the write's edge at every clk edge from two before the
+       drop pulse to two after it, setting and clearing each bit
+     - make case-drop-alert-write at RTL and on the final netlist (run
+       record Drop alert cases, Write against a drop)
    * - 7
      - The revision check writes every CTRL bit, and its side effects are
        not stated.
@@ -730,12 +732,14 @@ revision). The reviewer saw only the requirements and these sections.
      - The requirements keep the frozen RTL and scripts and bring an RTL
        change as a patch in eco/, with a sign-off configuration of its own.
      - medium
-     - deviation: rtl/ holds the revision's RTL and release 1.2's three
-       changed files stand unchanged in rtl/release-1.2, from which make
-       rebuilds the base and checks its sha256; the layout scripts are
-       unchanged. The revision is judged by the one sign-off configuration
-       with a frozen table
-     - the revision stage's sha256 check; sign-off frozen
+     - fixed in release 1.3.1: rtl/, constraints/ and flow/ are release
+       1.2's, and the revision is eco/drop_alert with the RTL change as a
+       patch that make applies to a copy, the metal-only script, and its
+       own configuration with the same limits, a frozen table and goals of
+       no cell added, removed, resized or moved. The masks are release
+       1.3's
+     - make eco-masks; sign-off frozen and goals of hinnoya_drop_alert
+       (run record The drop alert as an ECO)
    * - 13
      - The tests of the change are not listed.
      - medium
@@ -746,9 +750,11 @@ revision). The reviewer saw only the requirements and these sections.
      - DROPS saturates while drops go on, so "each event that DROPS
        counts" is ambiguous.
      - low
-     - documented: the alert follows every dropped event
-     - the RTL's request term has no saturation term; no case runs with
-       DROPS saturated
+     - documented: the alert follows every dropped event. Release 1.3.1
+       adds the case that drives DROPS and DROPS_CORE3 to 0xFFFF_FFFF and
+       drops on
+     - make case-drop-alert-saturated at RTL and on the final netlist (run
+       record Drop alert cases, Counters at the top)
    * - 15
      - DROPS and VIOLATIONS cannot tell which kind raised a pulse.
      - low

@@ -13,8 +13,27 @@ hinnoya,hold_slack_ns,0.116868
 hinnoya,max_delays_ns,7.299
 hinnoya,multicycles,3
 hinnoya,period_ns,7.299
-hinnoya,power_mw,73.0474
-hinnoya,setup_slack_ns,0.705215
-hinnoya,synth_cells,28328
-hinnoya,timed_endpoints,81248
-hinnoya,wire_length_um,4.01874e+06
+hinnoya,power_mw,73.0169
+hinnoya,setup_slack_ns,0.816185
+hinnoya,synth_cells,28353
+hinnoya,timed_endpoints,81232
+hinnoya,wire_length_um,4.01353e+06
+hinnoya_drop_alert,bench_merge_cycles_per_event,2
+hinnoya_drop_alert,bench_steady_from_ns,582283
+hinnoya_drop_alert,bench_steady_to_ns,607806
+hinnoya_drop_alert,bench_trigger_latency_ns,154.03
+hinnoya_drop_alert,bench_workload_dropped,0
+hinnoya_drop_alert,cell_area_um2,823095
+hinnoya_drop_alert,core_area_um2,3.62948e+06
+hinnoya_drop_alert,die_area_um2,6.99666e+06
+hinnoya_drop_alert,excepted_endpoints,648
+hinnoya_drop_alert,exceptions,25
+hinnoya_drop_alert,hold_slack_ns,0.116868
+hinnoya_drop_alert,max_delays_ns,7.299
+hinnoya_drop_alert,multicycles,3
+hinnoya_drop_alert,period_ns,7.299
+hinnoya_drop_alert,power_mw,73.0474
+hinnoya_drop_alert,setup_slack_ns,0.705215
+hinnoya_drop_alert,synth_cells,28328
+hinnoya_drop_alert,timed_endpoints,81248
+hinnoya_drop_alert,wire_length_um,4.01874e+06

@@ -28,27 +28,34 @@ and the new CTRL bit 2 (drop_alert, reset by rst_n only) are both 1, every event
 pulses trig_out[7] under the pulse rules of a bound violation, ORed with the monitor slots on pin 7. With
 drop_alert at 0 the chip behaves as release 1.2. ID is unchanged; software tells the revisions apart by
 writing CTRL bit 2 and reading it back (Hinnoya-RTA interface, section Registers). The change is built in
-the metal and via layers alone from twelve spare cells of six groups: `make` rebuilds release 1.2's
-layout from its RTL (rtl/release-1.2) and checks its DEF sha256, and the revision stage joins the spares
-and routes the touched nets again (specification, section Spare cells). No cell was added, removed,
-moved or resized, and every base layer of the GDS equals release 1.2's (`make mask-xor`).
+the metal and via layers alone from twelve spare cells of six groups.
 
-Release 1.3 is commit 4cd991b. From a clean clone of that commit, with the
-locked files beside it, `make signoff` gave **SIGNOFF PASS** (32 checks, 10:52 to 11:52) on 2026-12-24
-with every own check passing, and `signoff run signoff/hinnoya.toml --release` gave **SIGNOFF PASS**
-(32 checks, 12:41 to 15:05), so the chip is **signed off at release 1.3** (runs/release-1.3.rst). The frozen check judged the base layers, pins, pin order, outline and ports
-against release 1.2's final layout, and equivalence was proved against the changed RTL. The figures below
-come from the whole sign-off run on the same layout (runs/signoff-1.3.rst, 08:29 to 09:26) and the own
-checks, IR maps and views beside it, and the release runs gave the same. Release 1.2 is commit 80edc28
-(runs/release-1.2.rst), release 1.1 commit 574c9b7, release 1.0.1 commit 4a71115 and release 1.0 commit
-7291b4f; each stays buildable from its own commit.
+Release 1.3.1 keeps release 1.3's masks and brings the revision into the form of an ECO. rtl/,
+constraints/ and flow/ hold the frozen design, release 1.2, which `make` rebuilds into build/flow, and
+whose final DEF and GDS have release 1.2's digests. The revision is [eco/drop_alert](eco/drop_alert): the
+RTL change as a patch that `make eco` applies to a copy, the metal-only script that joins the spares on the
+frozen design's final database, and the revision's directed cases (specification, section Spare cells).
+Each has its own sign-off configuration with the same locked limits: signoff/hinnoya.toml for the frozen
+design and signoff/hinnoya_drop_alert.toml for the revision, with its frozen table and its goals of no
+cell added, removed, moved or resized. `make eco-masks` shows that the rebuilt revision has release 1.3's
+final DEF and GDS, and `make mask-xor` that every base layer equals release 1.2's (integration notes,
+section Metal revision, with the digests).
+
+Release 1.3 is commit 4cd991b; from a clean clone, `make signoff` and `signoff run --release` each gave
+**SIGNOFF PASS** (32 checks) on 2026-12-24 (runs/release-1.3.rst), so the chip is **signed off at release
+1.3**. Release 1.3.1 has the same masks in ECO form and is being signed off with both configurations; until
+its release runs pass, the sign-off stands at release 1.3. The figures below are those of release 1.3's
+whole sign-off run (runs/signoff-1.3.rst), which release 1.3.1's identical layout must give again. Release
+1.2 is commit 80edc28 (runs/release-1.2.rst), release 1.1 commit 574c9b7, release 1.0.1 commit 4a71115 and
+release 1.0 commit 7291b4f; each stays buildable from its own commit.
 
 Closed: timing in every mode and corner with extracted parasitics and 5% OCV, the capture cycle, clock
 insertion and skew over every sink, hold-buffer area, IR drop, the virus drawing more than the workload,
 the workload power target, DRC, LVS, routing, antennas, the power grid, equivalence and RTL-to-netlist
 comparison, the frozen base layers, crossings, gate simulation, coverage, mutants, throughput, outputs
 known after reset, scan shift and capture and MBIST on the final netlist, the directed cases and the
-hand-off views (`make view-checks`).
+hand-off views (`make view-checks`), for the frozen design and for the revision; the revision with the
+alert held off proved equal to release 1.2 (`make eco-alert-off`).
 
 Open: nothing stands in [signoff/pending](signoff/pending).
 
@@ -58,18 +65,14 @@ Weaknesses that stay listed:
   trigger_request[7], and scan loses 914 of 299,432 stuck-at faults (0.305%, a structural estimate,
   runs/scan-revision.rst). With six groups used, the farthest register lies 210.6 um from a complete
   group, over the 150 um that the groups were placed for.
-- The change is kept as the revision's RTL in rtl/ with release 1.2's three changed files in
-  rtl/release-1.2, and is judged by the one sign-off configuration with a frozen table, rather than as a
-  patch in an eco/ folder with a configuration of its own (doc/design_review.rst, Drop alert and metal
-  revision review, finding 12).
 - The violation latency of 175 ns rests on the bench's measurement (154 ns at the pins, no pad or tree
   delay); the register-stage count with every delay added exceeds it (Hinnoya-RTA interface, section
   Trigger port). The drop alert's own worst case is 106.1 ns with those delays, and 89.33 ns measured.
-- The global route of the base still ends with 15 gcell edges over its adjusted capacity by one track
-  each (runs/global-route.rst). The target of no edge over capacity is not met.
+- The global route of the frozen design still ends with 15 gcell edges over its adjusted capacity by one
+  track each (runs/global-route.rst). The target of no edge over capacity is not met.
 - The sign-off mutants check runs the bench only, so its figure still counts five survivors, each with a
   directed case (runs/cases.rst). It also counts the locked bench only, so no mutant of the alert's logic
-  is judged there; the alert's own faults (four planted errors) are each caught by its cases.
+  is judged there; the alert's own faults (six planted errors) are each caught by its cases.
 - Power and IR rest on the SRAMs' typical Liberty only, so they are estimates.
 
 ## Targets and results
@@ -126,19 +129,23 @@ The test command, which `.ci/run` calls, is
 
 It runs the bench through the sign-off command (lock, design, bench, coverage, mutants), the flow through
 placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the
-placed layout, the floorplan check and the spare groups on the placed layout. Other targets:
+placed layout, the floorplan check and the spare groups on the placed layout, and on the revision's
+patched copy the locked bench and two of the drop alert's cases. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth floorplan scan pdn place cts route eco` | release 1.2's flow stage by stage into build/base, each from its predecessor's database |
-| `make base-gds` | release 1.2's GDS, the base of the metal revision |
-| `make revision` | the metal revision on the base's final database: the base's DEF sha256 checked, spare cells joined, touched nets routed again, into build/flow/final |
-| `make gds` | cells, memories, pads and bond pads merged, fill and seal ring; the revision keeps the base's Activ and GatPoly fill |
-| `make mask-xor` | every layer below Metal1 of the revision's GDS against the base's, flat, with the placements of every cell that draws one (runs/mask-xor.rst) |
-| `make views` | the hand-off views in build/flow/views |
-| `make own-checks` | clock insertion and skew, hold-buffer area, scan shift and capture, outputs after reset, virus against workload power, MBIST on the final netlist, the directed cases, the view checks, the spare groups and the capture cycle's hold and scan_en |
-| `make signoff` | every level from a clean checkout to GDS and views, then the whole sign-off and the own checks |
-| `make cases` | directed cases: queue-full race, a stuck macro cell under MBIST, FIFO_LOST, PARITY_ERRORS, the gated groups' loads, the MBIST edges, resets on the pulse registers, and the drop alert at RTL and on the final netlist |
+| `make synth floorplan scan pdn place cts route eco` | the frozen design's flow stage by stage into build/flow, each from its predecessor's database |
+| `make gds` | cells, memories, pads and bond pads merged, fill and seal ring |
+| `make eco-copy` | the revision's patch applied to a copy of rtl/ in build/eco/drop_alert; fails on a hunk rejected, moved or fuzzed |
+| `make eco` | the revision: the copy synthesized as the equivalence reference, the frozen design's DEF sha256 checked, spare cells joined and touched nets routed again, and its GDS with the frozen design's Activ and GatPoly fill, in build/eco/drop_alert/final |
+| `make eco-masks` | the final DEF and GDS of the frozen design and of the revision against the digests of releases 1.2 and 1.3 |
+| `make mask-xor` | every layer below Metal1 of the revision's GDS against the frozen design's, flat, with the placements of every cell that draws one (runs/mask-xor.rst) |
+| `make eco-alert-off` | the patched RTL with the drop alert held off proved equal to the frozen RTL (runs/alert-off-proof.rst) |
+| `make eco-cases`, `make eco-cases-netlist` | the drop alert's directed cases on the patched copy and on the revision's final netlist (runs/drop-alert-cases.rst) |
+| `make views`, `make eco-views` | the hand-off views in build/flow/views and build/eco/drop_alert/views |
+| `make own-checks`, `make own-checks-eco` | clock insertion and skew, hold-buffer area, scan shift and capture, outputs after reset, virus against workload power, MBIST on the final netlist, the directed cases, the view checks, the spare groups and the capture cycle's hold and scan_en; for the revision also the digests, the mask comparison, the drop alert's cases and the alert-off proof |
+| `make signoff` | every level from a clean checkout to GDS and views of both, then the whole sign-off of both configurations and the own checks of both |
+| `make cases` | directed cases: queue-full race, a stuck macro cell under MBIST, FIFO_LOST, PARITY_ERRORS, the gated groups' loads, the MBIST edges and resets on the pulse registers |
 | `make capture-paths` | the capture cycle's worst hold by kind at the slow and fast corners, and scan_en's tree with the tester's strobes |
 | `make spares` | the spare groups of a layout: complete, tied, open, and the farthest register from a group |
 | `make congestion` | the global route's overflow over the placement (doc/congestion.png) |
