@@ -671,10 +671,12 @@ revision). The reviewer saw only the requirements and these sections.
      - high
      - none needed in the design: sign-off's equiv compares the final
        netlist, used spares included, with the synthesis of the changed RTL,
-       and its rtl check with the RTL. A proof of the revision against
-       release 1.2 with the alert held off was not run. The locked testbench
-       passing unchanged on the revision's RTL and netlist stands for it
-     - sign-off equiv, rtl, bench, gatesim
+       and its rtl check with the RTL. Release 1.3.1 adds the proof that
+       the patched RTL with the CTRL write of bit 2 tied off equals release
+       1.2's RTL from reset at every output, memory pin and clock gate pin;
+       without the tie it fails
+     - sign-off equiv, rtl, bench, gatesim; make eco-alert-off (run record
+       Equivalence with the drop alert held off)
    * - 5
      - The clock domain of drop_alert and trigger_enable is not stated, and
        a ring-clock CTRL would make the request an unsynchronized crossing.
