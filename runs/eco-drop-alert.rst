@@ -103,6 +103,37 @@ alert are now changes of rtl.patch, which make copies again with the fault in it
 does not write through build/, a link in the working tree. Each failed its case in a scratch clone of
 commit 2462a69, and the clean copy passed.
 
+Whole sign-off runs
+-------------------
+
+Each configuration was run whole, in func, scan, capture and mbist at the three corners, with --record, on
+the layouts above (commit 2462a69 for the configurations, side by side at -j 6 each on 2026-12-24):
+
+========================================================  ==============  ==================================
+Run                                                       Time            Verdict
+========================================================  ==============  ==================================
+``signoff run signoff/hinnoya.toml -j 6 --record``        16:11 to 17:21  SIGNOFF PASS, 30 checks
+``signoff run signoff/hinnoya_drop_alert.toml -j 6        16:15 to 17:33  SIGNOFF PASS, 31 checks
+--record``
+========================================================  ==============  ==================================
+
+The frozen design's run has no frozen table (not applicable) and passed its 11 faults. The revision's run
+passed the frozen check (5 of 5: base layers, pins, pin order, outline, ports), the goals (8 of 8, the four
+of the locked limits and the revision's cells added, removed, resized and moved, each 0) and its 7 faults.
+The record check wrote the same figures that runs/signoff.csv held, so the file did not change:
+
+=========================  ====================  ====================  =====================
+Figure                     hinnoya (1.2)         hinnoya_drop_alert    release 1.3's run
+=========================  ====================  ====================  =====================
+setup slack                +0.816 ns             +0.705 ns             +0.705 ns
+hold slack                 +0.117 ns             +0.117 ns             +0.117 ns
+clock skew (sign-off)      0.407 ns              0.416 ns              0.416 ns
+virus power                73.02 mW              73.05 mW              73.05 mW
+IR drop                    0.491%                0.491%                0.491%
+synthesis cells            28,353                28,328                28,328
+nets rerouted              not applicable        68                    68
+=========================  ====================  ====================  =====================
+
 Not run
 -------
 

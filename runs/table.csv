@@ -48,3 +48,6 @@ route-release-1.2,eco,0.769,,0.116,0,0,,run R; L with the lockup latch ahead of 
 release-1.2,sign-off,0.816,,0.117,0,0,823095,clean clone of 80edc28; make signoff and --release both SIGNOFF PASS (31 checks); every own check passes; workload 60.40 mW; capture mode judged
 revision-1.3,revision,0.638,,0.116,0,0,823095,metal revision of release 1.2 by spare cells (6 groups 12 cells); base DEF sha256 equal to release 1.2's; 33 nets routed again; 0 cells added removed moved or resized
 signoff-1.3,sign-off,0.705,,0.117,0,0,823095,whole sign-off run on the revision; SIGNOFF PASS (31 checks); frozen 68 nets rerouted; skew 0.559 ns over every sink; workload 60.43 mW
+eco-1.3.1,revision,0.638,,0.116,0,0,823095,release 1.3 rebuilt as an ECO of the frozen release 1.2 (eco/drop_alert); final DEF and GDS equal release 1.3's; frozen DEF and GDS equal release 1.2's
+signoff-1.3.1-frozen,sign-off,0.816,,0.117,0,0,823095,whole run of signoff/hinnoya.toml on the frozen design; SIGNOFF PASS (30 checks); figures equal release 1.2's
+signoff-1.3.1-revision,sign-off,0.705,,0.117,0,0,823095,whole run of signoff/hinnoya_drop_alert.toml; SIGNOFF PASS (31 checks); frozen 5 of 5; goals 8 of 8 with cells added removed resized moved 0
