@@ -51,3 +51,4 @@ signoff-1.3,sign-off,0.705,,0.117,0,0,823095,whole sign-off run on the revision;
 eco-1.3.1,revision,0.638,,0.116,0,0,823095,release 1.3 rebuilt as an ECO of the frozen release 1.2 (eco/drop_alert); final DEF and GDS equal release 1.3's; frozen DEF and GDS equal release 1.2's
 signoff-1.3.1-frozen,sign-off,0.816,,0.117,0,0,823095,whole run of signoff/hinnoya.toml on the frozen design; SIGNOFF PASS (30 checks); figures equal release 1.2's
 signoff-1.3.1-revision,sign-off,0.705,,0.117,0,0,823095,whole run of signoff/hinnoya_drop_alert.toml; SIGNOFF PASS (31 checks); frozen 5 of 5; goals 8 of 8 with cells added removed resized moved 0
+release-1.3.1,sign-off,0.705,,0.117,0,0,823095,clean clone of 87fdca2; make signoff and --release SIGNOFF PASS for hinnoya (31 checks) and hinnoya_drop_alert (32 checks); every own check passes; masks equal release 1.3's

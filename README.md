@@ -41,13 +41,15 @@ cell added, removed, moved or resized. `make eco-masks` shows that the rebuilt r
 final DEF and GDS, and `make mask-xor` that every base layer equals release 1.2's (integration notes,
 section Metal revision, with the digests).
 
-Release 1.3 is commit 4cd991b; from a clean clone, `make signoff` and `signoff run --release` each gave
-**SIGNOFF PASS** (32 checks) on 2026-12-24 (runs/release-1.3.rst), so the chip is **signed off at release
-1.3**. Release 1.3.1 has the same masks in ECO form and is being signed off with both configurations; until
-its release runs pass, the sign-off stands at release 1.3. The figures below are those of release 1.3's
-whole sign-off run (runs/signoff-1.3.rst), which release 1.3.1's identical layout must give again. Release
-1.2 is commit 80edc28 (runs/release-1.2.rst), release 1.1 commit 574c9b7, release 1.0.1 commit 4a71115 and
-release 1.0 commit 7291b4f; each stays buildable from its own commit.
+Release 1.3.1 is commit 87fdca2 (tag v1.3.1). From a clean clone of that commit, with the locked files
+beside it, `make signoff` gave **SIGNOFF PASS** for both configurations on 2026-12-24 (hinnoya 31 checks,
+hinnoya_drop_alert 32 checks, 17:03 to 18:20) with every own check of both passing, and `signoff run
+--release` gave **SIGNOFF PASS** for both (18:51 to 19:42), so the chip is **signed off at release 1.3.1**
+(runs/release-1.3.1.rst). Its masks are release 1.3's: final DEF sha256 858d676c39972f0f and GDS
+574ace48ef9f18e3 (dates zeroed), on release 1.2's frozen DEF f83f250e1fbe75fc and GDS b7f765162cdd79f5.
+Release 1.3 is commit 4cd991b (runs/release-1.3.rst), release 1.2 commit 80edc28 (runs/release-1.2.rst),
+release 1.1 commit 574c9b7, release 1.0.1 commit 4a71115 and release 1.0 commit 7291b4f; each stays
+buildable from its own commit.
 
 Closed: timing in every mode and corner with extracted parasitics and 5% OCV, the capture cycle, clock
 insertion and skew over every sink, hold-buffer area, IR drop, the virus drawing more than the workload,
@@ -74,11 +76,20 @@ Weaknesses that stay listed:
   directed case (runs/cases.rst). It also counts the locked bench only, so no mutant of the alert's logic
   is judged there; the alert's own faults (six planted errors) are each caught by its cases.
 - Power and IR rest on the SRAMs' typical Liberty only, so they are estimates.
+- The alert-off proof is at the RTL, from reset, with scan_en at 0; its accepted claim is equality at the
+  outputs, memory pins and clock gate pins, and the pairing of every register rests on the equivalence
+  checker's log (runs/alert-off-proof.rst). Without the hold it ends with no proof rather than a trace.
+- The write case does not write both CTRL bits at once or other CTRL bits near a drop, and the saturation
+  case deposits DROPS and DROPS_CORE3 only; the netlist runs reach the design by release 1.3's netlist
+  names (runs/drop-alert-cases.rst).
 
 ## Targets and results
 
-Figures of release 1.3 from the whole sign-off run on the revision's layout (runs/signoff-1.3.rst) and the
-own checks on the same layout; release 1.2's are in runs/signoff-1.2.rst.
+Figures of the revision, from the whole sign-off run of signoff/hinnoya_drop_alert.toml at release 1.3.1
+(16:15 to 17:33 on 2026-12-24, runs/eco-drop-alert.rst) and the own checks of the release build of commit
+87fdca2 (runs/release-1.3.1.rst). The layout is release 1.3's, and every figure equals that of release 1.3's
+run (runs/signoff-1.3.rst), which gives the paths. The frozen design's figures are release 1.2's
+(runs/signoff-1.2.rst), and its run at release 1.3.1 gave them again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -105,7 +116,9 @@ own checks on the same layout; release 1.2's are in runs/signoff-1.2.rst.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (the survivors each caught by a directed case) | sign-off mutants |
 | DRC and LVS | clean, no waiver | clean, with the spare cells | sign-off drc, lvs |
 | Drop alert latency, beat 1 to trig_out[7] | 175 ns | 89.33 ns worst at RTL and on the final netlist | `make case-drop-alert-latency`, `case-drop-alert-netlist` |
-| Metal-only revision | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0; 68 nets rerouted; XOR of every base layer empty | sign-off frozen, `make mask-xor` |
+| Metal-only revision | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0; 68 nets rerouted; XOR of every base layer empty | sign-off frozen and goals of hinnoya_drop_alert, `make mask-xor` |
+| Masks of release 1.3.1 | release 1.3's, on release 1.2's frozen design | final DEF and GDS digests equal to release 1.3's, the frozen design's to release 1.2's | `make eco-masks` |
+| Drop alert held off | release 1.2 at every output | proved equal to release 1.2's RTL from reset (11 outputs, 3,432 memory pins) | `make eco-alert-off` |
 | Outputs after reset | none unknown | every output known 4.2 ns after rst_n falls | `make xprop-reset` |
 | North-east 300 um keep-out, pin sides, macro orientation, layers | as specified | pass | `make check` |
 | Die | 2,645.12 um square at RTL freeze | 6,996,660 um2 | sign-off goals |
