@@ -182,11 +182,11 @@ Planted faults
 Each fault is a patch in ``tests/cases/faults/``, applied to a copy of the RTL in the build folder,
 never to ``rtl/``. Every copy was made and run in this way, shown for the first::
 
-    mkdir -p build/cases-helper/faults/counter_wraps && cp -r rtl build/cases-helper/faults/counter_wraps/
-    patch -d build/cases-helper/faults/counter_wraps -p1 < tests/cases/faults/counter_wraps.patch
-    (cd build/cases-helper/faults/counter_wraps && cat $(cat rtl/files.f) > rtl.sv)
-    make case-counter-saturation GATING_DESIGN=build/cases-helper/faults/counter_wraps/rtl.sv \
-        CASES_OUT=build/cases-helper/faults/counter_wraps/out
+    mkdir -p build/cases-faults/faults/counter_wraps && cp -r rtl build/cases-faults/faults/counter_wraps/
+    patch -d build/cases-faults/faults/counter_wraps -p1 < tests/cases/faults/counter_wraps.patch
+    (cd build/cases-faults/faults/counter_wraps && cat $(cat rtl/files.f) > rtl.sv)
+    make case-counter-saturation GATING_DESIGN=build/cases-faults/faults/counter_wraps/rtl.sv \
+        CASES_OUT=build/cases-faults/faults/counter_wraps/out
 
 ======================  ===========================================  =============================================
 Case                    Planted fault (patch)                        First lines printed

@@ -161,10 +161,15 @@ the netlist target failed with ``no netlist at``. With format errors ORed into t
 copy of the RTL, the rate case failed on the error messages with ``trig_out rose to 10000000 where
 every pin must stay low``.
 
+At release 1.3.1 the fault patches moved to eco/drop_alert/tests/faults and became changes of
+eco/drop_alert/rtl.patch, with two more for the write and saturation cases, and the netlist variable became
+``ECO_NETLIST``. The faults check of signoff/hinnoya_drop_alert.toml ran all six and the moved cell, 7 of 7
+caught, in the whole run and in both release runs of release 1.3.1 (record Release 1.3.1).
+
 Not run
 -------
 
-The faults check of sign-off (``signoff run signoff/hinnoya.toml --only faults``) was not run. It takes
+At release 1.3, the faults check of sign-off (``signoff run signoff/hinnoya.toml --only faults``) was not run. It takes
 every [[fault]] entry, and the view faults need the final layout, which was being rebuilt. The four
 drop alert entries were replayed by hand as above.
 
