@@ -37,7 +37,12 @@ close $list
 read_rtl -top $top -parameter WINDOW=$window {*}$sources
 link_design
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# a speed grade's settings file, which the constraints read for its period, lies in a folder of its own
+set sdc_dirs [list -read_dir /opt/signoff]
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    lappend sdc_dirs -read_dir [file dirname $::env(FLOW_GRADE)]
+}
+read_sdc {*}$sdc_dirs constraints/func.sdc
 
 # the chip's own clock gates stay even where a mode holds them open
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]

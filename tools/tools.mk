@@ -2,6 +2,8 @@
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_REF := gatesyn ref
+# synthesis reads a constraint that fails as a warning: such a line in its log stops the stage
+SYNTH_SDC_FAILED := ^Warning: \[SDC-002\] [^ ]*\.sdc:
 
 # placement and routing
 PNR := laypnr -exit
