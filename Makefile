@@ -12,9 +12,16 @@ export FLOW_BUILD := $(BUILD)
 # stage keys: a stage reruns when the content of its inputs changes
 chain = $(firstword $(shell echo '$(1)' | cat - $(2) | sha256sum))
 
-RTL := $(shell cat rtl/files.f)
+# a speed grade builds the same stages into its own folder, from its own RTL list, with its settings file over
+# flow/settings.tcl (FLOW_GRADE); the 137 MHz chip names none
+RTL_LIST ?= rtl/files.f
+FLOW_GRADE ?=
+RTL := $(shell cat $(RTL_LIST))
 SDC := $(wildcard constraints/*.sdc)
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl $(FLOW_GRADE)
+ifneq ($(FLOW_GRADE),)
+export FLOW_GRADE
+endif
 
 # run-time copies of the memory views with DOUT's capacitance limit in the library's unit
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -22,7 +29,7 @@ MEMORY_VIEWS := $(foreach size,256x48 256x64 64x64,$(foreach corner,slow_1p08V_1
 	$(BUILD)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
 HOOKS = $(wildcard $(FLOW_HOOKS)/$(1).tcl)
 
-SYNTH_KEY := $(call chain,WINDOW=$(WINDOW),rtl/files.f $(RTL) $(SYNTH_SCRIPT) $(SDC))
+SYNTH_KEY := $(call chain,WINDOW=$(WINDOW),$(RTL_LIST) $(RTL) $(SYNTH_SCRIPT) $(SDC) $(FLOW_GRADE))
 FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),flow/floorplan.tcl flow/pads.tcl $(SETTINGS) \
 	$(patsubst $(BUILD)/lib/%,$(PLATFORM_LIB)/%,$(MEMORY_VIEWS)))
 SCAN_KEY := $(call chain,$(FLOORPLAN_KEY),flow/scan_insert.tcl)
@@ -46,8 +53,9 @@ gds: $(FINAL).gds
 $(STAMPS)/synth-$(SYNTH_KEY):
 	@mkdir -p $(STAMPS) $(LOGS)
 	rm -f $(STAMPS)/synth-*
-	SYNTH_OUT=$(BUILD)/synth WINDOW=$(WINDOW) $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 \
+	SYNTH_OUT=$(BUILD)/synth RTL_LIST=$(RTL_LIST) WINDOW=$(WINDOW) $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 \
 		|| (tail -20 $(LOGS)/synth.log; false)
+	@! grep -E '$(SYNTH_SDC_FAILED)' $(LOGS)/synth.log || { echo "synthesis FAIL: a constraint was not read"; false; }
 	touch $@
 
 $(BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
@@ -190,3 +198,6 @@ include scripts/power.mk
 
 # the metal revisions of the frozen design
 include eco/drop_alert/eco.mk
+
+# the 156.25 MHz speed grade
+include grade/156/grade.mk

@@ -1,5 +1,10 @@
-# core clock
-create_clock -name clk -period 7.299 [get_ports clk]
+# core clock: 7.299 ns on the 137 MHz chip; a speed grade's settings file, named by FLOW_GRADE, sets its own
+# core_period, and trig_clk, the crossings and scan_out follow it
+set core_period 7.299
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $::env(FLOW_GRADE)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 # trace port
 create_clock -name trace_clk -period 10.0 [get_ports trace_clk]
@@ -35,22 +40,22 @@ set_disable_timing -from S -to X [get_cells {u_core.u_clock_reset.u_trace_clock_
 
 # chip reset
 # rst_n is asynchronous and meets only reset synchronizers, so its paths are bounded and hold is left to them
-set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # crossings
 # the event FIFO pointers, the trace link reset and the ring handshake pass through two-flop synchronizers, and the
 # words and commands they qualify are held still, so each path is bounded by one core period and hold is left out
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks trace_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks trace_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks trace_clk] -to [get_clocks clk]
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks trace_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks trace_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks trace_clk]
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # scan output
 # outside scan mode scan_out repeats the last register of its chain and nothing on the board reads it,
 # so it is bounded like an asynchronous pin
-set_max_delay 7.299 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]

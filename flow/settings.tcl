@@ -155,6 +155,12 @@ set skew_hold_room 0.15
 set clock_mux_buffer sg13g2_buf_2
 set clock_mux_step 0.09
 
+# a speed grade's differences from the 137 MHz chip stand in its own settings file, named by FLOW_GRADE, which
+# sets them over the values above
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $::env(FLOW_GRADE)
+}
+
 # tool settings that OpenROAD lacks are sourced from the hook of a stage, where the tool has one
 proc run_hook {stage} {
     if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
