@@ -4,6 +4,9 @@ CASES_SIM ?= tools/sim_run.sh
 # the RTL of the cases: rtl for the file list of rtl/, or another file list, such as a patched copy's
 CASES_RTL ?= rtl
 
+# plusargs added to every case's own, such as +period_ns=6.4 for a speed grade's core clock
+CASES_PLUSARGS ?=
+
 # the netlist for the self-test runs, and the macro that the stuck copy replaces
 MBIST_NETLIST ?= build/flow/final/hinnoya_chip.v
 STUCK_INSTANCE := u_core.u_task_tracker.u_table_b.u_macro
@@ -23,7 +26,7 @@ CASES := case-queue-full-race case-mbist-fault case-fifo-lost case-parity-errors
 # name, design, file list, plusargs, and the top where it is not cases_tb
 define run_case
 	@mkdir -p $(CASES_OUT)/$(1)
-	@$(CASES_SIM) $(CASES_OUT)/$(1)/sim.log $(2) $(or $(5),cases_tb) $(3) $$(cat $(4)); \
+	@$(CASES_SIM) $(CASES_OUT)/$(1)/sim.log $(2) $(or $(5),cases_tb) $(3) $$(cat $(4)) $(CASES_PLUSARGS); \
 	status=$$?; \
 	echo "design $(2)"; \
 	grep -E '^(stuck cell|mbist |parity|fifo_lost|queue_full_race|counter |every counter|register |table rdata|edges |reset |alert |case |CASE)' \
@@ -82,9 +85,10 @@ case-memory-enables:
 	@failed=""; \
 	for test in $(MEMORY_ENABLES_TESTS); do \
 		log=$(CASES_OUT)/memory_enables/$$test.log; \
-		$(CASES_SIM) $$log $(GATING_DESIGN) memory_enables tests/cases/memory_enables.f +test=$$test +seed=1; \
+		$(CASES_SIM) $$log $(GATING_DESIGN) memory_enables tests/cases/memory_enables.f +test=$$test +seed=1 \
+			$(CASES_PLUSARGS); \
 		status=$$?; \
-		echo "design $(GATING_DESIGN), test $$test"; \
+		echo "design $(GATING_DESIGN), test $$test$(if $(CASES_PLUSARGS), $(CASES_PLUSARGS))"; \
 		grep -E '^(BENCH (PASS|FAIL)|memory enables|CASE)' $$log; \
 		grep -q '^BENCH PASS' $$log && grep -q '^CASE PASS' $$log && [ $$status -eq 0 ] \
 			|| { grep -m 5 'ERROR' $$log; failed="$$failed $$test"; }; \

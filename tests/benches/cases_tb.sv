@@ -113,6 +113,8 @@ module cases_tb;
   // a held clock finishes its high phase and then stays low
   initial begin
     clk_period = 7.299;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    $display("case clock period %0.3f ns", clk_period);
     clk_held = 1'b0;
     clk = 1'b0;
     forever begin

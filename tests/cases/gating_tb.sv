@@ -114,6 +114,8 @@ module gating_tb;
 
   initial begin
     clk_period = 7.299;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    $display("case clock period %0.3f ns", clk_period);
     clk = 1'b0;
     forever #(clk_period / 2.0) clk = ~clk;
   end
