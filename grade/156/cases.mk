@@ -1,0 +1,91 @@
+# this file, read again by the case runs
+GRADE_CASES_MK := $(lastword $(MAKEFILE_LIST))
+
+# read once, also where this file is given with -f beside a Makefile that includes it
+ifndef GRADE_CASES_READ
+GRADE_CASES_READ := 1
+
+GRADE_PERIOD := $(shell sed -n 's/^set core_period *//p' $(GRADE_SETTINGS))
+GRADE_NETLIST ?= $(GRADE_FINAL).v
+GRADE_CASES_OUT ?= $(GRADE_BUILD)/cases
+GRADE_CASES_SRC ?= $(GRADE_BUILD)/cases-src
+
+# derived copies of the drop alert's bench and netlist view
+GRADE_BENCH_SOURCE ?= $(ECO)/tests/benches/drop_alert_tb.sv
+GRADE_VIEW_SOURCE ?= $(ECO)/tests/benches/drop_alert_netlist_view.sv
+GRADE_BENCH := $(GRADE_CASES_SRC)/drop_alert_tb.sv
+GRADE_VIEW := $(GRADE_CASES_SRC)/drop_alert_netlist_view.sv
+GRADE_CASES_LIST := $(GRADE_CASES_SRC)/drop_alert_netlist.f
+
+# The grade is synthesized in full, so CTRL bit 2 is held by the drop_alert_q flop of reg_block and the revision's
+# spare flop 76 is left tied off. The view is rebound to that flop, and a run on release 1.3's netlist names the
+# original view in GRADE_CASES_VIEW.
+GRADE_ALERT_FLOP := \u_core.u_reg_block.drop_alert_q$$_DFFE_PN0P_
+GRADE_CASES_VIEW ?= $(GRADE_VIEW)
+
+.PHONY: grade-cases-netlist grade-mbist-netlist grade-cases-list
+
+# fails unless the derived file differs from its source in exactly the given number of lines
+define grade_changed_lines
+	@changed=$$(diff $(1) $(2).new | grep -c '^<'); \
+	if [ "$$changed" -ne $(3) ]; then \
+		rm -f $(2).new; echo "grade cases FAIL: $$changed lines of $(1) changed in $(2), expected $(3)"; exit 1; \
+	fi
+	@mv $(2).new $(2)
+endef
+
+# The bench sets the core clock at its start and again after the slowed stretch of the rate case. Both places read
+# +period_ns= in the copy, and the first one prints the period into the log.
+$(GRADE_BENCH): $(GRADE_BENCH_SOURCE) $(GRADE_CASES_MK)
+	@mkdir -p $(@D)
+	@sed -E \
+		-e '0,/^( *)clk_period = 7\.299;$$/s//\1if (!$$value$$plusargs("period_ns=%f", clk_period))\n\1  clk_period = 7.299;\n\1$$display("case clock period %0.3f ns", clk_period);/' \
+		-e 's/^( *)clk_period = 7\.299;$$/\1if (!$$value$$plusargs("period_ns=%f", clk_period))\n\1  clk_period = 7.299;/' \
+		$< > $@.new
+	$(call grade_changed_lines,$<,$@,2)
+
+$(GRADE_VIEW): $(GRADE_VIEW_SOURCE) $(GRADE_CASES_MK)
+	@mkdir -p $(@D)
+	@sed -E \
+		-e 's/^(bind drop_alert_tb\.dut\.)spare_76_flop /\1$(subst \,\\,$(GRADE_ALERT_FLOP))  /' \
+		-e 's/, spare_76_flop and /, $(lastword $(subst ., ,$(GRADE_ALERT_FLOP))) and /' \
+		$< > $@.new
+	$(call grade_changed_lines,$<,$@,2)
+
+# remade on every run, since GRADE_CASES_VIEW may name another view than the last run's
+grade-cases-list:
+
+$(GRADE_CASES_LIST): $(GRADE_BENCH) $(GRADE_CASES_VIEW) grade-cases-list
+	@test -n "$(GRADE_PERIOD)" || (echo "grade cases FAIL: no core_period in $(GRADE_SETTINGS)"; false)
+	@sed -e 's|^$(GRADE_BENCH_SOURCE)$$|$(GRADE_BENCH)|' -e 's|^$(GRADE_VIEW_SOURCE)$$|$(GRADE_CASES_VIEW)|' \
+		$(ECO)/tests/cases/drop_alert_netlist.f > $@.new
+	$(call grade_changed_lines,$(ECO)/tests/cases/drop_alert_netlist.f,$@,$(if $(filter $(GRADE_VIEW_SOURCE),$(GRADE_CASES_VIEW)),1,2))
+
+# every drop alert case on the grade's final netlist
+grade-cases-netlist:
+	@test -f $(GRADE_NETLIST) || (echo "no netlist at $(GRADE_NETLIST)"; false)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(GRADE_CASES_MK) $(GRADE_CASES_LIST)
+	@failed=""; \
+	for case in $(ECO_RTL_CASES); do \
+		echo "== drop_alert_$$case"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(GRADE_CASES_MK) grade-netlist-case-$$case \
+			|| failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade drop alert netlist cases failed:$$failed"; exit 1; fi; \
+	echo "grade drop alert netlist cases passed on $(GRADE_NETLIST) at $(GRADE_PERIOD) ns"
+
+grade-netlist-case-%: CASES_OUT = $(GRADE_CASES_OUT)
+grade-netlist-case-%: CASES_PLUSARGS = +period_ns=$(GRADE_PERIOD)
+
+grade-netlist-case-%: $(GRADE_CASES_LIST)
+	@test -f $(GRADE_NETLIST) || (echo "no netlist at $(GRADE_NETLIST)"; false)
+	$(call run_case,drop_alert_netlist/$*,$(GRADE_NETLIST),$(GRADE_CASES_LIST),$(ECO)/tests/cases/drop_alert_$*.args,drop_alert_tb)
+
+# March C- with and without the stuck macro, at the grade's period
+grade-mbist-netlist:
+	@test -f $(GRADE_NETLIST) || (echo "no netlist at $(GRADE_NETLIST)"; false)
+	@test -n "$(GRADE_PERIOD)" || (echo "no core_period in $(GRADE_SETTINGS)"; false)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mbist-netlist MBIST_NETLIST=$(GRADE_NETLIST) \
+		CASES_OUT=$(GRADE_CASES_OUT) CASES_PLUSARGS=+period_ns=$(GRADE_PERIOD)
+
+endif
