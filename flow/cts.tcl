@@ -414,6 +414,109 @@ foreach move $moves {
     puts [format "falling-edge sink %s: %.3f ns" [get_full_name $pin] [lindex [clock_arrival $pin $edge] 0]]
 }
 
+# memory clocks
+# where the settings ask for a lead, the leaf that drives a macro's A_CLK and A_BIST_CLK is moved up its branch to
+# the net that brings A_CLK closest to that lead over the registers that take A_DOUT, and no earlier than the
+# earliest other sink, so that the read gains the lead and the spread over every sink does not grow
+proc dout_registers {inst} {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pending [list [$iterm getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} {
+                    continue
+                }
+                set other [$load getInst]
+                set clock [$other findITerm CLK]
+                if {$clock ne "NULL" && [[$load getMTerm] getName] in {D SCD}} {
+                    lappend registers [sta::db_to_sta_pin $clock]
+                } elseif {[string match sg13g2_buf_* [[$other getMaster] getName]]} {
+                    lappend pending [output_net $other]
+                }
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+if {$macro_clock_lead ne ""} {
+    estimate_parasitics -placement
+    sta::find_timing 1
+    set others {}
+    foreach sink [sink_arrivals] {
+        lassign $sink pin edge arrival source pad_edge
+        if {$pad_edge eq "rise" && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend others $arrival
+        }
+    }
+    set floor [tcl::mathfunc::min {*}$others]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set clock_pin [sta::db_to_sta_pin [$inst findITerm A_CLK]]
+        set bist_pin [sta::db_to_sta_pin [$inst findITerm A_BIST_CLK]]
+        set leaf [$clock_pin net]
+        if {[get_full_name [$bist_pin net]] ne [get_full_name $leaf]} {
+            error "[$inst getName]: A_CLK and A_BIST_CLK are on different nets"
+        }
+        set registers [dout_registers $inst]
+        if {![llength $registers]} {
+            error "[$inst getName]: no register takes A_DOUT"
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap pin $registers {lindex [clock_arrival $pin rise] 0}]]
+        set arrival [lindex [clock_arrival $clock_pin rise] 0]
+        set target [expr {max($earliest - $macro_clock_lead, $floor)}]
+
+        # the leaf's own buffer moves, so that both clock pins keep their leaf
+        set driver [net_pins $leaf output]
+        set loads [net_pins $leaf input]
+        if {[llength $driver] != 1 || [llength [single_input [$driver instance]]] != 1 \
+                || [llength [lsearch -all -inline -not [lmap pin $loads {get_full_name [$pin instance]}] [$inst getName]]]} {
+            error "[$inst getName]: the clock pins' leaf is not a buffer of their own"
+        }
+        set load [single_input [$driver instance]]
+        lassign [branch_of $load] branch
+        set candidates [branch_arrivals $branch rise]
+        set current [$load net]
+        if {![dict exists $candidates $current]} {
+            continue
+        }
+        set here [dict get $candidates $current]
+        set best $current
+        set best_error [expr {abs($arrival - $target)}]
+        dict for {net there} $candidates {
+            set predicted [expr {$arrival - $here + $there}]
+            if {$predicted >= $floor - 0.005 && abs($predicted - $target) < $best_error} {
+                set best $net
+                set best_error [expr {abs($predicted - $target)}]
+            }
+        }
+        puts [format "memory clock %s: A_CLK %.3f ns, A_DOUT registers from %.3f, target %.3f, %s from %s to %s" \
+            [$inst getName] $arrival $earliest $target [get_full_name $load] [get_full_name $current] \
+            [get_full_name $best]]
+        if {$best ne $current} {
+            move_load $load $best
+        }
+    }
+    estimate_parasitics -placement
+    sta::find_timing 1
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set arrival [lindex [clock_arrival [sta::db_to_sta_pin [$inst findITerm A_CLK]] rise] 0]
+            set earliest [tcl::mathfunc::min {*}[lmap pin [dout_registers $inst] {lindex [clock_arrival $pin rise] 0}]]
+            puts [format "memory clock %s: A_CLK leads its A_DOUT registers by %.3f ns" [$inst getName] \
+                [expr {$earliest - $arrival}]]
+        }
+    }
+}
+
 report_cts -out_file $build/reports/cts_tree.rpt
 
 # port budgets follow the tree once the constraints are read again

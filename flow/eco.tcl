@@ -145,6 +145,19 @@ repair_loads
 # useful skew for the last setup misses
 # a register that still misses setup gets its clock pin behind a clock buffer of its own, where the paths that it
 # launches and its own hold check have room for the buffer's delay
+# where the settings give the buffer's delay, a register moves only if it then stays ahead of the latest sink, so
+# that the spread over every sink does not grow
+set latest_sink ""
+if {$skew_buffer_delay ne ""} {
+    set latest_sink 0.0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF" && $arrival < 1e6} {
+            set latest_sink [expr {max($latest_sink, $arrival)}]
+        }
+    }
+    puts [format "eco: latest register clock arrival %.3f ns" $latest_sink]
+}
 set skewed 0
 foreach path_end [find_timing_paths -path_delay max -slack_max $skew_slack -group_path_count 200 -endpoint_path_count 1] {
     set cell [get_cells -of_objects [get_property $path_end endpoint]]
@@ -155,6 +168,9 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $skew_slack -grou
         continue
     }
     if {[get_property $output_pin slack_max] < $skew_room || [get_property $data_pin slack_min] < $skew_hold_room} {
+        continue
+    }
+    if {$latest_sink ne "" && [get_property $clock_pin arrival_max_rise] + $skew_buffer_delay > $latest_sink} {
         continue
     }
     set inst [$block findInst [get_full_name $cell]]

@@ -57,7 +57,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width \
     -pitch $strap_pitch -offset $main_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width \
     -pitch $strap_pitch -offset 40 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} {*}$rail_via_options
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # macro grid: Metal5 across the Metal4 supply pins of each SRAM

@@ -81,6 +81,8 @@ set ring_core_offset 8.0
 set strap_width 10.0
 set strap_pitch 150.0
 set merge_strap_pitch 50.0
+# options of the via stacks from the rails to the TopMetal1 straps
+set rail_via_options {}
 set sram_strap_width 2.8
 set sram_strap_pitch 20.0
 
@@ -118,6 +120,8 @@ set clock_gate_output GCLK
 set gate_cluster_size 4
 set gate_cluster_span 40
 set clock_max_skew 0.2
+# lead of each macro's A_CLK over the registers that take its A_DOUT, where one is set
+set macro_clock_lead {}
 # hold into the SRAM inputs needs a margin at sign-off
 set hold_margin 0.1
 set hold_buffer_percent 10
@@ -151,6 +155,8 @@ set skew_room 0.3
 set skew_slack 0.1
 # the buffer adds about 0.07 ns at the fast corner, where hold is checked
 set skew_hold_room 0.15
+# the buffer's delay at the slow corner, where the spread over every sink bounds these moves
+set skew_buffer_delay {}
 # the scan input of a test clock mux takes buffers of about this delay
 set clock_mux_buffer sg13g2_buf_2
 set clock_mux_step 0.09

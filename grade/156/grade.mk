@@ -42,3 +42,5 @@ $(GRADE_STAMPS)/copy-$(GRADE_COPY_KEY): $(ECO_STAMPS)/copy-$(ECO_COPY_KEY)
 
 $(GRADE_TARGETS): grade-%: $(GRADE_STAMPS)/copy-$(GRADE_COPY_KEY)
 	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+include grade/156/cases.mk

@@ -4,3 +4,18 @@
 
 # core clock 156.25 MHz; trig_clk (half the core clock), the crossings' bound and scan_out's bound follow it
 set core_period 6.4
+
+# power grid
+# a full-width via stack from each rail to a 10 um TopMetal1 strap blocks about 20 vertical tracks of Metal2 to
+# Metal5 under every strap, and at 6.4 ns the merge band and the tables' east ends overflowed there at global route
+set rail_via_options {-max_columns 4}
+
+# clock tree
+# the 256x48 macro's read takes 5.56 ns of the 6.4 ns period at the slow corner with the derate, and the tree
+# gave A_CLK about 0.2 ns after its A_DOUT registers
+set macro_clock_lead 0.15
+
+# eco
+# at 6.4 ns the last setup misses put 26 registers behind a clock buffer each, and those set the late end of a
+# 0.692 ns spread over every sink
+set skew_buffer_delay 0.15
