@@ -9,7 +9,11 @@ CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final/hinnoya_chip.v build/fl
 
 CLOCK_DEF ?= $(CHECK_DEF)
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF))_slow.spef)
+CLOCK_FAST_SPEF ?= $(wildcard $(basename $(CLOCK_DEF))_fast.spef)
 CLOCK_MODES ?= func mbist scan capture
+CLOCK_CORNERS ?= slow fast
+# memories alone judges the memories' clock pins on a layout whose skew is still open
+CLOCK_SECTIONS ?= insertion memories
 HOLD_DEF ?= $(CHECK_DEF)
 CAPTURE_DEF ?= $(CHECK_DEF)
 HOLD_PATTERN ?= hold*
@@ -34,16 +38,21 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# each mode's constraints select other clocks at the test muxes, so the sinks are timed once a mode
+# each mode's constraints select other clocks at the test muxes, so the sinks are timed once a mode, and once a
+# corner, since the timer reads one corner's views a run
 clock-report:
 	@mkdir -p $(CHECKS)
 	@failed=0; \
 	for mode in $(CLOCK_MODES); do \
-		log=$(CHECKS)/clock_report_$$mode.log; \
-		CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/$$mode.sdc \
-			$(CHECK_STA) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
-		sed -n '/^clock insertion/,$$p' $$log; \
-		grep -q '^clock insertion' $$log || { tail -3 $$log; failed=1; }; \
+		for corner in $(CLOCK_CORNERS); do \
+			log=$(CHECKS)/clock_report_$$mode.log; \
+			spef='$(CLOCK_SPEF)'; \
+			if [ $$corner != slow ]; then log=$(CHECKS)/clock_report_$${mode}_$$corner.log; spef='$(CLOCK_FAST_SPEF)'; fi; \
+			CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef CLOCK_SDC=constraints/$$mode.sdc CLOCK_CORNER=$$corner \
+				CLOCK_SECTIONS='$(CLOCK_SECTIONS)' $(CHECK_STA) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+			sed -n '/^clock insertion\|^memory clock pins/,$$p' $$log; \
+			grep -q '^clock insertion\|^memory clock pins' $$log || { tail -3 $$log; failed=1; }; \
+		done; \
 	done; \
 	[ $$failed -eq 0 ]
 
