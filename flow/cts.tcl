@@ -123,6 +123,32 @@ clock_tree_synthesis -clk_nets [lrange $tree_nets 1 end] {*}$tree_options
 clock_tree_synthesis -clk_nets [list $tap_net] {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# branch buffers
+# where the settings name a cell, every tree buffer that drives other tree buffers takes it: the tree builder may
+# pick a weak buffer for a long branch near the root, which puts a whole subtree behind the rest
+if {$clock_branch_buffer ne ""} {
+    set branch_master [[ord::get_db] findMaster $clock_branch_buffer]
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq $clock_branch_buffer} {
+            continue
+        }
+        set net [output_net $inst]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+                $inst swapMaster $branch_master
+                incr resized
+                break
+            }
+        }
+    }
+    puts "clock branch buffers resized to $clock_branch_buffer: $resized"
+    detailed_placement
+}
+
 # falling-edge sinks
 # the clk pad falls about 0.8 ns slower than it rises at the slow corner, and the tree builder balances the rising
 # edge alone, so the divider behind its inverter and the lockup latches would trail the other sinks by that much.
@@ -415,9 +441,10 @@ foreach move $moves {
 }
 
 # memory clocks
-# where the settings ask for a lead, the leaf that drives a macro's A_CLK and A_BIST_CLK is moved up its branch to
-# the net that brings A_CLK closest to that lead over the registers that take A_DOUT, and no earlier than the
-# earliest other sink, so that the read gains the lead and the spread over every sink does not grow
+# where the settings ask for a lead, a macro whose A_CLK trails that lead over the registers that take A_DOUT has
+# its own leaf buffer, which drives A_CLK and A_BIST_CLK, moved onto a net up the branch of one of those
+# registers: the one that brings A_CLK closest to the lead. such a net lies beside the macro, so the move adds
+# little wire to the tree
 proc dout_registers {inst} {
     set registers {}
     foreach iterm [$inst getITerms] {
@@ -445,17 +472,16 @@ proc dout_registers {inst} {
     return [lsort -unique $registers]
 }
 
+proc macro_lead {inst} {
+    set clock_pin [sta::db_to_sta_pin [$inst findITerm A_CLK]]
+    set arrival [lindex [clock_arrival $clock_pin rise] 0]
+    set earliest [tcl::mathfunc::min {*}[lmap pin [dout_registers $inst] {lindex [clock_arrival $pin rise] 0}]]
+    return [list $arrival $earliest]
+}
+
 if {$macro_clock_lead ne ""} {
     estimate_parasitics -placement
     sta::find_timing 1
-    set others {}
-    foreach sink [sink_arrivals] {
-        lassign $sink pin edge arrival source pad_edge
-        if {$pad_edge eq "rise" && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-            lappend others $arrival
-        }
-    }
-    set floor [tcl::mathfunc::min {*}$others]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
@@ -470,9 +496,13 @@ if {$macro_clock_lead ne ""} {
         if {![llength $registers]} {
             error "[$inst getName]: no register takes A_DOUT"
         }
-        set earliest [tcl::mathfunc::min {*}[lmap pin $registers {lindex [clock_arrival $pin rise] 0}]]
-        set arrival [lindex [clock_arrival $clock_pin rise] 0]
-        set target [expr {max($earliest - $macro_clock_lead, $floor)}]
+        lassign [macro_lead $inst] arrival earliest
+        set target [expr {$earliest - $macro_clock_lead}]
+        if {$arrival <= $target} {
+            puts [format "memory clock %s: A_CLK %.3f ns, A_DOUT registers from %.3f, kept" [$inst getName] \
+                $arrival $earliest]
+            continue
+        }
 
         # the leaf's own buffer moves, so that both clock pins keep their leaf
         set driver [net_pins $leaf output]
@@ -482,18 +512,18 @@ if {$macro_clock_lead ne ""} {
             error "[$inst getName]: the clock pins' leaf is not a buffer of their own"
         }
         set load [single_input [$driver instance]]
-        lassign [branch_of $load] branch
-        set candidates [branch_arrivals $branch rise]
         set current [$load net]
-        if {![dict exists $candidates $current]} {
-            continue
+        set here [edge_arrival [net_pins $current output] rise]
+        set candidates {}
+        foreach register $registers {
+            lassign [branch_of $register] branch
+            set candidates [dict merge $candidates [branch_arrivals [lrange $branch 1 end] rise]]
         }
-        set here [dict get $candidates $current]
         set best $current
         set best_error [expr {abs($arrival - $target)}]
         dict for {net there} $candidates {
             set predicted [expr {$arrival - $here + $there}]
-            if {$predicted >= $floor - 0.005 && abs($predicted - $target) < $best_error} {
+            if {abs($predicted - $target) < $best_error} {
                 set best $net
                 set best_error [expr {abs($predicted - $target)}]
             }
@@ -509,8 +539,7 @@ if {$macro_clock_lead ne ""} {
     sta::find_timing 1
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            set arrival [lindex [clock_arrival [sta::db_to_sta_pin [$inst findITerm A_CLK]] rise] 0]
-            set earliest [tcl::mathfunc::min {*}[lmap pin [dout_registers $inst] {lindex [clock_arrival $pin rise] 0}]]
+            lassign [macro_lead $inst] arrival earliest
             puts [format "memory clock %s: A_CLK leads its A_DOUT registers by %.3f ns" [$inst getName] \
                 [expr {$earliest - $arrival}]]
         }

@@ -150,7 +150,7 @@ repair_loads
 set latest_sink ""
 if {$skew_buffer_delay ne ""} {
     set latest_sink 0.0
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -rise_clock [get_clocks clk] -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival ne "" && $arrival ne "INF" && $arrival < 1e6} {
             set latest_sink [expr {max($latest_sink, $arrival)}]

@@ -52,7 +52,7 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 set merge_straps [expr {int($merge_band_right / $merge_strap_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width \
     -pitch $merge_strap_pitch -offset 10 -number_of_straps $merge_straps -extend_to_core_ring
-set main_offset [expr {$merge_straps * $merge_strap_pitch + 10}]
+set main_offset [expr {$merge_straps * $merge_strap_pitch + 10 + $main_strap_shift}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width \
     -pitch $strap_pitch -offset $main_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width \

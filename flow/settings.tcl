@@ -83,6 +83,8 @@ set strap_pitch 150.0
 set merge_strap_pitch 50.0
 # options of the via stacks from the rails to the TopMetal1 straps
 set rail_via_options {}
+# shift of the TopMetal1 straps east of the merge band
+set main_strap_shift 0.0
 set sram_strap_width 2.8
 set sram_strap_pitch 20.0
 
@@ -120,6 +122,8 @@ set clock_gate_output GCLK
 set gate_cluster_size 4
 set gate_cluster_span 40
 set clock_max_skew 0.2
+# the cell of every tree buffer that drives other tree buffers, where one is set
+set clock_branch_buffer {}
 # lead of each macro's A_CLK over the registers that take its A_DOUT, where one is set
 set macro_clock_lead {}
 # hold into the SRAM inputs needs a margin at sign-off

@@ -11,9 +11,12 @@ set core_period 6.4
 set rail_via_options {-max_columns 4}
 
 # clock tree
-# the 256x48 macro's read takes 5.56 ns of the 6.4 ns period at the slow corner with the derate, and the tree
-# gave A_CLK about 0.2 ns after its A_DOUT registers
-set macro_clock_lead 0.15
+# the 256x48 macro's read takes 5.56 ns of the 6.4 ns period at the slow corner with the derate, which leaves
+# about 0.17 ns with A_CLK and its A_DOUT registers clocked together, and the tree gave some A_CLK 0.2 ns after
+# those registers
+set macro_clock_lead 0.05
+# the tree builder gave a level-one branch an sg13g2_buf_4, which put half of the registers 0.2 ns behind the rest
+set clock_branch_buffer sg13g2_buf_16
 
 # eco
 # at 6.4 ns the last setup misses put 26 registers behind a clock buffer each, and those set the late end of a
