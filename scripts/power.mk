@@ -1,3 +1,4 @@
+IR_CONFIG ?= signoff/hinnoya.toml
 IR_LAYOUT ?= build/flow/final
 IR_OUT ?= build/power
 IR_IMAGES ?= doc
@@ -9,10 +10,10 @@ IR_LIMIT_PCT := 1.6
 
 # power and IR of each run over its steady window; make -j2 runs the two side by side
 ir-virus:
-	signoff run signoff/hinnoya.toml --only power,ir -j 4 -D layout=$(IR_LAYOUT) --out $(IR_OUT)/ir-virus
+	signoff run $(IR_CONFIG) --only power,ir -j 4 -D layout=$(IR_LAYOUT) --out $(IR_OUT)/ir-virus
 
 ir-workload:
-	signoff run signoff/hinnoya.toml --only power,ir -j 4 -D layout=$(IR_LAYOUT) -D workload=test=workload \
+	signoff run $(IR_CONFIG) --only power,ir -j 4 -D layout=$(IR_LAYOUT) -D workload=test=workload \
 		--out $(IR_OUT)/ir-workload
 
 ir-maps: ir-virus ir-workload

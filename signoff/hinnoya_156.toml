@@ -139,3 +139,11 @@ reason = "rst_n is asserted asynchronously and released through a reset synchron
 workload = "$workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# the grade's own checks, each seen to fail on a damaged copy
+[[fault]]
+name = "bist_clock_buffered"
+build = "env FAULT_DEF=build/grade/156/final/hinnoya_chip.def FAULT_OUT=build/grade/156/final/hinnoya_chip.def openroad -no_splash -no_init -exit tests/faults/bist_clock_buffer.tcl"
+command = "make clock-report CLOCK_SECTIONS=memories CLOCK_MODES=mbist CLOCK_CORNERS=slow FLOW_GRADE=grade/156/settings.tcl CLOCK_DEF=build/grade/156/final/hinnoya_chip.def CHECKS=build/checks-clk/bist_clock"
+says = "macros with A_BIST_CLK unclocked or more than 0.020 ns from A_CLK"
+needs = ["build/grade/156/final/hinnoya_chip.def", "build/grade/156/final/hinnoya_chip_slow.spef"]

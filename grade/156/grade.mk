@@ -43,4 +43,41 @@ $(GRADE_STAMPS)/copy-$(GRADE_COPY_KEY): $(ECO_STAMPS)/copy-$(ECO_COPY_KEY)
 $(GRADE_TARGETS): grade-%: $(GRADE_STAMPS)/copy-$(GRADE_COPY_KEY)
 	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
 
+# the drop alert cases and the self-test on the grade's netlist at its period
 include grade/156/cases.mk
+
+# the grade's project checks: the 137 MHz chip's on the grade's layout, netlist, views and RTL at its period, the
+# floorplan check on the placed layout, as make check has it, and the drop alert cases on its netlist
+GRADE_CHECK_VARS := $(GRADE_VARS) CHECKS=$(GRADE_BUILD)/checks CHECK_DEF=$(GRADE_FINAL).def \
+	CHECK_NETLIST=$(GRADE_FINAL).v SCAN_REFERENCE=$(GRADE_BUILD)/synth/hinnoya_chip.v \
+	SCAN_CAPTURE=$(GRADE_BUILD)/checks/scan_capture SPARES_DEF=$(GRADE_FINAL).def MBIST_NETLIST=$(GRADE_FINAL).v \
+	CASES_OUT=$(GRADE_BUILD)/cases CASES_RTL=$(GRADE_RTL_LIST) CASES_PLUSARGS=+period_ns=$(GRADE_PERIOD) \
+	VIEW_FINAL=$(GRADE_FINAL) VIEWS=$(GRADE_BUILD)/views VIEW_CHECKS=$(GRADE_BUILD)/views-checks \
+	VIEW_SIGNOFF_PARASITICS=build/signoff/hinnoya_156/parasitics
+GRADE_OWN_CHECKS := grade-floorplan-check grade-cases-netlist
+
+.PHONY: own-checks-grade signoff-grade grade-test grade-floorplan-check grade-ir-maps
+
+own-checks-grade: $(GRADE_STAMPS)/copy-$(GRADE_COPY_KEY)
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS) $(GRADE_OWN_CHECKS)" $(GRADE_CHECK_VARS)
+
+grade-floorplan-check:
+	@mkdir -p $(GRADE_BUILD)/checks
+	@CHECK_DEF=$(GRADE_BUILD)/place.def FLOW_GRADE=$(GRADE_SETTINGS) openroad -exit -no_init scripts/check_floorplan.tcl \
+		> $(GRADE_BUILD)/checks/floorplan.log 2>&1; \
+	status=$$?; \
+	grep -E '^(pass|FAIL|floorplan)' $(GRADE_BUILD)/checks/floorplan.log || tail -5 $(GRADE_BUILD)/checks/floorplan.log; \
+	[ $$status -eq 0 ]
+
+# IR maps of both workloads on the grade's layout
+grade-ir-maps: $(GRADE_STAMPS)/copy-$(GRADE_COPY_KEY)
+	@$(MAKE) --no-print-directory ir-maps IR_CONFIG=signoff/hinnoya_156.toml IR_LAYOUT=$(GRADE_BUILD)/final \
+		IR_OUT=$(GRADE_BUILD)/power IR_IMAGES=doc/grade-156
+
+signoff-grade: $(GRADE_STAMPS)/copy-$(GRADE_COPY_KEY)
+	signoff run signoff/hinnoya_156.toml -j 4 --out build/signoff/hinnoya_156
+
+# for CI: the grade's copy, and the locked bench on it at the grade's period
+grade-test: $(GRADE_STAMPS)/copy-$(GRADE_COPY_KEY)
+	signoff run signoff/hinnoya_156.toml -j 4 --only lock,design,bench --out $(GRADE_BUILD)/test
+
