@@ -152,3 +152,20 @@ capture-paths:
 		grep -q '^capture hold at' $$log || { tail -3 $$log; failed=1; }; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# the speed grade's timing budgets on a placed or routed layout, a row each, and the worst paths of the rows with
+# the least slack; a row that finds no path fails, and a missed budget is shown for sign-off to judge
+BUDGET_DEF ?= $(CHECK_DEF)
+BUDGET_SPEF ?= $(wildcard $(basename $(BUDGET_DEF))_slow.spef)
+BUDGET_SDC ?= constraints/func.sdc
+
+.PHONY: budgets
+
+budgets:
+	@mkdir -p $(CHECKS)
+	@BUDGET_DEF=$(BUDGET_DEF) BUDGET_SPEF=$(BUDGET_SPEF) BUDGET_SDC=$(BUDGET_SDC) \
+		$(CHECK_STA) scripts/budgets.tcl > $(CHECKS)/budgets.log 2>&1; \
+	status=$$?; \
+	sed -n '/^timing budgets at/,$$p' $(CHECKS)/budgets.log; \
+	grep -q '^timing budgets at' $(CHECKS)/budgets.log || tail -3 $(CHECKS)/budgets.log; \
+	[ $$status -eq 0 ]
