@@ -150,7 +150,7 @@ model:
 test:
 	signoff run signoff/hinnoya.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/test
 
-ci: test place equiv early check eco-test
+ci: test place equiv early check eco-test grade-test
 
 # hand-off views: the final layout, netlist and parasitics, each mode's constraints, the abstract, and a timing view
 # for each sign-off corner, each written in a session of its own
@@ -176,15 +176,21 @@ views: $(VIEW_FINAL).gds flow/views.tcl
 			|| { tail -20 $(VIEW_WORK)/$$corner.log; exit 1; }; \
 	done
 
-# every stage from a clean build to GDS and the views, for the frozen design and its revisions, then the whole
-# sign-off of each configuration side by side, and the project checks of each
-signoff: gds views eco-gds eco-views
-	$(MAKE) --no-print-directory -j 2 -O signoff-frozen signoff-eco
-	$(MAKE) --no-print-directory -j 2 -O own-checks own-checks-eco
+# every stage from a clean build to GDS and the views, for the 137 MHz chip (the frozen design and its revision)
+# beside the 156.25 MHz grade, then the whole sign-off of each configuration side by side, and the project checks
+# of each
+.PHONY: layouts-137 layouts-grade signoff-frozen
+layouts-137: gds views eco-gds eco-views
 
-.PHONY: signoff-frozen
+layouts-grade: grade-gds grade-views
+
+signoff:
+	$(MAKE) --no-print-directory -j 2 -O layouts-137 layouts-grade
+	$(MAKE) --no-print-directory -j 3 -O signoff-frozen signoff-eco signoff-grade
+	$(MAKE) --no-print-directory -j 3 -O own-checks own-checks-eco own-checks-grade
+
 signoff-frozen:
-	signoff run signoff/hinnoya.toml -j 6 --out build/signoff/hinnoya
+	signoff run signoff/hinnoya.toml -j 5 --out build/signoff/hinnoya
 
 clean:
 	rm -rf $(BUILD)

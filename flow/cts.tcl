@@ -486,11 +486,23 @@ if {$macro_clock_lead ne ""} {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
+        # the macro launches A_DOUT from A_BIST_CLK in self-test while its timing is read from A_CLK, so the two
+        # pins share one leaf; the tree builder may have split them
         set clock_pin [sta::db_to_sta_pin [$inst findITerm A_CLK]]
         set bist_pin [sta::db_to_sta_pin [$inst findITerm A_BIST_CLK]]
         set leaf [$clock_pin net]
         if {[get_full_name [$bist_pin net]] ne [get_full_name $leaf]} {
-            error "[$inst getName]: A_CLK and A_BIST_CLK are on different nets"
+            if {[llength [net_pins $leaf input]] < $fanout_limit} {
+                move_load $bist_pin $leaf
+            } elseif {[llength [net_pins [$bist_pin net] input]] < $fanout_limit} {
+                move_load $clock_pin [$bist_pin net]
+            } else {
+                error "[$inst getName]: A_CLK and A_BIST_CLK are on different full leaves"
+            }
+            puts "memory clock [$inst getName]: A_CLK and A_BIST_CLK joined on [get_full_name [$clock_pin net]]"
+            set leaf [$clock_pin net]
+            estimate_parasitics -placement
+            sta::find_timing 1
         }
         set registers [dout_registers $inst]
         if {![llength $registers]} {
@@ -509,7 +521,9 @@ if {$macro_clock_lead ne ""} {
         set loads [net_pins $leaf input]
         if {[llength $driver] != 1 || [llength [single_input [$driver instance]]] != 1 \
                 || [llength [lsearch -all -inline -not [lmap pin $loads {get_full_name [$pin instance]}] [$inst getName]]]} {
-            error "[$inst getName]: the clock pins' leaf is not a buffer of their own"
+            puts [format "memory clock %s: A_CLK %.3f ns, A_DOUT registers from %.3f, kept on a shared leaf" \
+                [$inst getName] $arrival $earliest]
+            continue
         }
         set load [single_input [$driver instance]]
         set current [$load net]
