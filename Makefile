@@ -124,22 +124,25 @@ check: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 	$(MAKE) spares SPARES_DEF=$(BUILD)/place.def
 
+# the pictures of the 137 MHz chip stand in doc/, those of a grade in a folder of its own
+PICTURE_DIR ?= doc
+
 image: place
-	klayout -zz -rd def_path=$(BUILD)/place.def -rd image_path=doc/layout_placed.png -rd width=800 \
+	klayout -zz -rd def_path=$(BUILD)/place.def -rd image_path=$(PICTURE_DIR)/layout_placed.png -rd width=800 \
 		-r scripts/layout_image.py
 
 # the routed layout for the README: the floorplan from the instances' outlines, and the Metal3 and Metal4 wires
 # with the memories' obstructions
 picture: $(FINAL).gds
-	klayout -zz -rd def_path=$(FINAL).def -rd image_path=doc/floorplan.png -rd width=640 \
+	klayout -zz -rd def_path=$(FINAL).def -rd image_path=$(PICTURE_DIR)/floorplan.png -rd width=640 \
 		-r scripts/floorplan_image.py
-	klayout -zz -rd def_path=$(FINAL).def -rd image_path=doc/layout.png -rd width=640 \
+	klayout -zz -rd def_path=$(FINAL).def -rd image_path=$(PICTURE_DIR)/layout.png -rd width=640 \
 		-rd "layers=Metal3 Metal4 Metal4.OBS" -r scripts/layout_image.py
 
 # gcell edges over the global router's capacity, on the placement that it routed
 CONGESTION_DEF ?= $(BUILD)/cts.def
 CONGESTION_REPORT ?= $(BUILD)/reports/route_congestion.rpt
-CONGESTION_IMAGE ?= doc/congestion.png
+CONGESTION_IMAGE ?= $(PICTURE_DIR)/congestion.png
 congestion: route
 	klayout -zz -rd def_path=$(CONGESTION_DEF) -rd report_path=$(CONGESTION_REPORT) \
 		-rd image_path=$(CONGESTION_IMAGE) -rd width=640 -r scripts/congestion_image.py

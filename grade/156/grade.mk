@@ -13,7 +13,7 @@ GRADE_SETTINGS := $(GRADE)/settings.tcl
 GRADE_PATCH := $(wildcard $(GRADE)/rtl.patch)
 GRADE_FINAL := $(GRADE_BUILD)/final/hinnoya_chip
 GRADE_VARS := BUILD=$(GRADE_BUILD) RTL_LIST=$(GRADE_RTL_LIST) FLOW_GRADE=$(GRADE_SETTINGS) \
-	VIEW_WORK=$(GRADE_BUILD)/views-work
+	VIEW_WORK=$(GRADE_BUILD)/views-work PICTURE_DIR=doc/grade-156
 
 GRADE_COPY_KEY := $(call chain,grade $(ECO_COPY_KEY),$(GRADE_PATCH))
 GRADE_STAGES := synth floorplan scan pdn place cts route eco gds equiv views image picture congestion
