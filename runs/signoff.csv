@@ -18,6 +18,25 @@ hinnoya,setup_slack_ns,0.816185
 hinnoya,synth_cells,28353
 hinnoya,timed_endpoints,81232
 hinnoya,wire_length_um,4.01353e+06
+hinnoya_156,bench_merge_cycles_per_event,2
+hinnoya_156,bench_steady_from_ns,582283
+hinnoya_156,bench_steady_to_ns,607806
+hinnoya_156,bench_trigger_latency_ns,137.23
+hinnoya_156,bench_workload_dropped,0
+hinnoya_156,cell_area_um2,830874
+hinnoya_156,core_area_um2,3.62948e+06
+hinnoya_156,die_area_um2,6.99666e+06
+hinnoya_156,excepted_endpoints,648
+hinnoya_156,exceptions,25
+hinnoya_156,hold_slack_ns,0.130869
+hinnoya_156,max_delays_ns,6.4
+hinnoya_156,multicycles,3
+hinnoya_156,period_ns,6.4
+hinnoya_156,power_mw,86.4328
+hinnoya_156,setup_slack_ns,0.226748
+hinnoya_156,synth_cells,28323
+hinnoya_156,timed_endpoints,81248
+hinnoya_156,wire_length_um,3.99533e+06
 hinnoya_drop_alert,bench_merge_cycles_per_event,2
 hinnoya_drop_alert,bench_steady_from_ns,582283
 hinnoya_drop_alert,bench_steady_to_ns,607806
