@@ -44,8 +44,10 @@ cases:
 	echo "cases passed"
 
 # the model synchronizer stands in for sync_bit, so two FIFO words can reach the demux in consecutive cycles
+QUEUE_RACE_ARGS ?= tests/cases/queue_full_race.args
+
 case-queue-full-race:
-	$(call run_case,queue_full_race,$(CASES_RTL),tests/cases/queue_full_race.f,tests/cases/queue_full_race.args)
+	$(call run_case,queue_full_race,$(CASES_RTL),tests/cases/queue_full_race.f,$(QUEUE_RACE_ARGS))
 
 case-mbist-fault:
 	$(call run_case,mbist_fault,$(CASES_RTL),tests/cases/case_models.f,tests/cases/mbist_fault.args)

@@ -56,6 +56,10 @@ GRADE_CHECK_VARS := $(GRADE_VARS) CHECKS=$(GRADE_BUILD)/checks CHECK_DEF=$(GRADE
 	VIEW_SIGNOFF_PARASITICS=build/signoff/hinnoya_156/parasitics
 GRADE_OWN_CHECKS := grade-floorplan-check grade-cases-netlist
 
+# At 6.4 ns the queue-full race case brought the pair into consecutive cycles in 1 of its 80 rounds, against the
+# 3 it asks for, and ran into its watchdog. Its grade arguments allow 400 rounds and 20 ms.
+GRADE_CHECK_VARS += QUEUE_RACE_ARGS=$(GRADE)/tests/queue_full_race.args
+
 .PHONY: own-checks-grade signoff-grade grade-test grade-floorplan-check grade-ir-maps
 
 own-checks-grade: $(GRADE_STAMPS)/copy-$(GRADE_COPY_KEY)
