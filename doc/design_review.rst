@@ -792,3 +792,74 @@ revision). The reviewer saw only the requirements and these sections.
      - low
      - fixed: records are cited by title and the delays are given
      - none needed
+
+Speed grade review
+------------------
+
+The speed grade section of the architecture was reviewed against its budgets
+by a reviewer who had the requirements, the plan and the 137 MHz design's
+records. The plan first named 160 MHz, and now names 156.25 MHz. The
+covering runs are on the grade's final layout of commit dcdd79f (record
+*Speed grade 156.25 MHz*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Clocking the trig_clk divider from the trig_out registers' branch puts
+       it 0.75 to 0.87 ns after them, since the clk pad delays its fall by
+       0.93 to 1.03 ns, and skew over every sink reaches 1.1 to 1.25 ns.
+     - serious
+     - the 137 MHz arrangement stays: the divider on its own leaf, moved up
+       its branch for the pad's fall, and the trig_out registers beside
+       their pads. The divider arrives at 2.3 ns with the rising-edge sinks
+       (1.959 to 2.539 ns), and skew over every sink of clk is 0.580 ns
+     - make clock-report (every mode, both corners); trig_out slack in
+       sign-off
+   * - 2
+     - scan_out outside scan, bounded by one period, is the worst functional
+       output and fails at 160 MHz.
+     - serious
+     - the chains keep the 137 MHz stitch order. scan_out meets its 6.4 ns
+       bound with +0.273 ns (scan_out[1], from merge.quiet_count[22] through
+       one buffer and the 16 mA pad into 10 pF), so neither a new chain end
+       nor a hold by scan_en was needed
+     - sign-off slack of scan_out in func and mbist; make budgets
+   * - 3
+     - The SRAM read keeps about 0.1 ns at 160 MHz, and the memory pins are
+       already the earliest sinks of a tree near its skew limit.
+     - serious
+     - the grade runs at 6.4 ns. Each memory's A_CLK is made to lead its
+       A_DOUT registers: the clock tree stage moves a trailing macro's own
+       leaf onto a net up the branch of one of its registers. The least
+       lead is +0.045 ns (histogram response) and the worst read +0.232 ns
+       (queue 0); neither fallback was needed
+     - sign-off setup of every A_DOUT register at the slow corner; make
+       clock-report (memory table); make budgets
+   * - 4
+     - In self-test the macro launches A_DOUT from A_BIST_CLK while Liberty
+       times the read from A_CLK, so a late A_BIST_CLK fails a read that
+       the mbist mode passes.
+     - risk
+     - both pins take one leaf net. The tree builder had split them on some
+       layouts, and the clock tree stage now joins them. The difference is
+       0.000 ns on every macro at both corners, and the clock report fails
+       above 20 ps (seen on a layout with one A_BIST_CLK behind a buffer)
+     - make clock-report; make grade-mbist-netlist (March C- at 6.4 ns on
+       the final netlist, with delays left out); sign-off fault
+       bist_clock_buffered
+   * - 5
+     - The function of release 1.3 has its worst paths in the register read,
+       about -0.19 ns at 6.4 ns, and the plan named none of them.
+     - minor
+     - full synthesis takes out the spare detour of the metal revision. The
+       register read reads -0.205 ns on the placement estimate and +0.473 ns
+       routed, so no pipeline stage was added and the grade has no RTL
+       change of its own
+     - sign-off setup in func at the slow corner; make budgets

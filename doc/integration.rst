@@ -473,6 +473,57 @@ GDS (dates zeroed) of both have these digests:
 The hand-off views of the revision are built by ``make eco-views`` into
 build/eco/drop_alert/views.
 
+Speed grades
+------------
+
+The chip comes in two grades on separate mask sets: the 137 MHz part
+(releases 1.2 and 1.3, hinnoya and its metal revision hinnoya_drop_alert)
+and the 156.25 MHz part (hinnoya_156, release 1.4). Both have the same die,
+pad ring, pin-out, package, supplies, registers and function, the drop alert
+included, so either drops into the same board. They differ only in the
+clocks below. The faster part runs on a board made for the 137 MHz part
+as it stands, and is faster only where the board's clk source is raised to
+156.25 MHz. The 137 MHz part must never be given the faster clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - 137 MHz part
+     - 156.25 MHz part
+     - Note
+   * - clk, func and MBIST
+     - 137 MHz (7.299 ns)
+     - 156.25 MHz (6.4 ns)
+     - maximum
+   * - trig_clk
+     - 68.5 MHz (14.598 ns)
+     - 78.125 MHz (12.8 ns)
+     - clk divided by 2
+   * - trace_clk
+     - 100 MHz
+     - 100 MHz
+     - unchanged
+   * - ring_clk
+     - 25 MHz
+     - 25 MHz
+     - unchanged
+   * - clk in scan and capture
+     - 25 MHz
+     - 25 MHz
+     - unchanged
+
+The trigger port keeps its timing at the pins: trig_out changes 1.5 core
+cycles (9.6 ns on the faster part) before the rising edge of trig_clk, must
+be valid 6.5 ns before it and held 0 ns after it, into 10 pF. The board
+timing of the trace and ring ports, the reset lengths in core cycles and the
+test modes are those of the 137 MHz part. A violation reaches its trigger
+pin in fewer nanoseconds on the faster part, since the pipeline is counted
+in core cycles. On the faster part the drop alert's flops are on the scan
+chains, so its capture patterns need no mask. Software tells the parts
+apart only by its board's clock, since ID and every register are the same.
+
 Hand-off views
 --------------
 
