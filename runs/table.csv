@@ -52,3 +52,10 @@ eco-1.3.1,revision,0.638,,0.116,0,0,823095,release 1.3 rebuilt as an ECO of the 
 signoff-1.3.1-frozen,sign-off,0.816,,0.117,0,0,823095,whole run of signoff/hinnoya.toml on the frozen design; SIGNOFF PASS (30 checks); figures equal release 1.2's
 signoff-1.3.1-revision,sign-off,0.705,,0.117,0,0,823095,whole run of signoff/hinnoya_drop_alert.toml; SIGNOFF PASS (31 checks); frozen 5 of 5; goals 8 of 8 with cells added removed resized moved 0
 release-1.3.1,sign-off,0.705,,0.117,0,0,823095,clean clone of 87fdca2; make signoff and --release SIGNOFF PASS for hinnoya (31 checks) and hinnoya_drop_alert (32 checks); every own check passes; masks equal release 1.3's
+grade-156-1,eco,+0.096,,0.087,67,0,,156.25 MHz grade at 6.4 ns with the 137 MHz settings; 58 edges over after the repair; skew 0.692 ns over every sink
+grade-156-T2,eco,+0.071,,0.087,4,0,,grade; rail-to-strap via stacks four cuts wide; skew 0.809 ns
+grade-156-T3,eco,+0.192,,0.125,0,0,,grade; T2 with each macro's leaf moved up its own branch for a 0.15 ns A_CLK lead; skew 0.828 ns
+grade-156-T5,eco,+0.216,,0.134,8,0,,grade; T3 with branch buffers sg13g2_buf_16 and the lead onto the A_DOUT registers' branch; 4 edges after the repair; skew 0.506 ns
+grade-156-T6,eco,+0.101,,0.119,2,0,,grade; T5 with the TopMetal1 straps shifted by 60 um; 0 edges after the repair; skew 0.615 ns
+grade-156-T7,eco,+0.162,,0.133,1,0,,grade; T5 with the straps shifted by 110 um; 1 edge after the repair; skew 0.516 ns
+grade-156-T8,eco,+0.231,,0.132,0,0,,grade; T7 with table channels of 100 um; 0 edges after the repair; skew 0.580 ns; the settings of the grade's release layout (commit dcdd79f)
