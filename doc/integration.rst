@@ -520,7 +520,11 @@ be valid 6.5 ns before it and held 0 ns after it, into 10 pF. The board
 timing of the trace and ring ports, the reset lengths in core cycles and the
 test modes are those of the 137 MHz part. A violation reaches its trigger
 pin in fewer nanoseconds on the faster part, since the pipeline is counted
-in core cycles. On the faster part the drop alert's flops are on the scan
+in core cycles. The core supply draws more on the faster part: 86.43 mW on
+the power virus (60.5 mA on VDD over the six core supply pads, at most
+21.3 mA on one) and 69.84 mW on the sustained workload, against 73.05 and
+60.43 mW on the 137 MHz part (``make grade-ir-maps`` on the grade's release
+layout). On the faster part the drop alert's flops are on the scan
 chains, so its capture patterns need no mask. Software tells the parts
 apart only by its board's clock, since ID and every register are the same.
 
