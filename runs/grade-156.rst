@@ -148,6 +148,33 @@ scan     +4.019, scan_in[0] to trig_clk_q SCD                                 +0
 capture  +4.019, as scan                                                      +0.131
 =======  ===================================================================  ====================================
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/hinnoya_156.toml -j 5 --record`` on the release layout ran from 22:56 on 2026-12-24 to 00:17 on
+2026-12-25, in the four modes at the three corners, beside the release build of record *Release 1.4*.
+Verdict **SIGNOFF PASS**, 30 checks passed; frozen, rebuilt and levels had nothing to judge, and record wrote
+the run table, which kept the figures of the run above::
+
+    PASS  equiv        6 of 6 items passed, 115 s
+    PASS  lvs          26 of 26 items passed, 1375 s
+    PASS  slack        84 of 84 items passed, 2143 s
+    PASS  drc          3 of 3 items passed, 3207 s
+    PASS  power        5 of 5 items passed, 3298 s
+    PASS  ir           2 of 2 items passed, 4327 s
+    PASS  gatesim      20 of 20 items passed, 4502 s
+    PASS  mutants      2 of 2 items passed, 4750 s
+    PASS  faults       1 of 1 items passed, 69 s
+    SIGNOFF PASS hinnoya_156: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Figures: setup +0.227 ns, hold +0.131 ns, clock_skew_ns 0.462 (sign-off leaves out the memory and clock gate
+pins), clock slew 90 ps, virus power 86.43 mW (clock 32.41 mW, memories 18.24 mW, pads 13.78 mW), IR 0.665%
+on VDD and 0.488% on VSS, coverage 97.6% of lines and 97.1% of branches, mutants 28 of 30 and 17 of 20 in
+control, 28,323 cells, utilization 52.7% of the whole core. The bench at 6.4 ns gave 2.00 cycles an event, no
+event dropped and a trigger latency of 137.23 ns. The fault bist_clock_buffered (an A_BIST_CLK moved behind a
+buffer) made the clock report fail as it should. ``make grade-ir-maps`` gave the workload 69.84 mW with 0.578%
+of drop (the four maps are in doc/grade-156).
+
 Clock and memories
 ------------------
 

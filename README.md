@@ -6,7 +6,8 @@ port, puts the events of all eight cores back into timestamp order, tracks activ
 execution times of 256 tasks, keeps response-time and start-jitter histograms of 64 monitored tasks,
 checks per-task bounds, logs violations and pulses eight trigger pins. A serial register ring configures
 it, and a March C- self-test reaches all 14 SRAM macros. The chip is one flat level in IHP SG13G2 with its
-own ring of 81 pads, and its core clock runs at 137 MHz.
+own ring of 81 pads. It comes in two speed grades on separate masks with the same die, pads and pin-out: the
+137 MHz chip and the 156.25 MHz grade hinnoya_156.
 
 ![Floorplan: SRAM strips (orange), logic (green), pads (blue), bond pads (brown), clock channel (grey), reserved corner (red)](doc/floorplan.png)
 
@@ -22,6 +23,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the behaviour at the pins and
 [doc/model.rst](doc/model.rst).
 
 ## Status
+
+### 137 MHz chip
 
 Release 1.3 is the first metal revision of release 1.2. It adds a drop alert: while CTRL.trigger_enable
 and the new CTRL bit 2 (drop_alert, reset by rst_n only) are both 1, every event dropped on a full queue
@@ -59,7 +62,7 @@ known after reset, scan shift and capture and MBIST on the final netlist, the di
 hand-off views (`make view-checks`), for the frozen design and for the revision; the revision with the
 alert held off proved equal to release 1.2 (`make eco-alert-off`).
 
-Open: nothing stands in [signoff/pending](signoff/pending).
+Open for the 137 MHz chip: nothing stands in [signoff/pending](signoff/pending).
 
 Weaknesses that stay listed:
 
@@ -83,7 +86,49 @@ Weaknesses that stay listed:
   case deposits DROPS and DROPS_CORE3 only; the netlist runs reach the design by release 1.3's netlist
   names (runs/drop-alert-cases.rst).
 
+### 156.25 MHz grade
+
+Release 1.4 adds the grade hinnoya_156 on new masks: the same die, pad ring, pin-out and function (release
+1.2's RTL with the drop alert's patch, synthesized in full), with the core clock at 6.4 ns and trig_clk at
+12.8 ns (specification, section Speed grade; integration notes, section Speed grades). It is built by the
+137 MHz flow with its own settings, [grade/156/settings.tcl](grade/156/settings.tcl), into build/grade/156
+(`make grade-gds`), and judged by [signoff/hinnoya_156.toml](signoff/hinnoya_156.toml) against its own
+locked limits. The 137 MHz chip keeps its masks: rtl/ and eco/drop_alert are release 1.3.1's, and a clean
+rebuild gives the four digests above (runs/grade-156.rst).
+
+![The grade's routed layout, drawn as the 137 MHz chip's above](doc/grade-156/floorplan.png)
+
+The grade's floorplan differs from the 137 MHz chip's only by table channels of 100 um. Its wires are in
+[doc/grade-156/layout.png](doc/grade-156/layout.png), its placement in doc/grade-156/layout_placed.png and its
+IR maps in doc/grade-156/ir_*.png.
+
+The grade's figures come from its layout as built in the working tree from commit dcdd79f, whose layout
+inputs equal those of the release commit e2cbf4a. On that layout `signoff run signoff/hinnoya_156.toml
+--record` gave **SIGNOFF PASS** (30 checks, 22:56 on 2026-12-24 to 00:17 on 2026-12-25), and the own checks
+of the grade passed (runs/grade-156.rst). Release 1.4 is commit e2cbf4a; its clean build and release runs are
+in runs/release-1.4.rst.
+
+Closed for the grade: every target of the table below, among them setup at 6.4 ns in every mode and corner,
+each SRAM read with its A_CLK leading its A_DOUT registers, A_BIST_CLK equal to A_CLK on every macro, skew
+over every sink, the workload power target, IR, the global route with no gcell edge over capacity, DRC, LVS,
+the spare groups, and the netlist runs of scan, MBIST and the drop alert at 6.4 ns. Open for the grade:
+nothing stands in signoff/pending.
+
+Weaknesses of the grade that stay listed:
+
+- The skew over every sink of clk is 0.580 ns against 0.6 ns, set by clock gates at 1.959 ns, which lead
+  their registers by the gate's delay, and registers up to 2.539 ns.
+- The netlist runs at 6.4 ns have no cell or wire delays, so they check the function in cycles at the
+  grade's period; the read at speed rests on sign-off's timing and the clock report.
+- At 6.4 ns the queue-full race case needs up to 400 rounds (the race came 3 times in 143) where 80 serve at
+  7.299 ns, and the drop alert's write case takes its trials in a derived copy of the bench that waits a
+  ring_clk period between attempts, because at 6.4 ns the original reached only four of the six write edges.
+- Power and IR rest on the SRAMs' typical Liberty, as on the 137 MHz chip, and the sign-off mutants check
+  counts five survivors of the bench, each caught by a directed case.
+
 ## Targets and results
+
+### 137 MHz chip
 
 Figures of the revision, from the whole sign-off run of signoff/hinnoya_drop_alert.toml at release 1.3.1
 (16:15 to 17:33 on 2026-12-24, runs/eco-drop-alert.rst) and the own checks of the release build of commit
@@ -130,6 +175,35 @@ fill, final netlist, SPEF and Liberty at the slow, typical and fast corners, abs
 the func, scan, capture and mbist modes) are built by `make views` into build/flow/views and compared with
 the layout and with both timers by `make view-checks` (runs/views.rst).
 
+### 156.25 MHz grade
+
+Figures of the grade's release layout (commit dcdd79f, equal in its layout inputs to release commit
+e2cbf4a), from the whole sign-off run (22:56 on 2026-12-24 to 00:17 on 2026-12-25), `make grade-ir-maps`, `make budgets`
+and the own checks of the grade (runs/grade-156.rst).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup, slow corner, func and mbist | 6.4 ns, 0.22 ns uncertainty, 5% OCV | +0.227 ns (queue 0's read) | sign-off slack |
+| Hold, four modes | 50 ps uncertainty | +0.131 ns (fast corner) | sign-off slack |
+| Trace, ring and trigger ports | 4.5 / 1.0 ns; 16 / 2 ns in, 20 ns out; 6.5 ns into 10 pF at 78.125 MHz | every port met; trig_out +2.752 ns setup (fast), +1.555 ns hold (slow) | sign-off slack |
+| Crossings, asynchronous inputs, scan_out outside scan | 6.4 ns | crossings 15 of 15; scan_out +0.254 ns; rst_n +3.596 ns | sign-off slack, crossings; `make budgets` |
+| Every SRAM read | slack at least 0, A_CLK lead reported | +0.232 to +0.503 ns by macro; A_CLK leads by at least +0.045 ns (slow) | `make budgets`, `make clock-report` |
+| A_BIST_CLK against A_CLK | 20 ps | 0.000 ns on all 14 macros, both corners | `make clock-report` |
+| Clock insertion and skew over every sink | 3.5 ns, 0.6 ns | 2.539 ns, 0.580 ns (sign-off's clock_skew_ns 0.462) | `make clock-report` |
+| Core and die | 1,905.12 um core at 53%, 2,645.12 um die | 52.6% placed, less the reserved corner; die 6,996,660 um2 | sign-off goals, `make own-checks-grade` |
+| Static IR | 1.6% at virus power | 0.665% VDD, 0.488% VSS at 86.43 mW | sign-off ir |
+| Virus over workload | larger | 86.43 mW against 69.84 mW | sign-off power |
+| Workload power | 75.7 mW | **69.84 mW** | sign-off power with the workload |
+| Hold buffers | under 10% | 2.61% | `make hold-buffers` |
+| Throughput, drops | 2.01 cycles, 0 dropped | 2.00, 0 | bench at +period_ns=6.4 |
+| Merge output to trigger pin | 10 core cycles (64 ns) | the RTL assertion holds in every bench run at 6.4 ns; 137.23 ns from beat 1 at the pins, the port's crossing included | bench at +period_ns=6.4 |
+| Spare groups | 1 to 2%, every register within 150 um | 99 groups, 2.03%, none used, farthest register 133.4 um | `make spares` |
+| Global route | no gcell edge over capacity | 0 edges, first route and after the repair | route report |
+| DRC, LVS, antennas, fill, seal ring, reserved corner, Metal1 to Metal5 | clean, no waiver | clean | sign-off, floorplan check |
+| Scan, MBIST and drop alert on the final netlist | pass at 6.4 ns | 4 chains of 1,635 to 1,637 shift; 8 capture patterns; MBIST_STATUS 0x0000_0002; 8 alert cases | own checks |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.6% and 97.1%; 28 of 30, 17 of 20 | sign-off |
+| Hand-off views | checked as the 137 MHz chip's | build/grade/156/views | `make view-checks` |
+
 ## Building and testing
 
 The project needs the machine's sign-off command `signoff` (version 1.6d), OpenROAD, KLayout, Verilator,
@@ -142,8 +216,9 @@ The test command, which `.ci/run` calls, is
 
 It runs the bench through the sign-off command (lock, design, bench, coverage, mutants), the flow through
 placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the
-placed layout, the floorplan check and the spare groups on the placed layout, and on the revision's
-patched copy the locked bench and two of the drop alert's cases. Other targets:
+placed layout, the floorplan check and the spare groups on the placed layout, on the revision's
+patched copy the locked bench and four of the drop alert's cases with the alert-off proof, and on the
+grade's copy the locked bench at 6.4 ns. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -157,7 +232,11 @@ patched copy the locked bench and two of the drop alert's cases. Other targets:
 | `make eco-cases`, `make eco-cases-netlist` | the drop alert's directed cases on the patched copy and on the revision's final netlist (runs/drop-alert-cases.rst) |
 | `make views`, `make eco-views` | the hand-off views in build/flow/views and build/eco/drop_alert/views |
 | `make own-checks`, `make own-checks-eco` | clock insertion and skew, hold-buffer area, scan shift and capture, outputs after reset, virus against workload power, MBIST on the final netlist, the directed cases, the view checks, the spare groups and the capture cycle's hold and scan_en; for the revision also the digests, the mask comparison, the drop alert's cases and the alert-off proof |
-| `make signoff` | every level from a clean checkout to GDS and views of both, then the whole sign-off of both configurations and the own checks of both |
+| `make grade-copy`, `make grade-STAGE` | the grade's copy of the patched RTL, and any flow stage of the grade (synth to gds, views, equiv, image, picture) into build/grade/156 with the grade's settings |
+| `make own-checks-grade` | the own checks on the grade's layout, netlist and views at 6.4 ns, its floorplan check and the drop alert's cases on its netlist |
+| `make budgets` | the grade's timing budgets (SRAM read per macro, register read, tracker to trigger, merge, scan_out, trigger port, crossings) on a placed or routed layout |
+| `make grade-ir-maps` | power and IR of the grade's virus and workload, and its IR maps in doc/grade-156 |
+| `make signoff` | every level from a clean checkout to GDS and views of the 137 MHz chip and its revision beside the grade, then the whole sign-off of the three configurations and the own checks of each |
 | `make cases` | directed cases: queue-full race, a stuck macro cell under MBIST, FIFO_LOST, PARITY_ERRORS, the gated groups' loads, the MBIST edges and resets on the pulse registers |
 | `make capture-paths` | the capture cycle's worst hold by kind at the slow and fast corners, and scan_en's tree with the tester's strobes |
 | `make spares` | the spare groups of a layout: complete, tied, open, and the farthest register from a group |
