@@ -25,10 +25,10 @@ Run                                                    Time (UTC)               
 ``make signoff-eco``                                   00:41 to 01:49                  SIGNOFF PASS, 32 checks
 ``make own-checks``                                    01:16 to 01:43                  every own check passes
 ``make own-checks-grade``                              01:33 to 02:04                  every own check passes
-``make own-checks-eco``                                from 01:55                      running when this was written
+``make own-checks-eco``                                01:55 to 02:28                  every own check passes
 ``signoff run signoff/hinnoya.toml --release``         01:23 to 02:19                  SIGNOFF PASS, 31 checks
-``signoff run signoff/hinnoya_156.toml --release``     from 01:48                      running
-``signoff run signoff/hinnoya_drop_alert.toml          from 01:55                      running
+``signoff run signoff/hinnoya_156.toml --release``     01:48 to 02:52                  SIGNOFF PASS, 31 checks
+``signoff run signoff/hinnoya_drop_alert.toml          01:55 to 03:27                  SIGNOFF PASS, 32 checks
 --release``
 =====================================================  ==============================  ==============================
 
@@ -36,7 +36,19 @@ In each whole run the record check compared the run table's figures (21 of 21), 
 planted fault (11 of 11 for hinnoya, 7 of 7 for hinnoya_drop_alert, 1 of 1 for hinnoya_156) and the goals
 passed (the revision's 8 of 8 with no cell added, removed, resized or moved). The release runs were made in
 their own output folders (build/signoff/release-NAME), so that the views' check kept the make runs'
-parasitics. Memory stayed under 30 GB while at most three runs overlapped.
+parasitics. Memory, sampled every 30 s from 01:55, peaked at 29.3 GB with three runs overlapping.
+
+The own checks of the revision gave, among the rest::
+
+    eco_masks PASS: the final DEF and GDS are release 1.2's and 1.3's
+    mask_xor PASS: 20 base layers equal, placements equal
+    eco_alert_off PASS: release 1.3 with the drop alert held off equals release 1.2 from reset
+
+and those of the grade passed the clock report (skew 0.580 ns, A_BIST_CLK equal to A_CLK on every macro),
+scan shift and capture, MBIST and the eight drop alert cases on the netlist at 6.4 ns, the view checks, the
+spare groups (farthest register 133.4 um) and the floorplan check. signoff/pending holds no row, so the
+137 MHz chip is signed off again at this release and the 156.25 MHz grade is signed off here. The annotated
+tag v1.4 marks commit e2cbf4a.
 
 The release layouts:
 

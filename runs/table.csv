@@ -59,3 +59,4 @@ grade-156-T5,eco,+0.216,,0.134,8,0,,grade; T3 with branch buffers sg13g2_buf_16 
 grade-156-T6,eco,+0.101,,0.119,2,0,,grade; T5 with the TopMetal1 straps shifted by 60 um; 0 edges after the repair; skew 0.615 ns
 grade-156-T7,eco,+0.162,,0.133,1,0,,grade; T5 with the straps shifted by 110 um; 1 edge after the repair; skew 0.516 ns
 grade-156-T8,eco,+0.231,,0.132,0,0,,grade; T7 with table channels of 100 um; 0 edges after the repair; skew 0.580 ns; the settings of the grade's release layout (commit dcdd79f)
+release-1.4,sign-off,0.227,,0.131,0,0,830874,clean clone of e2cbf4a; make signoff (the revision rerun by make signoff-eco after a memory kill) and --release SIGNOFF PASS for hinnoya (31) hinnoya_drop_alert (32) and hinnoya_156 (31); every own check passes; 137 MHz masks unchanged

@@ -105,12 +105,12 @@ IR maps in doc/grade-156/ir_*.png.
 The grade's figures come from its layout as built in the working tree from commit dcdd79f, whose layout
 inputs equal those of the release commit e2cbf4a. On that layout `signoff run signoff/hinnoya_156.toml
 --record` gave **SIGNOFF PASS** (30 checks, 22:56 on 2026-12-24 to 00:17 on 2026-12-25), and the own checks
-of the grade passed (runs/grade-156.rst). Release 1.4 is commit e2cbf4a (runs/release-1.4.rst). From a clean
-clone of it, `make signoff` gave SIGNOFF PASS for hinnoya and hinnoya_156 (31 checks each) and, after the
-revision's run was killed for memory and rerun by its own target, for hinnoya_drop_alert (32 checks); the own
-checks of hinnoya and of the grade passed, and `signoff run --release` gave SIGNOFF PASS for hinnoya. The
-grade's and the revision's release runs and the revision's own checks were still running when this was
-written (commit of this README).
+of the grade passed (runs/grade-156.rst). Release 1.4 is commit e2cbf4a (tag v1.4, runs/release-1.4.rst). From a
+clean clone of it, `make signoff` gave SIGNOFF PASS for hinnoya and hinnoya_156 (31 checks each) and, after
+the revision's run was killed for memory and rerun in the same clone by its own target, for
+hinnoya_drop_alert (32 checks); the own checks of all three passed, with the 137 MHz masks' four digests
+unchanged; and `signoff run --release` gave SIGNOFF PASS for all three (01:23 to 03:27 on 2026-12-25). The
+grade is **signed off at release 1.4**.
 
 Closed for the grade: every target of the table below, among them setup at 6.4 ns in every mode and corner,
 each SRAM read with its A_CLK leading its A_DOUT registers, A_BIST_CLK equal to A_CLK on every macro, skew
