@@ -9,7 +9,9 @@ set_thread_count 8
 # slow corner views, memories last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach memory {256x48 256x64 64x64} {
+# the memories' sizes from the make include; a derivative adds its own
+set memories [expr {[info exists ::env(MEMORY_SIZES)] ? $::env(MEMORY_SIZES) : {256x48 256x64 64x64}}]
+foreach memory $memories {
     read_liberty $platform/lib/RM_IHPSG13_1P_${memory}_c2_bm_bist_slow_1p08V_125C.lib
 }
 read_lef $platform/lef/sg13g2_tech.lef
