@@ -25,7 +25,10 @@ endif
 
 # run-time copies of the memory views with DOUT's capacitance limit in the library's unit
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-MEMORY_VIEWS := $(foreach size,256x48 256x64 64x64,$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,\
+# the memories' sizes; a derivative adds its own
+MEMORY_SIZES ?= 256x48 256x64 64x64
+export MEMORY_SIZES
+MEMORY_VIEWS := $(foreach size,$(MEMORY_SIZES),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,\
 	$(BUILD)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
 HOOKS = $(wildcard $(FLOW_HOOKS)/$(1).tcl)
 
@@ -212,3 +215,6 @@ include eco/drop_alert/eco.mk
 
 # the 156.25 MHz speed grade
 include grade/156/grade.mk
+
+# the derivative with a 2,048-word violation log
+include derivative/log2k/log2k.mk
