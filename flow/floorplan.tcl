@@ -47,6 +47,12 @@ set row_length [expr {$die_side - 2 * $row_start}]
 foreach {edge row} {west IO_WEST north IO_NORTH east IO_EAST south IO_SOUTH} {
     set names [set pads_$edge]
     set slot [expr {$row_length / [llength $names]}]
+    # an edge given a share of its row takes its pads in equal slots of that share, from its start, and filler
+    # in the rest
+    if {[info exists pad_row_share($edge)]} {
+        set names [lsearch -all -inline -exact -not $names FILL]
+        set slot [expr {$row_length * $pad_row_share($edge) / [llength $names]}]
+    }
     set index 0
     foreach name $names {
         set center [expr {$row_start + ($index + 0.5) * $slot}]
@@ -135,8 +141,10 @@ proc snap {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
 
-proc place_stack {names left channel} {
-    set bottom $channel
+proc place_stack {names left channel {bottom {}}} {
+    if {$bottom eq ""} {
+        set bottom $channel
+    }
     foreach name $names {
         set inst [[ord::get_db_block] findInst $name]
         set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
@@ -164,7 +172,8 @@ proc queue_index {name} {
 
 proc table {pattern} {
     set found {}
-    foreach name [concat [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist] [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist]] {
+    foreach name [concat [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist] [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] \
+        [instances_of RM_IHPSG13_1P_2048x64_c2_bm_bist]] {
         if {[string match $pattern $name]} {
             lappend found $name
         }
@@ -184,10 +193,8 @@ if {[llength $queues] != 8} {
 place_stack $queues $queue_band_left $channel_height
 set queue_width [ord::dbu_to_microns [[[$block findInst [lindex $queues 0]] getMaster] getWidth]]
 set table_band_left [expr {$queue_band_left + $queue_width + $clock_channel_width}]
-set tables [list \
-    [table *u_bounds*] [table *u_log*] [table *u_jitter*] \
-    [table *u_response*] [table *u_table_b*] [table *u_table_a*]]
-place_stack $tables $table_band_left $table_channel_height
+set tables [lmap pattern $table_order {table $pattern}]
+place_stack $tables $table_band_left $table_channel_height $table_stack_bottom
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {

@@ -67,6 +67,9 @@ set channel_height 80.0
 # the tables' channels carry 350 pins a macro out at their ends, and at 80 um their ends overflowed
 set table_channel_height 90.0
 set merge_band_right 230.0
+# the table stack from the bottom of the core; the lowest table stands one channel up unless a height is given
+set table_order {*u_bounds* *u_log* *u_jitter* *u_response* *u_table_b* *u_table_a*}
+set table_stack_bottom {}
 set queue_band_left [expr {$merge_band_right + $macro_halo}]
 # the stacks block Metal2 to Metal4, so every north-south wire between them passes the clock channel or the
 # east band, and the channel takes half of the room east of the queues

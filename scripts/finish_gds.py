@@ -6,8 +6,9 @@ import time
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-memories = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
-            "RM_IHPSG13_1P_64x64_c2_bm_bist"]
+# the memories' sizes from the make include; a derivative adds its own
+memories = ["RM_IHPSG13_1P_%s_c2_bm_bist" % size
+            for size in os.environ.get("MEMORY_SIZES", "256x48 256x64 64x64").split()]
 lefs = [os.path.join(platform, "lef", name + ".lef")
         for name in ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70"] + memories]
 cell_layouts = [os.path.join(platform, "gds", name + ".gds")

@@ -3,8 +3,9 @@ import re
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-lefs = ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70", "RM_IHPSG13_1P_256x48_c2_bm_bist",
-        "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
+memories = ["RM_IHPSG13_1P_%s_c2_bm_bist" % size
+            for size in os.environ.get("MEMORY_SIZES", "256x48 256x64 64x64").split()]
+lefs = ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70"] + memories
 
 config = pya.LEFDEFReaderConfiguration()
 config.lef_files = [os.path.join(platform, "lef", name + ".lef") for name in lefs]

@@ -1,0 +1,26 @@
+# hinnoya_log2k, the derivative with a 2,048-word violation log: its differences from the 137 MHz chip's settings
+# (flow/settings.tcl), which the flow and the constraints read when FLOW_GRADE names this file. Every value here
+# sets over the 137 MHz value; a value derived from another one there is set again here. The constraints source
+# this file without the flow's settings, so the layout's values stand in a block that only the flow reads.
+
+if {[info exists ::core_offset]} {
+    # views
+    set log_master RM_IHPSG13_1P_2048x64_c2_bm_bist
+    lappend macro_masters $log_master
+    lappend cell_lefs $platform/lef/$log_master.lef
+    lappend liberty(slow) $memory_views/${log_master}_slow_1p08V_125C.lib
+    lappend liberty(fast) $memory_views/${log_master}_fast_1p32V_m55C.lib
+
+    # floorplan
+    # macros 1.482 mm2 and about 0.79 mm2 of cells: (1.482 + 0.79) / 0.53 + 0.09 = 4.377 mm2, a side of 2,092 um,
+    # rounded up to 70 times 30.24 um
+    set core_side 2116.8
+    set die_side [expr {$core_side + 2 * $core_offset}]
+    # the north pads stay clear of the reserved corner, in the west three quarters of their row
+    set pad_row_share(north) 0.75
+    # the log, read only by software, at the bottom of the table stack and the tracker pair right above it; a
+    # first channel of 178 um puts the pair's middle at the core's middle and the stack's top 23 um below the
+    # reserved corner
+    set table_order {*u_log* *u_table_b* *u_table_a* *u_bounds* *u_jitter* *u_response*}
+    set table_stack_bottom 178.0
+}
