@@ -47,3 +47,6 @@ $(LOG2K_STAMPS)/copy-$(LOG2K_COPY_KEY): $(ECO_STAMPS)/copy-$(ECO_COPY_KEY)
 
 $(LOG2K_TARGETS): log2k-%: $(LOG2K_STAMPS)/copy-$(LOG2K_COPY_KEY)
 	@$(MAKE) --no-print-directory $* $(LOG2K_VARS)
+
+# the derivative's directed cases, at RTL on the copy and on its final netlist
+include $(wildcard $(LOG2K)/cases.mk)
