@@ -608,3 +608,165 @@ check. ``make view-lib-signoff`` and the capture view were seen to fail on
 damaged copies of the release 1.1 views, run by make alone (a setup arc raised
 by 30 ps, sign-off's parasitics missing or older than the final DEF, and a
 capture view with scan_en at 1).
+
+Known weaknesses
+----------------
+
+Both products are signed off with the weaknesses below. Each stays listed
+with its best figure and cause, and none stands in signoff/pending.
+
+137 MHz chip
+~~~~~~~~~~~~
+
+These hold for the frozen design and its revision as signed off at release
+1.3.1 (commit 87fdca2) and release 1.4 (commit e2cbf4a).
+
+* The two spare flops in use are on no scan chain. Capture patterns must mask
+  rdata_q[2] and trigger_request[7], and scan loses 914 of 299,432 stuck-at
+  faults (0.305%, a structural estimate from ``make scan-coverage`` at commit
+  bd11575, runs/scan-revision.rst). With six groups used, the farthest
+  register lies 210.6 um from a complete group, over the 150 um that the
+  groups were placed for (own checks of release 1.3.1, runs/release-1.3.1.rst).
+* The violation latency of 175 ns rests on the bench's measurement, 154 ns at
+  the pins with no pad or tree delay (bench run +test=trigger_latency in the
+  whole runs of runs/signoff-1.2.rst and runs/eco-drop-alert.rst). The
+  register-stage count with every delay added exceeds it (Hinnoya-RTA
+  interface, section Trigger port, and the design review, section Drop alert
+  and metal revision review). The drop alert's own worst case is 106.1 ns
+  with those delays, and 89.33 ns measured (runs/drop-alert-cases.rst).
+* The global route of the frozen design still ends with 15 gcell edges over
+  its adjusted capacity by one track each (flow run R of release 1.2, commit
+  928b0ee, runs/global-route.rst). The target of no edge over capacity is not
+  met.
+* The sign-off mutants check runs the bench only, so its figure still counts
+  five survivors, each with a directed case (runs/cases.rst). It also counts
+  the locked bench only, so no mutant of the alert's logic is judged there.
+  The alert's own faults (six planted errors) are each caught by its cases.
+* Power and IR rest on the SRAMs' typical Liberty only, so they are estimates
+  (runs/ir-maps.rst, runs/power-windows.rst).
+* The alert-off proof is at the RTL, from reset, with scan_en at 0. Its
+  accepted claim is equality at the outputs, memory pins and clock gate pins,
+  and the pairing of every register rests on the equivalence checker's log
+  (runs/alert-off-proof.rst). Without the hold it ends with no proof rather
+  than a trace.
+* The write case does not write both CTRL bits at once or other CTRL bits
+  near a drop, and the saturation case deposits DROPS and DROPS_CORE3 only.
+  The netlist runs reach the design by release 1.3's netlist names
+  (runs/drop-alert-cases.rst).
+
+156.25 MHz grade
+~~~~~~~~~~~~~~~~
+
+These hold for the grade as signed off at release 1.4 (commit e2cbf4a), with
+its figures from the whole run on its release layout of commit dcdd79f
+(runs/grade-156.rst).
+
+* The skew over every sink of clk is 0.580 ns against 0.6 ns, set by clock
+  gates at 1.959 ns, which lead their registers by the gate's delay, and
+  registers up to 2.539 ns.
+* The netlist runs at 6.4 ns have no cell or wire delays, so they check the
+  function in cycles at the grade's period. The read at speed rests on
+  sign-off's timing and the clock report.
+* At 6.4 ns the queue-full race case needs up to 400 rounds (the race came 3
+  times in 143) where 80 serve at 7.299 ns (commit 0323cf0). The drop alert's
+  write case takes its trials in a derived copy of the bench that waits a
+  ring_clk period between attempts, because at 6.4 ns the original reached
+  only four of the six write edges (commit 5150627).
+* Power and IR rest on the SRAMs' typical Liberty, as on the 137 MHz chip,
+  and the sign-off mutants check counts five survivors of the bench, each
+  caught by a directed case.
+
+Make targets
+------------
+
+``make -k ci`` is the test command of every landing. It runs the bench
+through sign-off (lock, design, bench, coverage, mutants), the flow through
+placement, equivalence of the placed netlist with the RTL, the early sign-off,
+the floorplan check and the spare groups on the placed layout, the locked
+bench, four of the drop alert's cases and the alert-off proof on the
+revision's patched copy, and the grade's locked bench at 6.4 ns.
+
+``make signoff`` rebuilds every level from a clean checkout to GDS and views
+of the 137 MHz chip and its revision beside the grade, then runs the whole
+sign-off of the three configurations and the own checks of each. The other
+targets are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make synth floorplan scan pdn place cts route eco``
+     - The frozen design's flow stage by stage into build/flow, each from its
+       predecessor's database
+   * - ``make gds``
+     - Cells, memories, pads and bond pads merged, with fill and seal ring
+   * - ``make eco-copy``
+     - The revision's patch applied to a copy of rtl/ in build/eco/drop_alert.
+       It fails on a hunk rejected, moved or fuzzed.
+   * - ``make eco``
+     - The revision in build/eco/drop_alert/final: the copy synthesized as the
+       equivalence reference, the frozen design's DEF sha256 checked, spare
+       cells joined and touched nets routed again, and its GDS with the frozen
+       design's Activ and GatPoly fill
+   * - ``make eco-masks``
+     - The final DEF and GDS of the frozen design and of the revision against
+       the digests of releases 1.2 and 1.3 (section Metal revision)
+   * - ``make mask-xor``
+     - Every layer below Metal1 of the revision's GDS against the frozen
+       design's, flat, with the placements of every cell that draws one
+       (runs/mask-xor.rst)
+   * - ``make eco-alert-off``
+     - The patched RTL with the drop alert held off proved equal to the frozen
+       RTL (runs/alert-off-proof.rst)
+   * - ``make eco-cases``, ``make eco-cases-netlist``
+     - The drop alert's directed cases on the patched copy and on the
+       revision's final netlist (runs/drop-alert-cases.rst)
+   * - ``make views``, ``make eco-views``
+     - The hand-off views in build/flow/views and build/eco/drop_alert/views
+   * - ``make own-checks``, ``make own-checks-eco``
+     - Clock insertion and skew, hold-buffer area, scan shift and capture,
+       outputs after reset, virus against workload power, MBIST on the final
+       netlist, the directed cases, the view checks, the spare groups and the
+       capture cycle's hold and scan_en. The revision adds the digests, the
+       mask comparison, the drop alert's cases and the alert-off proof.
+   * - ``make grade-copy``, ``make grade-STAGE``
+     - The grade's copy of the patched RTL, and any flow stage of the grade
+       (synth to gds, views, equiv, image, picture) into build/grade/156 with
+       the grade's settings
+   * - ``make own-checks-grade``
+     - The own checks on the grade's layout, netlist and views at 6.4 ns, its
+       floorplan check and the drop alert's cases on its netlist
+   * - ``make budgets``
+     - The grade's timing budgets (SRAM read per macro, register read,
+       tracker to trigger, merge, scan_out, trigger port, crossings) on a
+       placed or routed layout
+   * - ``make grade-ir-maps``
+     - Power and IR of the grade's virus and workload, and its IR maps in
+       doc/grade-156
+   * - ``make cases``
+     - Directed cases: queue-full race, a stuck macro cell under MBIST,
+       FIFO_LOST, PARITY_ERRORS, the gated groups' loads, the MBIST edges and
+       resets on the pulse registers
+   * - ``make capture-paths``
+     - The capture cycle's worst hold by kind at the slow and fast corners,
+       and scan_en's tree with the tester's strobes
+   * - ``make spares``
+     - The spare groups of a layout (complete, tied, open) and the farthest
+       register from a group
+   * - ``make congestion``
+     - The global route's overflow over the placement (doc/congestion.png)
+   * - ``make mbist-netlist``
+     - March C- on the final netlist with the kit's macro models and with one
+       stuck macro
+   * - ``make ir-maps``
+     - Power and IR of the virus and the workload over their steady windows,
+       and the four IR maps in doc/
+   * - ``make pinout``
+     - The pinout, die and supply pad current tables of these notes
+       (doc/pinout.rst)
+   * - ``make picture``
+     - The floorplan and routed pictures in doc/
+   * - ``make model``
+     - The two Murphi models of the ordering, outside CI
