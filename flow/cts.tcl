@@ -577,7 +577,8 @@ estimate_parasitics -placement
 set hold_area [expr {[rsz::design_area] - $area_before_hold}]
 check_placement -verbose
 
-# scan_en reaches every scan enable pin through a tree of buffers and inverters within the fanout limit
+# scan_en reaches every scan enable pin through a tree of buffers and inverters within the fanout limit; hold
+# repair may put a delay cell into it where the tree starts later than the tester changes scan_en
 set pending [list [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]]
 set enable_reached 0
 set enable_cells 0
@@ -593,7 +594,8 @@ while {[llength $pending]} {
         incr loads
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+            || [string match sg13g2_dlygate* $master]} {
             incr enable_cells
             lappend pending [output_net $inst]
         } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
