@@ -3,6 +3,10 @@
 # sets over the 137 MHz value; a value derived from another one there is set again here. The constraints source
 # this file without the flow's settings, so the layout's values stand in a block that only the flow reads.
 
+# constraints
+# the log's A_DOUT is taken two edges after each read, so the constraints give that path two cycles
+set log_read_multicycle 1
+
 if {[info exists ::core_offset]} {
     # views
     set log_master RM_IHPSG13_1P_2048x64_c2_bm_bist
@@ -19,8 +23,14 @@ if {[info exists ::core_offset]} {
     # the north pads stay clear of the reserved corner, in the west three quarters of their row
     set pad_row_share(north) 0.75
     # the log, read only by software, at the bottom of the table stack and the tracker pair right above it; a
-    # first channel of 178 um puts the pair's middle at the core's middle and the stack's top 23 um below the
-    # reserved corner
+    # first channel of 111 um leaves one table channel between the stack's top and the reserved corner, since
+    # at 23 um the wires from the north band to the east band overflowed there, and puts the pair's middle 67 um
+    # below the core's middle
     set table_order {*u_log* *u_table_b* *u_table_a* *u_bounds* *u_jitter* *u_response*}
-    set table_stack_bottom 178.0
+    set table_stack_bottom 111.0
+
+    # power grid
+    # full-width via stacks from the rails under the merge band's straps block its vertical tracks, as on the
+    # 156.25 MHz grade
+    set rail_via_options {-max_columns 4}
 }
