@@ -59,3 +59,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # outside scan mode scan_out repeats the last register of its chain and nothing on the board reads it,
 # so it is bounded like an asynchronous pin
 set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+
+# violation log read
+# the derivative's 2,048-word log gives A_DOUT 9.05 ns after A_CLK at the slow corner, more than a period, so
+# rdata takes it at the second edge after a read and the log is never accessed on consecutive edges, as the
+# assertions access_spacing and dout_capture in sram_2048x64 check. only the derivative's settings file sets
+# log_read_multicycle, and scan and capture, which do not read this file, keep the path in one 40 ns cycle
+if {[info exists log_read_multicycle] && $log_read_multicycle} {
+    set log_dout [get_pins {u_core.u_trigger_unit.u_log.u_macro/A_DOUT[*]}]
+    set log_dout_registers [get_cells {u_core.u_trigger_unit.u_log.rdata*}]
+    set_multicycle_path 2 -setup -from [get_clocks clk] -through $log_dout -to $log_dout_registers
+    set_multicycle_path 1 -hold -from [get_clocks clk] -through $log_dout -to $log_dout_registers
+}
