@@ -33,4 +33,8 @@ if {[info exists ::core_offset]} {
     # full-width via stacks from the rails under the merge band's straps block its vertical tracks, as on the
     # 156.25 MHz grade
     set rail_via_options {-max_columns 4}
+    # the table band spans the same x as on the 137 MHz chip, where a TopMetal1 strap stands 53 um inside the
+    # tables' east end across the channels' mouths; shifted by 110 um, as on the grade, every strap stands at least
+    # 57 um from either end
+    set main_strap_shift 110.0
 }
