@@ -341,6 +341,14 @@
     log_pins_expect();
   endtask
 
+  function automatic string clear_cycle(int offset);
+    if (offset == 0)
+      return "in the first cycle after the clear";
+    if (offset == -1)
+      return "in the last cycle of the clear";
+    return $sformatf("%0d cycles from the first after the clear", offset);
+  endfunction
+
   // Reset by rst_n at its minimum length, released a given time after a ring_clk edge, then a table read
   // started a number of ring_clk cycles later. The offset is the cycle in which reg_block takes the read,
   // counted from the first cycle after the clear, as the RTL probe sees them.
@@ -364,16 +372,16 @@
     offset -= clear_end_edge;
     checks++;
     if (offset >= 0 && status !== ST_DONE || offset < 0 && status !== ST_REFUSED)
-      fail($sformatf("table read %0d cycles after the clear ended has status %b", offset, status));
+      fail($sformatf("table read taken %s has status %b", clear_cycle(offset), status));
     if (status == ST_DONE) begin
       reg_read(REG_TABLE_RDATA_LO, value);
-      expect_value($sformatf("tracker A word 0 read %0d cycles after the clear, low", offset), value, 0);
+      expect_value($sformatf("tracker A word 0 read %s, low", clear_cycle(offset)), value, 0);
       reg_read(REG_TABLE_RDATA_HI, value);
-      expect_value($sformatf("tracker A word 0 read %0d cycles after the clear, high", offset), value, 0);
+      expect_value($sformatf("tracker A word 0 read %s, high", clear_cycle(offset)), value, 0);
     end
-    log_word_expect($sformatf("log word 2047 after a read %0d cycles after the clear", offset), LOG_WORDS - 1, 64'd0);
-    $display("log clear read: rst_n released %0.1f ns after a ring_clk edge, read started %0d ring_clk cycles later, taken %0d cycles after the clear ended, status %b",
-             shift, gap, offset, status);
+    log_word_expect($sformatf("log word 2047 after a read taken %s", clear_cycle(offset)), LOG_WORDS - 1, 64'd0);
+    $display("log clear read: rst_n released %0.1f ns after a ring_clk edge, read started %0d ring_clk cycles later and taken %s, status %b",
+             shift, gap, clear_cycle(offset), status);
   endtask
 
   // A table read taken in the first cycle after the clear, and one in its last cycle. The gap moves the read
@@ -405,10 +413,9 @@
         if (shift < 1.0 || shift > 39.0)
           shift = 20.0;
       end
-      expect_true($sformatf("a table read %0d cycles after the clear ended, after %0d trials", targets[t], tries),
+      expect_true($sformatf("a table read taken %s, after %0d trials", clear_cycle(targets[t]), tries),
                   offset == targets[t]);
-      $display("log clear read: read %0d cycles after the clear reached after %0d trials, status %b",
-               targets[t], tries, status);
+      $display("log clear read: a read taken %s after %0d trials, status %b", clear_cycle(targets[t]), tries, status);
     end
     log_pins_expect();
   endtask
