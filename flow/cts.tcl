@@ -479,7 +479,7 @@ proc macro_lead {inst} {
     return [list $arrival $earliest]
 }
 
-if {$macro_clock_lead ne ""} {
+if {$macro_clock_lead ne "" || $macro_clock_join} {
     estimate_parasitics -placement
     sta::find_timing 1
     foreach inst [$block getInsts] {
@@ -503,6 +503,9 @@ if {$macro_clock_lead ne ""} {
             set leaf [$clock_pin net]
             estimate_parasitics -placement
             sta::find_timing 1
+        }
+        if {$macro_clock_lead eq ""} {
+            continue
         }
         set registers [dout_registers $inst]
         if {![llength $registers]} {
@@ -552,7 +555,7 @@ if {$macro_clock_lead ne ""} {
     estimate_parasitics -placement
     sta::find_timing 1
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        if {$macro_clock_lead ne "" && [[$inst getMaster] isBlock]} {
             lassign [macro_lead $inst] arrival earliest
             puts [format "memory clock %s: A_CLK leads its A_DOUT registers by %.3f ns" [$inst getName] \
                 [expr {$earliest - $arrival}]]

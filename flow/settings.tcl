@@ -127,8 +127,10 @@ set gate_cluster_span 40
 set clock_max_skew 0.2
 # the cell of every tree buffer that drives other tree buffers, where one is set
 set clock_branch_buffer {}
-# lead of each macro's A_CLK over the registers that take its A_DOUT, where one is set
+# lead of each macro's A_CLK over the registers that take its A_DOUT, where one is set; with a lead, or where
+# the join is asked for alone, A_BIST_CLK is put on A_CLK's leaf wherever the tree builder split them
 set macro_clock_lead {}
+set macro_clock_join 0
 # hold into the SRAM inputs needs a margin at sign-off
 set hold_margin 0.1
 set hold_buffer_percent 10

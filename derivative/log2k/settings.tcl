@@ -29,6 +29,11 @@ if {[info exists ::core_offset]} {
     set table_order {*u_log* *u_table_b* *u_table_a* *u_bounds* *u_jitter* *u_response*}
     set table_stack_bottom 111.0
 
+    # clock tree
+    # the tree builder put the log's A_BIST_CLK on another leaf than its A_CLK, 0.038 ns later at the slow corner,
+    # and the macro launches A_DOUT from A_BIST_CLK in self-test while it is timed from A_CLK
+    set macro_clock_join 1
+
     # power grid
     # full-width via stacks from the rails under the merge band's straps block its vertical tracks, as on the
     # 156.25 MHz grade
