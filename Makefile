@@ -156,7 +156,7 @@ model:
 test:
 	signoff run signoff/hinnoya.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/test
 
-ci: test place equiv early check eco-test grade-test
+ci: test place equiv early check eco-test grade-test log2k-test
 
 # hand-off views: the final layout, netlist and parasitics, each mode's constraints, the abstract, and a timing view
 # for each sign-off corner, each written in a session of its own

@@ -24,6 +24,8 @@ POWER_NETLIST ?= $(CHECK_NETLIST)
 POWER_SPEF ?= $(wildcard $(basename $(POWER_DEF)).spef)
 POWER_WORKLOAD_TEST ?= workload
 POWER_VIRUS_TEST ?= virus
+# the bench's file list: the locked bench, or a derivative's patched copy
+POWER_BENCH ?= tb/files.f
 
 OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-reset power-compare mbist-netlist cases view-checks spares capture-paths
 
@@ -127,7 +129,7 @@ xprop-reset:
 power-compare:
 	@CHECK_SIM=$(CHECK_SIM) POWER_OUT=$(CHECKS)/power_compare POWER_NETLIST=$(POWER_NETLIST) \
 		POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_WORKLOAD_TEST=$(POWER_WORKLOAD_TEST) \
-		POWER_VIRUS_TEST=$(POWER_VIRUS_TEST) scripts/power_compare.sh
+		POWER_VIRUS_TEST=$(POWER_VIRUS_TEST) POWER_BENCH=$(POWER_BENCH) scripts/power_compare.sh
 
 SPARES_DEF ?= build/flow/final/hinnoya_chip.def
 SPARES_BOUND ?= 150

@@ -6,13 +6,14 @@ out=$POWER_OUT
 mkdir -p "$out"
 rm -f "$out"/*.vcd "$out"/*.log
 windows=$out/windows.txt
+bench=${POWER_BENCH:-tb/files.f}
 : > "$windows"
 missing=0
 
 declare -A tests=([workload]=${POWER_WORKLOAD_TEST:-workload} [virus]=${POWER_VIRUS_TEST:-virus})
 for run in workload virus; do
     # windows by the rates of a whole run
-    $simulate "$out/find_$run.log" "$POWER_NETLIST" power_compare tb/files.f scripts/power_compare.sv tests/models/bondpad.sv \
+    $simulate "$out/find_$run.log" "$POWER_NETLIST" power_compare "$bench" scripts/power_compare.sv tests/models/bondpad.sv \
         +define+FIND_WINDOWS +define+NETLIST +test=${tests[$run]}
     # the windows are judged by their measured rates, so a run that reports failures still gives them
     if ! grep -q '^BENCH \(PASS\|FAIL\)$' "$out/find_$run.log"; then
@@ -35,7 +36,7 @@ for run in workload virus; do
     # activity of the netlist in each window
     while read -r _ kind from to; do
         dump=$out/${run}_$kind.vcd
-        $simulate "$out/${run}_$kind.log" "$POWER_NETLIST" power_compare tb/files.f scripts/power_compare.sv tests/models/bondpad.sv \
+        $simulate "$out/${run}_$kind.log" "$POWER_NETLIST" power_compare "$bench" scripts/power_compare.sv tests/models/bondpad.sv \
             +test=${tests[$run]} +dump="$dump" +from_ns="$from" +to_ns="$to" < /dev/null
         if grep -q '^dumped' "$out/${run}_$kind.log"; then
             echo "$run $kind $from $to $dump" >> "$windows"
