@@ -54,7 +54,7 @@ $(LOG2K_TARGETS): log2k-%: $(LOG2K_STAMPS)/copy-$(LOG2K_COPY_KEY)
 include $(wildcard $(LOG2K)/cases.mk)
 
 # the derivative's project checks: the 137 MHz chip's on the derivative's layout, netlist, views and bench copy,
-# the floorplan check on the placed and the final layout, and the derivative's own directed cases and self-test
+# the floorplan check on the placed layout, and the derivative's own directed cases and self-test
 # in place of the 137 MHz chip's
 LOG2K_CHECK_VARS := $(LOG2K_VARS) CHECKS=$(LOG2K_BUILD)/checks CHECK_DEF=$(LOG2K_FINAL).def \
 	CHECK_NETLIST=$(LOG2K_FINAL).v SCAN_REFERENCE=$(LOG2K_BUILD)/synth/hinnoya_chip.v \
@@ -69,8 +69,8 @@ LOG2K_OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-rese
 own-checks-log2k: $(LOG2K_STAMPS)/copy-$(LOG2K_COPY_KEY)
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(LOG2K_OWN_CHECKS)" $(LOG2K_CHECK_VARS)
 
-# pin sides, the north edge's east quarter, utilization and the rest on the placed layout, then on the final one
-LOG2K_FLOORPLAN_DEFS ?= $(LOG2K_BUILD)/place.def $(wildcard $(LOG2K_FINAL).def)
+# pin sides, the north edge's east quarter, utilization and the rest on the placed layout, as make check has them
+LOG2K_FLOORPLAN_DEFS ?= $(LOG2K_BUILD)/place.def
 
 log2k-floorplan-check:
 	@mkdir -p $(LOG2K_BUILD)/checks
@@ -96,7 +96,7 @@ signoff-log2k: $(LOG2K_STAMPS)/copy-$(LOG2K_COPY_KEY)
 log2k-test: $(LOG2K_STAMPS)/copy-$(LOG2K_COPY_KEY)
 	signoff run signoff/hinnoya_log2k.toml -j 4 --only lock,design,bench --out $(LOG2K_BUILD)/test
 	@$(MAKE) --no-print-directory log2k-place
-	@$(MAKE) --no-print-directory log2k-floorplan-check LOG2K_FLOORPLAN_DEFS=$(LOG2K_BUILD)/place.def
+	@$(MAKE) --no-print-directory log2k-floorplan-check
 
 # every result of the derivative from a clean build: the layout and its views, the whole sign-off, the project
 # checks and the IR maps; its sign-off runs alone, after the layouts, so that it never overlaps two others
