@@ -5,7 +5,7 @@ The derivative hinnoya_log2k is judged by the locked bench and reference model w
 derivative/log2k/tests/bench.patch and derivative/log2k/tests/model.patch, which ``make log2k-copy`` applies to
 copies in build/log2k/src. Its design description, derivative/log2k/design.json, names those copies, the RTL of
 the copy in the order of build/log2k/files.f (with the log's wrapper sram_2048x64.sv), and the four memories.
-Every run below was made on 2026-12-25 in the working tree, with the RTL patch of commit 9f36c1b and the bench
+Every run below was made on 2026-12-25 in the working tree, with the RTL patch of commit 7006920 and the bench
 patch of commit e673864.
 
 What the patches change
@@ -43,32 +43,38 @@ signoff/hinnoya_log2k.toml --only lock,design,bench --out build/log2k/test-bench
 
     PASS  lock         3 of 3 items passed, 0 s
     PASS  design       14 of 14 items passed, 1 s
-    PASS  bench        15 of 15 items passed, 23 s
+    PASS  bench        15 of 15 items passed, 27 s
     figures: bench_steady_from_ns=6.1032e+05 bench_steady_to_ns=6.3585e+05 bench_workload_dropped=0
              bench_merge_cycles_per_event=1.999 bench_trigger_latency_ns=155.03
 
-The ten runs took 29.5 s together (rtl_simulation_s), within the bench's 40 s. The longest simulated runs,
-ordering and reset_min, end near 2 ms, inside the bench's 3 ms watchdog.
+The ten runs took 37.9 s together (rtl_simulation_s), within the bench's 40 s but with little room. The
+machine carried other jobs at a load of about 4. The same command on the RTL patch of commit 9f36c1b, an
+hour earlier, took 29.5 s with the same figures. The longest simulated runs, ordering and reset_min, end
+near 2 ms, inside the bench's 3 ms watchdog.
 
-The same ten runs, built with the sign-off's command line in a scratch folder, and the locked bench on the
-drop alert's copy, were run back to back on the same machine:
+To compare the cost with the base under the same load, the sign-off's build of the derivative and a build
+of the locked bench on the drop alert's copy, made with the same command line in a scratch folder, were run
+back to back. CPU seconds are user and system time of each run:
 
 =================  ===============  ===============  ==========  ==========
-Run                Checks, base     Checks,          Wall s,     Wall s,
+Run                Checks, base     Checks,          CPU s,      CPU s,
                                     derivative       base        derivative
 =================  ===============  ===============  ==========  ==========
-workload           231              231              1.58        1.65
-virus              343              343              2.11        2.31
-mbist              166              220              0.99        1.92
-resets             290              290              1.69        2.14
-reset_min          485              485              3.43        4.15
-errors             510              519              3.41        3.83
-ordering           495              495              3.34        3.88
-ring_tables        520              520              3.17        3.44
-trigger_latency    91               91               0.43        0.54
-quiet              141              141              0.89        1.16
-total                                                21.0        25.0
+workload           231              231              1.91        1.71
+virus              343              343              2.39        2.29
+mbist              166              220              1.28        1.79
+resets             290              290              1.84        1.99
+reset_min          485              485              3.32        4.15
+errors             510              519              3.16        3.34
+ordering           495              495              3.31        4.69
+ring_tables        520              520              3.67        3.72
+trigger_latency    91               91               0.44        0.72
+quiet              141              141              1.17        0.98
+total                                                22.5        25.4
 =================  ===============  ===============  ==========  ==========
+
+Two more pairs of whole passes gave 25.7 and 27.9 s, then 24.2 and 27.1 s, so the derivative costs 8 to
+13% more than the base. Runs that differ by less than about 0.3 s are within the noise of a loaded machine.
 
 The mbist run makes more checks because it polls MBIST_STATUS for 0.32 ms instead of 19 us. All ten runs
 also passed in the simulator that tools/ names, through ``tools/sim_run.sh`` with the kit's 2048x64 model added
@@ -90,7 +96,7 @@ the derivative changes::
             BENCH FAIL at 1402403.1 ns: ring op 1 at 0x210 is 0x12345678, expected 0x294027c0
             BENCH FAIL at 1405163.1 ns: ring op 1 at 0x214 is 0xa5a50000, expected 0x00013365
 
-In virus the 256-word log wrapped at the 256th violation (flag 8, index 0x8F) where the model counts 655
+In virus the 256-word log wrapped at the 256th violation (bit 8 set, index 0x8F) where the model counts 655
 violations without a wrap. In errors the write to log word 0x707 landed in word 7.
 
 To see how tight the link waits are, the bench was run on the derivative with 3,700 cycles added instead of
@@ -98,13 +104,17 @@ To see how tight the link waits are, the bench was run on the derivative with 3,
 
     BENCH FAIL at 144803.1 ns: ring op 1 at 0x020 is 0x00000134, expected 0x0000015c
 
+The run had 10 failures in all. The waits therefore catch a link held in reset some 140 cycles past the
+clear's 4,096, but not a clear that ends early.
+
 Not checked
 -----------
 
-- No run reaches 2,048 violations. The virus run gives the most (655), so the pointer's wrap and its flag in
-  bit 11 are checked only while clear. The log past 2,048 violations is left to a directed case.
+- No run reaches 2,048 violations. The virus run gives the most (655), so the pointer's wrap is never reached and
+  its flag in bit 11 is checked only as zero. The log past 2,048 violations is left to a directed case.
 - The bench checks the clear only through the link wait and word 2047 reading zero. A clear that ended early
   but still wrote every word would pass.
 - MBIST is checked for a lower bound on its length and a clean MBIST_STATUS. A stuck log cell above address
   255 is not planted by the bench.
-- Every run used seed 1, as the sign-off does, and ran on the RTL only.
+- Every run used seed 1, as the sign-off does, and ran on the RTL only. The gate-level runs, coverage and
+  mutants of the sign-off were not run.
