@@ -1,4 +1,3 @@
-LOG2K_CASES_MK := $(lastword $(MAKEFILE_LIST))
 LOG2K_CASES := $(LOG2K)/tests/cases
 LOG2K_CASES_OUT ?= $(LOG2K_BUILD)/cases
 LOG2K_CASES_SRC := $(LOG2K_BUILD)/cases-src

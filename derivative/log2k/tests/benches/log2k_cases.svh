@@ -624,11 +624,20 @@
     string macro;
     string label;
     int address;
+    logic [63:0] word;
     power_up();
     macro = "none";
     address = -1;
     void'($value$plusargs("stuck_macro=%s", macro));
     void'($value$plusargs("stuck_address=%d", address));
+
+    // Software may read the log just before the test, so its DOUT register holds a word that no self-test
+    // read gave. The stuck-cell runs leave it unknown, since a false fail of the log would hide theirs.
+    if ($test$plusargs("log_read_first")) begin
+      table_write(TBL_LOG, LOG_WORDS - 1, 64'hA5A5_5A5A_0F0F_F0F0);
+      table_read(TBL_LOG, LOG_WORDS - 1, word);
+      expect_value("log word 2047 read before the self-test", word[31:0], 32'h0F0F_F0F0);
+    end
 
     // started while events flow, as in the base's case
     fork
