@@ -56,18 +56,18 @@ Target                         Drives                                        Che
 ``log2k-case-reset-pulses``    The base's case reset_pulses, with the        As the base
                                log's edge recorder bound
 ``log2k-case-capture-reset``   The base's case capture_reset in test mode    As the base
-``log2k-case-mbist``           MBIST started while events flow               MBIST_STATUS 0x2. 2,560 self-test accesses
-                                                                             at each 256-word macro, 640 at the bounds
+``log2k-case-mbist``           A log word read over the ring, then MBIST     MBIST_STATUS 0x2. 2,560 self-test accesses
+                               started while events flow                     at each 256-word macro, 640 at the bounds
                                                                              table, 20,480 (10,240 reads) at the log
                                                                              over all 2,048 words, spanning 40,958
                                                                              edges. Each first-pass macro spans 2,559
                                                                              edges, and its last access comes before
                                                                              the log's first. No A_BIST_EN rule breach
                                                                              and no log access on consecutive edges
-``log2k-case-mbist-cell``      As above, bit 41 of log word 1337 stuck at 1  MBIST_STATUS 0x1000_0006 (the log's bit
-                                                                             alone), and the checks above
-``log2k-case-mbist-tracker``   As above, bit 17 of every word of tracker B   MBIST_STATUS 0x0200_0006, and the checks
-                               stuck at 1                                    above
+``log2k-case-mbist-cell``      As above without the read, bit 41 of log      MBIST_STATUS 0x1000_0006 (the log's bit
+                               word 1337 stuck at 1                          alone), and the checks above
+``log2k-case-mbist-tracker``   As above without the read, bit 17 of every    MBIST_STATUS 0x0200_0006, and the checks
+                               word of tracker B stuck at 1                  above
 ``log2k-case-mbist-fault``     The base's case with a stuck column in each   MBIST_STATUS with exactly that macro's bit,
                                of the 14 macros in turn, then none           then 0x2
 =============================  ============================================  ============================================
@@ -131,6 +131,26 @@ pass and the other 13 in the log's pass (33,920 breaches of the monitor's rule t
 macro while the other is selected). The wrappers now gate the request by their own enable (commit 7006920),
 and the cases pass.
 
+Miss: a false fail of the log
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final netlist showed the log's fail bit unknown through the fault-free self-test (below), which the RTL
+run had hidden. The log's wrapper registers the bus's check once more (check_delay), so the first pass's last
+check reaches the compare in the cycle in which the log's enable rises. It then compares the log's DOUT
+register, which no self-test read has loaded yet, with that check's expected value. The RTL simulation takes
+an unknown compare as no fail. In silicon the bit depends on the last word that software read from the log.
+
+``log2k-case-mbist`` now reads a log word over the ring before the start. On 2026-12-25, with the cases of
+commit ac3743c, it fails on the RTL of commit 7006920::
+
+    CASE FAIL at 391323.1 ns: no stuck cell: MBIST_STATUS at the end is 0x10000006, expected 0x2
+
+In a scratch copy of that RTL with ``check_delay <= bist_check && bist_en;`` in ``sram_2048x64``, the four
+self-test cases passed (``make log2k-case-mbist LOG2K_CASES_RTL=build/log2k/cases/check-fix/files.f``, and
+likewise the others). The change belongs to the derivative's RTL patch, which these cases do not alter. The
+stuck-cell cases leave the register unknown, since a false fail of the log would pass them, so they pass on
+the RTL as it stands.
+
 Planted faults
 --------------
 
@@ -176,12 +196,36 @@ Netlist
 
 ``make log2k-cases-netlist`` runs the wrap, slot and resets cases on a netlist, and ``make
 log2k-mbist-netlist`` runs four self-tests: fault-free with the kit's log model and with the project's, log
-word 1337 stuck, and tracker B stuck in a copy of the netlist. The derivative's final netlist did not exist
-yet, so neither has run on it.
+word 1337 stuck, and tracker B stuck in a copy of the netlist.
 
-On 2026-12-25 both targets ran on the trial netlist (``build/log2k-try/final/hinnoya_chip.v``, the 137 MHz
-chip's RTL with the 2048x64 macro), with ``LOG2K_NETLIST`` set to it. Every run failed, as it must on RTL
-without the derivative's changes, in 2 min 55 s for the cases and 28 s for the self-tests. From the logs::
+On 2026-12-25 both ran on a copy of the derivative's final netlist built at 05:05 (sha256
+f74dacac05b2781b..., ``LOG2K_NETLIST=build/log2k/cases/final/hinnoya_chip.v``), with the cases of commit
+a0d2263. The netlist is simulated from unknown register states with the kit's cell and pad models and no
+timing.
+
+==================================  ==========  ==========================================================
+Run                                 Result      From its log
+==================================  ==========  ==========================================================
+``log2k-netlist-case-wrap``         pass        log wrap: 2053 violations, LOG_POINTER 0x805
+``log2k-netlist-case-slot``         pass        read and write 2 edges before and after, after 2, 4, 2, 2
+                                                trials
+``log2k-netlist-case-resets``       pass        2048 clear writes from edge 5 to 4099, 388 to 4482, 5 to
+                                                4099
+``log2k-mbist-netlist-kit``         miss        MBIST_STATUS 0xX000000X
+``log2k-mbist-netlist-model``       miss        MBIST_STATUS 0xX000000X
+``log2k-mbist-netlist-cell``        miss        MBIST_STATUS 0x10000006, with unknown status bits in 16
+                                                polls before the stuck cell was read
+``log2k-mbist-netlist-tracker``     miss        MBIST_STATUS 0xX2000006
+==================================  ==========  ==========================================================
+
+The cases took 2 min 13 s and the self-tests 2 min 51 s. Every self-test miss is the log's fail bit, unknown
+from the first cycle of the log's pass, as a probe of the wrapper's nets showed: check_delay 1 and rdata
+unknown while the log's enable had just risen and no log request had come. The counts, spans and order of
+the passes held in all four runs, with no rule breach and no log access on consecutive edges.
+
+The same targets also ran on the trial netlist (``build/log2k-try/final/hinnoya_chip.v``, the 137 MHz chip's
+RTL with the 2048x64 macro). Every run failed, as it must on RTL without the derivative's changes, in 2 min
+55 s for the cases and 28 s for the self-tests. From the logs::
 
     CASE FAIL at 9163.1 ns: ID is 0x48524131, expected 0x48524132
     CASE FAIL at 183163.1 ns: log word 0 after 257 violations is 0xffeffbf4efbffffc, expected 0x0010000b10400003
@@ -196,7 +240,7 @@ and from the project's. The kit's model, without timing, reports no fail for the
 Not checked
 -----------
 
-- The cases on the derivative's final netlist, which is not built yet.
+- The self-test runs on a final netlist with the log's compare mended, which is not built yet.
 - The clear-read case at gate level, since it reads reg_block's state. The first core-part read after a
   reset cannot reach the log, because TABLE_ADDR is part of the core and resets to table 0, index 0. The
   case reads tracker A's word 0 in that cycle, and reads log word 2047 afterwards.
