@@ -5,10 +5,9 @@ package log_pins;
     logic write;
     int address;
     logic [63:0] data;
-    realtime moment;
   } access_t;
 
-  // the log's functional accesses, the latest first dropped beyond the limit
+  // the log's functional accesses, the oldest dropped beyond the limit
   access_t accesses [$];
   int access_limit = 16384;
   int edges = 0;
@@ -92,7 +91,6 @@ module log_access_probe (
       access.write = wen === 1'b1;
       access.address = int'(addr);
       access.data = din;
-      access.moment = $realtime;
       log_pins::accesses.push_back(access);
       if (access.write)
         log_pins::writes++;
