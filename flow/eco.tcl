@@ -132,6 +132,49 @@ dict for {name pair} $mux_inputs {
     }
 }
 
+# early clock gates
+# where the settings bound the spread of clk, a clock gate of clk that arrives more than that bound ahead of the
+# latest register gets buffers at its clock pin, which delay the gate and its registers together. arrivals are
+# the late ones, which carry the derate
+if {$clock_spread_limit ne ""} {
+    sta::find_timing 1
+    set latest_register 0.0
+    foreach pin [all_registers -rise_clock [get_clocks clk] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ni {"" INF} && $arrival < 1e6 && ![string match spare_* [get_full_name $pin]]} {
+            set latest_register [expr {max($latest_register, $arrival)}]
+        }
+    }
+    set delayed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+            continue
+        }
+        set clock_pin [get_pins [$inst getName]/CLK]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {"clk" ni [lmap clock [get_property $clock_pin clocks] {get_name $clock}] || $arrival in {"" INF}
+            || $arrival > 1e6} {
+            continue
+        }
+        set count [expr {int(ceil(($latest_register - $clock_spread_limit - $arrival) / $clock_mux_step))}]
+        if {$count <= 0} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set net_name [[[$inst findITerm CLK] getNet] getName]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $clock_mux_buffer -load_pins [list $clock_pin] \
+                -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+                -buffer_name clock_gate_delay -net_name clock_gate_delay
+        }
+        lappend tail_nets $net_name
+        puts [format "eco: clock gate %s at %.3f ns, latest register %.3f, %d buffers" [$inst getName] $arrival \
+            $latest_register $count]
+        incr delayed
+    }
+    puts "eco: $delayed clock gates delayed"
+}
+
 set design_margin $eco_design_margin
 repair_loads
 repair_timing -setup -setup_margin $eco_setup_margin

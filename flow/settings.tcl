@@ -169,6 +169,9 @@ set skew_buffer_delay {}
 # the scan input of a test clock mux takes buffers of about this delay
 set clock_mux_buffer sg13g2_buf_2
 set clock_mux_step 0.09
+# bound of clk's spread from any clock gate to the latest register, past which the eco delays the gate, where one
+# is set
+set clock_spread_limit {}
 
 # a speed grade's differences from the 137 MHz chip stand in its own settings file, named by FLOW_GRADE, which
 # sets them over the values above

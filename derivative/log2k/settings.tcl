@@ -34,6 +34,11 @@ if {[info exists ::core_offset]} {
     # and the macro launches A_DOUT from A_BIST_CLK in self-test while it is timed from A_CLK
     set macro_clock_join 1
 
+    # the larger core puts the latest registers near 2.99 ns while some clock gates near the root take the clock
+    # at 2.30 ns, a spread of 0.684 ns over every sink against the 0.6 ns limit, so the eco delays those gates;
+    # 0.58 ns of late arrival, with its 5% derate, is 0.55 ns in the clock report
+    set clock_spread_limit 0.58
+
     # power grid
     # full-width via stacks from the rails under the merge band's straps block its vertical tracks, as on the
     # 156.25 MHz grade
