@@ -1016,3 +1016,89 @@ Requests that meet
      - Refused, read data 0, no write
    * - Access to the configuration part at any time after rst_n
      - Served
+
+Derivative with a 2,048-word log
+--------------------------------
+
+The derivative hinnoya_log2k has the pins, board timing, registers and
+tables described above, with a violation log of 2,048 words. What differs is
+given here. The design is described in the Hinnoya-RTA specification,
+section Derivative with a 2,048-word violation log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Address
+     - Name
+     - Fields on hinnoya_log2k
+   * - 0x000
+     - ID
+     - 0x4852_4132
+   * - 0x050
+     - LOG_POINTER
+     - [10:0] index of the next log word, [11] log has wrapped
+   * - 0x200
+     - TABLE_ADDR
+     - [10:8] table, [7:0] index, [18:16] index bits 10:8 of the log.
+       Bits 18:16 are ignored by the other tables. Bits 18:16 and 10:0 read
+       back as written.
+
+The violation log (table 4) holds 2,048 words at index
+{TABLE_ADDR[18:16], TABLE_ADDR[7:0]}. A table access to the log is
+acknowledged one core cycle later than on the 137 MHz chip. The 2,049th
+violation overwrites word 0, LOG_POINTER wraps to 0 and its bit 11 stays 1
+until a core reset.
+
+After every core reset the clear engine runs for 4,096 core cycles (29.9 us)
+in place of 256. Until it ends the trace port takes no beat and counts
+nothing, and beats sent in that time are lost. The first transfers that
+differ are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - After
+     - First transfer taken
+   * - rst_n rises
+     - A trace beat sampled 30.0 us later
+   * - Packet clearing CTRL.core_reset
+     - A trace beat sampled 30.6 us after the last bit of that packet at
+       ring_in
+
+These times are derived in the specification from the clear's length, and
+no run measured the first beat itself. The bench's traffic starts 30.03 us
+after rst_n and is taken in full (record Derivative bench and model).
+
+MBIST tests the 13 other macros first and the log alone after them. done is
+set at the 43,532nd core clock edge after the edge that takes the start
+(317.7 us), and the clear then runs before the core part is served again.
+MBIST_STATUS keeps its fields. The count follows from the RTL, and
+``make log2k-case-mbist`` saw the log's A_BIST_EN high for 40,964 cycles
+and done within 323.12 us of the start packet, polled over the ring.
+
+A table access takes a slot of its own, so it never meets a violation's
+write in one slot. Which slot it takes is not fixed from the host. The
+outcome on one log word follows the slot order, as ``make log2k-case-slot``
+and ``make log2k-case-clear-read`` showed on the RTL on 2026-12-25 (record
+Derivative log cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Table access to the word of a violation's write
+     - Outcome
+   * - Read in the slot before the write
+     - TABLE_RDATA holds the word as it was before the violation
+   * - Read in the slot after the write
+     - TABLE_RDATA holds the violation's word
+   * - Write in the slot before the write
+     - The violation's word replaces the written word
+   * - Write in the slot after the write
+     - The written word replaces the violation's word
+   * - Access taken in the last cycle of the clear
+     - Refused, like every core access in the clear
+   * - Access taken in the first cycle after the clear
+     - Served. A log read returns 0.
