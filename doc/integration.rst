@@ -528,6 +528,74 @@ layout). On the faster part the drop alert's flops are on the scan
 chains, so its capture patterns need no mask. Software tells the parts
 apart only by its board's clock, since ID and every register are the same.
 
+Derivative with a 2,048-word log
+--------------------------------
+
+The derivative hinnoya_log2k is a mask set of its own whose violation log
+holds 2,048 words. Its pin-out, pad order on every edge, supplies, clocks,
+board timing and test modes are those of the 137 MHz part, and its clk runs at
+137 MHz at most. Software tells it apart by ID 0x4852_4132 (Hinnoya-RTA
+interface, section Derivative with a 2,048-word log).
+
+The log's macro is 626.70 um tall against 118.78 um, so the die grows to
+2,856.8 um square with a 2,116.8 um core. The core edges stay 370 um inside
+the die edges, which makes each pad row 2,216.8 um long. The pads spread over
+the longer rows as below, and the bond pads move with them, so the package
+needs a new bond diagram.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Pads
+     - Slot
+   * - West
+     - 24 over the whole row
+     - 92.4 um, the tightest pitch
+   * - North
+     - 17 over the west three quarters (1,662.6 um), I/O filler in the east
+       quarter
+     - 97.8 um
+   * - East
+     - 20 over the whole row
+     - 110.8 um
+   * - South
+     - 20 over the whole row
+     - 110.8 um
+
+The twelve core supply pads keep their edges. The last north slot ends at die
+x 1,982.6, about 204 um west of the reserved corner (die x 2,186.9 to
+2,486.9), so no trace pad stands in front of it. These positions are derived
+from the derivative's floorplan settings. The pad and die tables of these
+notes have not been written for its layout.
+
+Reset takes longer at the board. After every core reset the clear engine
+zeroes the 2,048 log words in 4,096 core cycles and holds the trace link in
+reset for those 29.9 us. The first trace beat is therefore sampled 30.0 us
+after rst_n rises, against 2.0 us on the 137 MHz part, and 30.6 us after the
+packet that clears CTRL.core_reset. Beats sent earlier are lost uncounted.
+These times are derived in the specification and were not measured at the
+pins. The minimum length of rst_n stays 160 ns.
+
+The memory self-test runs in two passes, the 13 other macros first and then
+the log alone at one request every second cycle. Done is set 43,532 core
+cycles (317.7 us) after the start, against 2,560 (19 us), and the core
+registers are refused for the 29.9 us of the clear after it. A tester that
+waits a fixed time must allow about 0.35 ms in all. MBIST_STATUS bit 28 is
+the log.
+
+The derivative is not released. Its weaknesses at the board are these.
+
+* On the RTL patch as it stands the log's comparator can report a fail on a
+  fault-free chip (MBIST_STATUS 0x1000_0006) when software has read a log word
+  before the start. The cause and a change that mends it in a scratch copy are
+  given in the specification, section Derivative with a 2,048-word violation
+  log, and in runs/log2k-cases.rst.
+* Its power, IR drop, timing and supply pad currents are not in these notes.
+  The targets are those of the 137 MHz part (workload at most 66.4 mW), and
+  the figures follow in runs/log2k.rst.
+
 Hand-off views
 --------------
 
@@ -684,7 +752,9 @@ through sign-off (lock, design, bench, coverage, mutants), the flow through
 placement, equivalence of the placed netlist with the RTL, the early sign-off,
 the floorplan check and the spare groups on the placed layout, the locked
 bench, four of the drop alert's cases and the alert-off proof on the
-revision's patched copy, and the grade's locked bench at 6.4 ns.
+revision's patched copy, the grade's locked bench at 6.4 ns, and the
+derivative's patched bench and its floorplan check on its placement
+(``make log2k-test``).
 
 ``make signoff`` rebuilds every level from a clean checkout to GDS and views
 of the 137 MHz chip and its revision beside the grade, then runs the whole
@@ -738,6 +808,18 @@ targets are these.
    * - ``make own-checks-grade``
      - The own checks on the grade's layout, netlist and views at 6.4 ns, its
        floorplan check and the drop alert's cases on its netlist
+   * - ``make log2k-copy``, ``make log2k-STAGE``
+     - The derivative's patched copies in build/log2k/src, and any flow stage
+       of the derivative into build/log2k with its settings
+   * - ``make log2k-cases``, ``make log2k-mbist-netlist``
+     - The derivative's directed cases on its RTL, and March C- on its final
+       netlist (runs/log2k-cases.rst)
+   * - ``make log2k-floorplan-check``
+     - Pin sides, the north edge's east quarter, keep-outs and utilization on
+       the derivative's placed layout
+   * - ``make log2k``
+     - Every result of the derivative from a clean build: layout, views,
+       sign-off, own checks and IR maps
    * - ``make budgets``
      - The grade's timing budgets (SRAM read per macro, register read,
        tracker to trigger, merge, scan_out, trigger port, crossings) on a
