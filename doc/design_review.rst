@@ -863,3 +863,108 @@ covering runs are on the grade's final layout of commit dcdd79f (record
        routed, so no pipeline stage was added and the grade has no RTL
        change of its own
      - sign-off setup in func at the slow corner; make budgets
+
+Derivative review
+-----------------
+
+The derivative's section of the architecture was reviewed in one round by a
+reviewer who had the requirements, the plan and the kit's memory datasheets,
+LEF and Liberty. The log's slot timing, ring reads and writes, the wrap and
+the clear held, as did the recomputed budgets. The two findings below were
+fixed in the plan. The RTL runs are on the derivative's RTL patch of commit
+7006920 (records Derivative RTL and Derivative log cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 27 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - In the log's MBIST pass the bus runs addresses 0 to 2,047, and the
+       twelve 256-word macros decode bits 7:0 without a gate. In element
+       up(r0,w1) address 256 reads word 0, which address 0 has just set to
+       1, and 13 good macros fail. The 64x64's gate on bits 7:6 also passes
+       at 256. A full-rate pass would give the log r0 and w1 one edge apart
+       against its 9.05 ns read.
+     - serious
+     - two passes: the 13 macros over 256 addresses at one request per
+       edge with the log's BIST enable low, then the log alone over 2,048
+       addresses at one request every second edge with the others' enable
+       low. Each macro's request and comparator are gated by the address
+       bits above its own (10:8, and 10:6 for the 64x64) and by its own
+       BIST enable. The first RTL patch lacked the enable gate, and in each
+       pass requests reached the macros whose A_BIST_EN was low (commit
+       7006920 added it).
+     - ``make log2k-case-mbist`` (fault-free, MBIST_STATUS 0x2, no log
+       access on consecutive edges through both passes),
+       ``make log2k-case-mbist-cell`` (bit 41 of log word 1337 stuck gives
+       0x1000_0006, the log's bit alone), ``make log2k-case-mbist-tracker``
+       and ``make log2k-case-mbist-fault``, with the planted faults
+       log2k_log_pass_every_edge, log2k_log_pass_256_words and
+       log2k_log_bist_alias (``make log2k-faults``). On the final netlist
+       ``make log2k-mbist-netlist``, run in runs/log2k.rst.
+   * - 2
+     - With a 2,832 um die the pad row is 2,192 um, and 17 north pads in
+       equal slots of 128.9 um put pads 15 to 17 at core x 1,819 to 2,077,
+       in front of the reserved corner at 1,792 to 2,092. Their nets cross
+       up to 300 um where no Metal1 to Metal5 shape may stand, and those
+       trace bits land about 2.0 mm from the capture bank.
+     - medium
+     - the north edge keeps its 17 pads in equal slots of its west three
+       quarters and filler in the east quarter (pad_row_share(north) 0.75 in
+       the derivative's settings). Only the west, south and east edges
+       spread over the longer rows.
+     - ``make log2k-floorplan-check`` on the derivative's placement, in CI
+       through ``make log2k-test``. With the planted settings
+       derivative/log2k/tests/faults/north_pads_spread.tcl it failed on
+       pads trace_data_27 to 31 in the north edge's east quarter (commit
+       5f6b154).
+
+Finding 1 is not yet closed. Since commit ac3743c ``make log2k-case-mbist``
+reads a log word before the start and fails on the RTL with MBIST_STATUS
+0x1000_0006, because the log's wrapper registers the bus's check without the
+log's enable and compares its stale DOUT register in the first cycle of the
+log's pass. A final netlist built on 2026-12-25 at 05:05 (sha256
+f74dacac05b2781b) missed in all four runs of ``make log2k-mbist-netlist`` on
+the same bit, unknown from that cycle. Registering the check with the enable makes the four
+self-test cases pass in a scratch copy, and the RTL patch does not hold it
+yet. The counts, spans and order of the passes held in every run, with no log
+access on consecutive edges.
+
+The reviewer also noted the points below, which the plan took in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Note
+     - Handling
+     - Covered by
+   * - The table stack built from the core's south edge ends about 86 um
+       below the reserved corner and leaves the tracker about 76 um below
+       the middle of the core
+     - the log at the bottom of the stack, read by software only, with a
+       first channel of 111 um. One table channel then stays between the
+       stack's top and the corner, where a 23 um first channel overflowed
+       at global route (commit 3d86dc4), and the tracker pair's middle
+       stands 67 um below the core's middle.
+     - the keep-out in ``make log2k-floorplan-check``, and the global route
+       of the derivative's layout, in runs/log2k.rst
+   * - The log's input setup is at most 0.97 ns, and its DIN hold at most
+       1.21 ns at the slow corner and 0.48 ns at the fast
+     - launch registers in the log's channel, as for the 256x64
+     - sign-off setup and hold in every mode at both corners, in
+       runs/log2k.rst. No figure yet.
+   * - The log read is about -2.7 ns in one cycle, and about +3 ns of hold
+       at the fast corner with the multicycle
+     - a multicycle of 2 (hold 1) from clk through the log's A_DOUT to its
+       rdata registers in func and mbist only, under log_read_multicycle,
+       with the assertions access_spacing and dout_capture
+     - on the synthesized netlist +4.58 ns with the multicycle and -2.72 ns
+       without, hold +8.60 ns (slow corner, ideal clocks, record
+       Derivative RTL). The three planted faults of the directed bench fail
+       on the assertions. Hold at the fast corner is not yet timed.
