@@ -140,7 +140,8 @@ LOG2K_FAULTS_DIR := $(LOG2K)/tests/faults
 LOG2K_FAULT_OUT := $(LOG2K_CASES_OUT)/faults
 LOG2K_FAULT_NAMES := log2k_wrap_flag_lost log2k_pointer_8_bits log2k_dout_one_edge log2k_refuse_late \
 	log2k_clear_index_kept log2k_stage5_no_reset log2k_overrun_no_reset log2k_log_pass_every_edge \
-	log2k_log_pass_256_words log2k_log_bist_alias log2k_tracker_compare_off log2k_log_compare_off
+	log2k_check_without_enable log2k_log_pass_256_words log2k_log_bist_alias log2k_tracker_compare_off \
+	log2k_log_compare_off
 
 # the case and the words of its failure, from the patch's header
 log2k_fault_field = $(shell sed -n 's/^$(2): //p' $(LOG2K_FAULTS_DIR)/$(1).patch)
