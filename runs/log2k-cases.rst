@@ -8,7 +8,7 @@ log index in TABLE_ADDR bits 18:16, and a branch to the derivative's cases), and
 read into the copy from ``derivative/log2k/tests/benches/log2k_cases.svh``. The copy fails to build if any
 other line changes.
 
-Two models and a probe stand beside the kit's parts:
+A model and three probes stand beside the kit's parts:
 
 - The log model (``log_macro.sv``) takes the place of the kit's 2048x64 model. It holds the port select,
   masks and write-through of the project's SRAM model, and it keeps the complement of a read's word on
@@ -99,57 +99,49 @@ Which slot the access takes is not fixed from the host. From the log of ``make l
 Results
 -------
 
-On 2026-12-25 ``make log2k-cases`` passed on the derivative's RTL of commit 7006920 (``build/log2k/files.f``),
-with the cases of commit a0d2263, in 41 s on four threads. Each case was also run alone:
+On 2026-12-25 ``make log2k-cases`` passed on the derivative's RTL of commit 3bb47d8 (``build/log2k/files.f``),
+with the cases of commit aebddbb, in 46 s on four threads. Each case was also run alone:
 
 =============================  ========  ==========  ==================================================
 Target                         Checks    Run time    Lines from its log
 =============================  ========  ==========  ==================================================
-``log2k-case-wrap``            53        2.9 s       log wrap: 2053 violations, LOG_POINTER 0x805
-``log2k-case-slot``            62        1.9 s       read -2 and +2 after 2 and 4 trials, write -2 and
+``log2k-case-wrap``            53        2.8 s       log wrap: 2053 violations, LOG_POINTER 0x805
+``log2k-case-slot``            62        2.0 s       read -2 and +2 after 2 and 4 trials, write -2 and
                                                      +2 after 2 and 2
-``log2k-case-clear-read``      19        1.2 s       first cycle after the clear reached after 3
+``log2k-case-clear-read``      19        1.3 s       first cycle after the clear reached after 3
                                                      trials (status 01), the last cycle after 1 more
                                                      (status 10)
-``log2k-case-resets``          33        2.1 s       2048 clear writes from edge 5 to 4099 after rst_n,
+``log2k-case-resets``          33        1.6 s       2048 clear writes from edge 5 to 4099 after rst_n,
                                                      from 388 to 4482 after the packets of a core reset
-``log2k-case-reset-pulses``    10        0.9 s       0 requests with the core reset low
+``log2k-case-reset-pulses``    10        0.8 s       0 requests with the core reset low
 ``log2k-case-capture-reset``   8         0.6 s       ACT_OVERRUNS 0
-``log2k-case-mbist``           64        2.9 s       MBIST_STATUS 0x00000002, done seen 323.12 us after
+``log2k-case-mbist``           65        2.2 s       MBIST_STATUS 0x00000002, done seen 323.12 us after
                                                      the start packet
-``log2k-case-mbist-cell``      66        2.3 s       MBIST_STATUS 0x10000006
-``log2k-case-mbist-tracker``   64        2.3 s       MBIST_STATUS 0x02000006
-``log2k-case-mbist-fault``     466       23.8 s      15 self-tests, each with the expected status
+``log2k-case-mbist-cell``      66        2.7 s       MBIST_STATUS 0x10000006
+``log2k-case-mbist-tracker``   64        2.6 s       MBIST_STATUS 0x02000006
+``log2k-case-mbist-fault``     466       22.6 s      15 self-tests, each with the expected status
 =============================  ========  ==========  ==================================================
 
 Done is polled over the ring, so its 323.12 us is an upper bound. The log's A_BIST_EN stood high for 40,964
 core cycles, the other macros' for 2,564, and the first pass ended 0.04 us before the log's first access.
 
-On the derivative's first RTL patch (commit 9f36c1b) the four self-test cases failed, and the other cases
-passed. Every BIST request reached the A_BIST_MEN pin of macros whose A_BIST_EN was low, the log in the first
-pass and the other 13 in the log's pass (33,920 breaches of the monitor's rule that neither port accesses a
-macro while the other is selected). The wrappers now gate the request by their own enable (commit 7006920),
-and the cases pass.
+Two faults of the RTL were found by these cases and mended in the derivative's RTL patch:
 
-Miss: a false fail of the log
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+- On the first patch (commit 9f36c1b) every BIST request reached the A_BIST_MEN pin of macros whose
+  A_BIST_EN was low, the log in the first pass and the other 13 in the log's pass. The self-test cases
+  failed on 33,920 breaches of the monitor's rule that neither port accesses a macro while the other is
+  selected. Commit 7006920 gates each macro's request by its own enable.
+- The log's wrapper registered the bus's check once more (check_delay), so the first pass's last check
+  reached the compare in the cycle in which the log's enable rose, and compared the log's DOUT register,
+  which no self-test read had loaded, with that check's expected value. The RTL simulation takes an unknown
+  compare as no fail, and in silicon the bit would depend on the last word that software read from the log.
+  The final netlist of 05:05 showed the log's fail bit unknown from that cycle on, and with a log word read
+  over the ring before the start the fault-free case failed on the RTL of commit 7006920::
 
-The final netlist showed the log's fail bit unknown through the fault-free self-test (below), which the RTL
-run had hidden. The log's wrapper registers the bus's check once more (check_delay), so the first pass's last
-check reaches the compare in the cycle in which the log's enable rises. It then compares the log's DOUT
-register, which no self-test read has loaded yet, with that check's expected value. The RTL simulation takes
-an unknown compare as no fail. In silicon the bit depends on the last word that software read from the log.
+      CASE FAIL at 391323.1 ns: no stuck cell: MBIST_STATUS at the end is 0x10000006, expected 0x2
 
-``log2k-case-mbist`` now reads a log word over the ring before the start. On 2026-12-25, with the cases of
-commit ac3743c, it fails on the RTL of commit 7006920::
-
-    CASE FAIL at 391323.1 ns: no stuck cell: MBIST_STATUS at the end is 0x10000006, expected 0x2
-
-In a scratch copy of that RTL with ``check_delay <= bist_check && bist_en;`` in ``sram_2048x64``, the four
-self-test cases passed (``make log2k-case-mbist LOG2K_CASES_RTL=build/log2k/cases/check-fix/files.f``, and
-likewise the others). The change belongs to the derivative's RTL patch, which these cases do not alter. The
-stuck-cell cases leave the register unknown, since a false fail of the log would pass them, so they pass on
-the RTL as it stands.
+  Commit 3bb47d8 takes the check with the log's own enable. The fault-free case keeps the read before the
+  start. The stuck-cell cases leave the register unknown, since a false fail of the log would pass them.
 
 Planted faults
 --------------
@@ -157,7 +149,7 @@ Planted faults
 Each case was seen to fail on a fault planted in a copy of the derivative's RTL. The patches lie in
 ``derivative/log2k/tests/faults``, each with its case and the words that its failure must print, and
 ``make log2k-fault-NAME`` applies one and passes only if its case fails with those words. On 2026-12-25
-``make log2k-faults`` saw all twelve fail as planted, in 51 s:
+``make log2k-faults`` saw all thirteen fail as planted on the RTL of commit 3bb47d8, in 56 s:
 
 ===================================  ============================  ====================================================
 Fault                                Case                          First failure printed
@@ -178,6 +170,8 @@ Overrun pulse without reset (the     ``log2k-case-capture-reset``  ACT_OVERRUNS 
 base's fault)                                                      0x1, expected 0x0
 The log's pass requests at every     ``log2k-case-mbist``          log accesses on consecutive edges is 0x4fff,
 edge                                                               expected 0x0
+The log's check taken without its    ``log2k-case-mbist``          no stuck cell: MBIST_STATUS at the end is
+own enable                                                         0x10000006, expected 0x2
 The log's pass ends at address 255   ``log2k-case-mbist-cell``     MBIST_STATUS at the end is 0x2, expected 0x10000006
 The log's wrapper drops BIST         ``log2k-case-mbist-cell``     log words that the self-test reached is 0x100,
 address bits 10:8                                                  expected 0x800
@@ -196,36 +190,34 @@ Netlist
 
 ``make log2k-cases-netlist`` runs the wrap, slot and resets cases on a netlist, and ``make
 log2k-mbist-netlist`` runs four self-tests: fault-free with the kit's log model and with the project's, log
-word 1337 stuck, and tracker B stuck in a copy of the netlist.
+word 1337 stuck, and tracker B stuck in a copy of the netlist. The netlist is simulated from unknown register
+states with the kit's cell and pad models and no timing.
 
-On 2026-12-25 both ran on a copy of the derivative's final netlist built at 05:05 (sha256
-f74dacac05b2781b..., ``LOG2K_NETLIST=build/log2k/cases/final/hinnoya_chip.v``), with the cases of commit
-a0d2263. The netlist is simulated from unknown register states with the kit's cell and pad models and no
-timing.
+On 2026-12-25 both passed on a copy of the derivative's final netlist built at 05:31 from the RTL of commit
+3bb47d8 (sha256 86e4a297a3eb0a43..., ``LOG2K_NETLIST=build/log2k/cases/final/hinnoya_chip.v``), with the cases
+of commit aebddbb:
 
-==================================  ==========  ==========================================================
-Run                                 Result      From its log
-==================================  ==========  ==========================================================
-``log2k-netlist-case-wrap``         pass        log wrap: 2053 violations, LOG_POINTER 0x805
-``log2k-netlist-case-slot``         pass        read and write 2 edges before and after, after 2, 4, 2, 2
-                                                trials
-``log2k-netlist-case-resets``       pass        2048 clear writes from edge 5 to 4099, 388 to 4482, 5 to
-                                                4099
-``log2k-mbist-netlist-kit``         miss        MBIST_STATUS 0xX000000X
-``log2k-mbist-netlist-model``       miss        MBIST_STATUS 0xX000000X
-``log2k-mbist-netlist-cell``        miss        MBIST_STATUS 0x10000006, with unknown status bits in 16
-                                                polls before the stuck cell was read
-``log2k-mbist-netlist-tracker``     miss        MBIST_STATUS 0xX2000006
-==================================  ==========  ==========================================================
+==================================  ======  ==========================================================
+Run                                 Result  From its log
+==================================  ======  ==========================================================
+``log2k-netlist-case-wrap``         pass    log wrap: 2053 violations, LOG_POINTER 0x805
+``log2k-netlist-case-slot``         pass    read and write 2 edges before and after, after 2, 4, 2, 2
+                                            trials
+``log2k-netlist-case-resets``       pass    2048 clear writes from edge 5 to 4099, 388 to 4482, 5 to
+                                            4099
+``log2k-mbist-netlist-kit``         pass    MBIST_STATUS 0x00000002
+``log2k-mbist-netlist-model``       pass    MBIST_STATUS 0x00000002
+``log2k-mbist-netlist-cell``        pass    MBIST_STATUS 0x10000006
+``log2k-mbist-netlist-tracker``     pass    MBIST_STATUS 0x02000006
+==================================  ======  ==========================================================
 
-The cases took 2 min 13 s and the self-tests 2 min 51 s. Every self-test miss is the log's fail bit, unknown
-from the first cycle of the log's pass, as a probe of the wrapper's nets showed: check_delay 1 and rdata
-unknown while the log's enable had just risen and no log request had come. The counts, spans and order of
-the passes held in all four runs, with no rule breach and no log access on consecutive edges.
+The cases took 2 min 11 s and the self-tests 2 min 39 s. On the final netlist of 05:05 (sha256
+f74dacac05b2781b..., the RTL of commit 7006920) the three cases passed and the four self-tests missed, each on
+the log's fail bit, unknown from the first cycle of the log's pass (MBIST_STATUS 0xX000000X fault-free).
 
-The same targets also ran on the trial netlist (``build/log2k-try/final/hinnoya_chip.v``, the 137 MHz chip's
-RTL with the 2048x64 macro). Every run failed, as it must on RTL without the derivative's changes, in 2 min
-55 s for the cases and 28 s for the self-tests. From the logs::
+Both targets also ran on the trial netlist (``build/log2k-try/final/hinnoya_chip.v``, the 137 MHz chip's RTL
+with the 2048x64 macro). Every run failed, as it must on RTL without the derivative's changes, in 2 min 55 s
+for the cases and 28 s for the self-tests. From the logs::
 
     CASE FAIL at 9163.1 ns: ID is 0x48524131, expected 0x48524132
     CASE FAIL at 183163.1 ns: log word 0 after 257 violations is 0xffeffbf4efbffffc, expected 0x0010000b10400003
@@ -240,7 +232,6 @@ and from the project's. The kit's model, without timing, reports no fail for the
 Not checked
 -----------
 
-- The self-test runs on a final netlist with the log's compare mended, which is not built yet.
 - The clear-read case at gate level, since it reads reg_block's state. The first core-part read after a
   reset cannot reach the log, because TABLE_ADDR is part of the core and resets to table 0, index 0. The
   case reads tracker A's word 0 in that cycle, and reads log word 2047 afterwards.
