@@ -924,16 +924,16 @@ fixed in the plan. The RTL runs are on the derivative's RTL patch of commit
        pads trace_data_27 to 31 in the north edge's east quarter (commit
        5f6b154).
 
-Finding 1 is not yet closed. Since commit ac3743c ``make log2k-case-mbist``
-reads a log word before the start and fails on the RTL with MBIST_STATUS
-0x1000_0006, because the log's wrapper registers the bus's check without the
-log's enable and compares its stale DOUT register in the first cycle of the
-log's pass. A final netlist built on 2026-12-25 at 05:05 (sha256
-f74dacac05b2781b) missed in all four runs of ``make log2k-mbist-netlist`` on
-the same bit, unknown from that cycle. Registering the check with the enable makes the four
-self-test cases pass in a scratch copy, and the RTL patch does not hold it
-yet. The counts, spans and order of the passes held in every run, with no log
-access on consecutive edges.
+The cases found a false fail on the way. The log's wrapper registered the bus's
+check without the log's enable, so the first pass's last check compared its
+stale DOUT register in the first cycle of the log's pass. With a log word read
+before the start the fault-free case failed on the RTL with MBIST_STATUS
+0x1000_0006 (commit ac3743c), and a final netlist built at 05:05 on
+2026-12-25 showed the bit unknown. Commit 3bb47d8 registers the check with the
+enable. On its RTL ``make log2k-cases`` passes all ten cases, and on the final
+netlist of its layout ``make log2k-mbist-netlist`` passes all four self-test
+runs (runs/log2k-cases.rst). The planted fault log2k_check_without_enable
+guards the change.
 
 The reviewer also noted the points below, which the plan took in.
 

@@ -587,11 +587,6 @@ the log.
 
 The derivative is not released. Its weaknesses at the board are these.
 
-* On the RTL patch as it stands the log's comparator can report a fail on a
-  fault-free chip (MBIST_STATUS 0x1000_0006) when software has read a log word
-  before the start. The cause and a change that mends it in a scratch copy are
-  given in the specification, section Derivative with a 2,048-word violation
-  log, and in runs/log2k-cases.rst.
 * Its power, IR drop, timing and supply pad currents are not in these notes.
   The targets are those of the 137 MHz part (workload at most 66.4 mW), and
   the figures follow in runs/log2k.rst.
