@@ -13,10 +13,11 @@ sources=(
     "$models/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     "$models/sg13g2_io/verilog/sg13g2_io.v"
     "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-    "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-    "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
 )
+# the memories' sizes from the make include; a derivative adds its own
+for size in ${MEMORY_SIZES:-256x48 256x64 64x64}; do
+    sources+=("$models/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
+done
 if [ "$design" = rtl ]; then
     sources+=(-f rtl/files.f)
 elif [ "${design%.f}" != "$design" ]; then
