@@ -4,8 +4,8 @@ LOG2K_CASES_SRC := $(LOG2K_BUILD)/cases-src
 LOG2K_NETLIST ?= $(LOG2K_FINAL).v
 LOG2K_CASES_RTL ?= $(LOG2K_RTL_LIST)
 
-# the kit's model of the log macro, which the simulator wrapper does not list
-LOG2K_KIT_LOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
+# the kit's model of the log macro, which the simulator wrapper lists only where the memories' sizes name it
+LOG2K_KIT_LOG := $(if $(filter 2048x64,$(MEMORY_SIZES)),,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v)
 
 # cases_tb with the derivative's self-test counts, log index and clear time, and the log's cases read in
 LOG2K_BENCH := $(LOG2K_CASES_SRC)/cases_tb.sv
