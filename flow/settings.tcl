@@ -108,6 +108,10 @@ set scan_swap {
 }
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
+# spare groups on a grid, and regions in core coordinates where the grid gets no group
+set spare_pitch_x 192.0
+set spare_pitch_y 189.0
+set spare_free_regions {}
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # clock tree

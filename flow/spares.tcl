@@ -1,6 +1,4 @@
-# spare groups for metal-only changes
-set spare_pitch_x 192.0
-set spare_pitch_y 189.0
+# spare groups for metal-only changes, on the grid of the settings
 
 # each group is two abutted rows, cells from west to east, with the tie net of every input
 set spare_lower_row {
@@ -133,6 +131,18 @@ proc place_spares {{pitch_x ""} {pitch_y ""}} {
     set step_y [expr {round($pitch_y * $dbu)}]
     for {set y [expr {[$core yMin] + $step_y / 2}]} {$y < [$core yMax]} {incr y $step_y} {
         for {set x [expr {[$core xMin] + $step_x / 2}]} {$x < [$core xMax]} {incr x $step_x} {
+            set inside 0
+            foreach region $::spare_free_regions {
+                lassign $region x0 y0 x1 y1
+                set core_x [expr {double($x - [$core xMin]) / $dbu}]
+                set core_y [expr {double($y - [$core yMin]) / $dbu}]
+                if {$core_x >= $x0 && $core_x < $x1 && $core_y >= $y0 && $core_y < $y1} {
+                    set inside 1
+                }
+            }
+            if {$inside} {
+                continue
+            }
             set left [expr {[$core xMin] + round(($x - $group_width / 2.0 - [$core xMin]) / $site_width) * $site_width}]
             set bottom [expr {[$core yMin] + round(($y - $row_height - [$core yMin]) / double($row_height)) * $row_height}]
 

@@ -39,6 +39,15 @@ if {[info exists ::core_offset]} {
     # 0.58 ns of late arrival, with its 5% derate, is 0.55 ns in the clock report
     set clock_spread_limit 0.58
 
+    # placement
+    # the spare grid of the 137 MHz chip put 112 groups on the larger core, 2.27% of the logic, and left a trace
+    # receiver register 160 um from the nearest group. ten columns and eleven rows over the core keep every
+    # register within 141 um on the placed layout, and the log's upper half with the east band beside it, where
+    # no register sits, gets no group: 96 groups
+    set spare_pitch_x 211.68
+    set spare_pitch_y 192.44
+    set spare_free_regions {{1000 400 1900 700}}
+
     # power grid
     # full-width via stacks from the rails under the merge band's straps block its vertical tracks, as on the
     # 156.25 MHz grade
