@@ -23,11 +23,13 @@ if {[info exists ::core_offset]} {
     # the north pads stay clear of the reserved corner, in the west three quarters of their row
     set pad_row_share(north) 0.75
     # the log, read only by software, at the bottom of the table stack and the tracker pair right above it; a
-    # first channel of 111 um leaves one table channel between the stack's top and the reserved corner, since
-    # at 23 um the wires from the north band to the east band overflowed there, and puts the pair's middle 67 um
-    # below the core's middle
+    # first channel of 61 um leaves about one table channel between the stack's top and the reserved corner,
+    # since at 23 um the wires from the north band to the east band overflowed there
     set table_order {*u_log* *u_table_b* *u_table_a* *u_bounds* *u_jitter* *u_response*}
-    set table_stack_bottom 111.0
+    set table_stack_bottom 61.0
+    # at 90 um the east end of the channel under the jitter table took one track more than it had on up to 12
+    # gcell edges, as the grade's channels did
+    set table_channel_height 100.0
 
     # clock tree
     # the tree builder put the log's A_BIST_CLK on another leaf than its A_CLK, 0.038 ns later at the slow corner,
