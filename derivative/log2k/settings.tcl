@@ -45,11 +45,11 @@ if {[info exists ::core_offset]} {
     # the spare grid of the 137 MHz chip put 112 groups on the larger core, 2.27% of the logic, and left a trace
     # receiver register 160 um from the nearest group. ten columns and eleven rows over the core keep every
     # register within 142 um on the placed layout. grid points inside the log and inside table_b, whose groups
-    # would land in channels that the next rows serve already, and the east band beside the log, where no
-    # register sits, get no group: 95 groups
+    # would land in channels that the next rows serve already, and the east band beside the log's upper half,
+    # where no register sits, get no group: 96 groups. the log's rdata registers stand beside its lower half
     set spare_pitch_x 211.68
     set spare_pitch_y 192.44
-    set spare_free_regions {{1000 400 1900 600} {900 800 1700 900} {1780 200 1900 400}}
+    set spare_free_regions {{1000 400 1900 600} {900 800 1700 900}}
 
     # power grid
     # full-width via stacks from the rails under the merge band's straps block its vertical tracks, as on the
