@@ -67,7 +67,6 @@ set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # log_read_multicycle, and scan and capture, which do not read this file, keep the path in one 40 ns cycle
 if {[info exists log_read_multicycle] && $log_read_multicycle} {
     set log_dout [get_pins {u_core.u_trigger_unit.u_log.u_macro/A_DOUT[*]}]
-    set log_dout_registers [get_cells {u_core.u_trigger_unit.u_log.rdata*}]
-    set_multicycle_path 2 -setup -from [get_clocks clk] -through $log_dout -to $log_dout_registers
-    set_multicycle_path 1 -hold -from [get_clocks clk] -through $log_dout -to $log_dout_registers
+    set_multicycle_path 2 -setup -through $log_dout
+    set_multicycle_path 1 -hold -through $log_dout
 }
