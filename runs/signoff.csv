@@ -56,3 +56,22 @@ hinnoya_drop_alert,setup_slack_ns,0.705215
 hinnoya_drop_alert,synth_cells,28328
 hinnoya_drop_alert,timed_endpoints,81248
 hinnoya_drop_alert,wire_length_um,4.01874e+06
+hinnoya_log2k,bench_merge_cycles_per_event,1.999
+hinnoya_log2k,bench_steady_from_ns,610323
+hinnoya_log2k,bench_steady_to_ns,635846
+hinnoya_log2k,bench_trigger_latency_ns,155.03
+hinnoya_log2k,bench_workload_dropped,0
+hinnoya_log2k,cell_area_um2,830716
+hinnoya_log2k,core_area_um2,4.48084e+06
+hinnoya_log2k,die_area_um2,8.16131e+06
+hinnoya_log2k,excepted_endpoints,900
+hinnoya_log2k,exceptions,27
+hinnoya_log2k,hold_slack_ns,0.114297
+hinnoya_log2k,max_delays_ns,7.299
+hinnoya_log2k,multicycles,3
+hinnoya_log2k,period_ns,7.299
+hinnoya_log2k,power_mw,74.3894
+hinnoya_log2k,setup_slack_ns,0.582031
+hinnoya_log2k,synth_cells,28692
+hinnoya_log2k,timed_endpoints,81751
+hinnoya_log2k,wire_length_um,4.31628e+06
