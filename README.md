@@ -32,6 +32,14 @@ The 156.25 MHz grade is signed off at release 1.4 (commit e2cbf4a, tag v1.4). Fr
 SIGNOFF PASS for hinnoya_156 (31 checks), its own checks passed in the same clone, and `signoff run --release` gave
 SIGNOFF PASS ([runs/release-1.4.rst](runs/release-1.4.rst)).
 
+The derivative hinnoya_log2k keeps the 137 MHz chip's clocks, ports and pin-out with a 2,048-word violation log, on a
+2,856.8 um die (2,116.8 um core). It is at its first full pass and not released: on the layout of commit 206bdff the
+whole `signoff run signoff/hinnoya_log2k.toml` gave SIGNOFF FAIL with 28 checks passed (setup +0.582 ns, hold
++0.114 ns, DRC and LVS clean), failing only exceptions, on the form of the log's multicycle that commit 994d088
+mends, and record, the run table's row, which a run with `--record` on the same layout rebuilt from that commit
+then wrote; its own checks passed ([runs/log2k.rst](runs/log2k.rst)). A clean clone of commit f973020 gave the four digests above and the grade's
+final DEF 068c5a3f811a9df3 and GDS d313083e3548989f again.
+
 ## Targets and results
 
 | Target (check) | Limit | 137 MHz frozen, F | 137 MHz revision, R | 156.25 MHz grade, G |
@@ -95,6 +103,8 @@ Nothing stands in [signoff/pending](signoff/pending) for either product. The wea
 - Grade (G): the netlist runs at 6.4 ns carry no cell or wire delays ([runs/grade-156.rst](runs/grade-156.rst)).
 - Grade (G): the queue-full race case needs up to 400 rounds (commit 0323cf0), and the write case runs in a derived bench (commit 5150627) ([runs/grade-156.rst](runs/grade-156.rst)).
 - Grade (G): power and IR are estimates, and the mutants check counts five survivors ([runs/grade-156.rst](runs/grade-156.rst)).
+- Derivative: the global route of the layout of commit 206bdff has 12 gcell edges over capacity at the jitter channel's east mouth (15 after repair) ([runs/log2k.rst](runs/log2k.rst)).
+- Derivative: its whole sign-off ran once, before the multicycle's new form and the run table's row; no release run ([runs/log2k.rst](runs/log2k.rst)).
 
 ## Building and testing
 
@@ -102,5 +112,6 @@ The project needs the machine's sign-off command `signoff` (version 1.6d), OpenR
 SG13G2 kit in `$PDK_ROOT`. [tools/README.rst](tools/README.rst) gives the synthesis, layout, simulation and equivalence
 tools with their versions and the step that each one runs. The test command, which `.ci/run` calls, is `make -k ci`.
 `make signoff` rebuilds the 137 MHz chip, its revision and the grade from a clean checkout to GDS and views, then runs
-the whole sign-off of the three configurations and the own checks of each. What both run, and the other make targets,
+the whole sign-off of the three configurations and the own checks of each. `make log2k` does the same for the
+derivative. What both run, and the other make targets,
 are given in [doc/integration.rst, Make targets](doc/integration.rst#make-targets).
