@@ -19,26 +19,22 @@ and the notes for package, board and tester in [doc/integration.rst](doc/integra
 
 ## Status
 
-The 137 MHz chip is signed off at release 1.3.1 (commit 87fdca2, tag v1.3.1) and again at release 1.4 (commit e2cbf4a,
-tag v1.4). From a clean clone of each, `make signoff` gave SIGNOFF PASS for hinnoya (31 checks) and hinnoya_drop_alert
-(32 checks, at release 1.4 rerun by `make signoff-eco` after a kill for memory), every own check passed, and
-`signoff run --release` gave SIGNOFF PASS for both ([runs/release-1.3.1.rst](runs/release-1.3.1.rst),
-[runs/release-1.4.rst](runs/release-1.4.rst)). Both builds gave release 1.3's masks (final DEF sha256 858d676c39972f0f,
-GDS 574ace48ef9f18e3 with dates zeroed) on release 1.2's frozen design (DEF f83f250e1fbe75fc, GDS b7f765162cdd79f5).
-Releases 1.3 (commit 4cd991b), 1.2 (80edc28), 1.1 (574c9b7), 1.0.1 (4a71115) and 1.0 (7291b4f) stay buildable from
-their own commits and have their records in [runs/](runs/).
+The 137 MHz chip is signed off at release 1.3.1 (commit 87fdca2, tag v1.3.1) and at release 1.4 (commit e2cbf4a,
+tag v1.4): from a clean clone of each, `make signoff` and `signoff run --release` gave SIGNOFF PASS for hinnoya (31
+checks) and hinnoya_drop_alert (32, at 1.4 rerun by `make signoff-eco` after a kill for memory), every own check
+passed, and the masks kept their digests (frozen DEF f83f250e1fbe75fc, GDS b7f765162cdd79f5; revision DEF
+858d676c39972f0f, GDS 574ace48ef9f18e3, dates zeroed) ([release-1.3.1](runs/release-1.3.1.rst),
+[release-1.4](runs/release-1.4.rst)). Earlier releases stay buildable from their commits, with records in [runs/](runs/).
 
-The 156.25 MHz grade is signed off at release 1.4 (commit e2cbf4a, tag v1.4). From a clean clone, `make signoff` gave
-SIGNOFF PASS for hinnoya_156 (31 checks), its own checks passed in the same clone, and `signoff run --release` gave
-SIGNOFF PASS ([runs/release-1.4.rst](runs/release-1.4.rst)).
+The 156.25 MHz grade is signed off at release 1.4 (commit e2cbf4a, tag v1.4): `make signoff`, its own checks and
+`signoff run --release` passed from a clean clone, 31 checks ([runs/release-1.4.rst](runs/release-1.4.rst)).
 
-The derivative hinnoya_log2k keeps the 137 MHz chip's clocks, ports and pin-out with a 2,048-word violation log, on a
-2,856.8 um die (2,116.8 um core). It is at its first full pass and not released: on the layout of commit 206bdff the
-whole `signoff run signoff/hinnoya_log2k.toml` gave SIGNOFF FAIL with 28 checks passed (setup +0.582 ns, hold
-+0.114 ns, DRC and LVS clean), failing only exceptions, on the form of the log's multicycle that commit 994d088
-mends, and record, the run table's row, which a run with `--record` on the same layout rebuilt from that commit
-then wrote; its own checks passed ([runs/log2k.rst](runs/log2k.rst)). A clean clone of commit f973020 gave the four digests above and the grade's
-final DEF 068c5a3f811a9df3 and GDS d313083e3548989f again.
+The derivative hinnoya_log2k (a 2,048-word log on a 2,856.8 um die, same pin-out) is at its first full pass, not
+released. Its whole sign-off on the layout of commit 206bdff gave SIGNOFF FAIL, 28 checks passed (setup +0.582 ns,
+hold +0.114 ns, DRC and LVS clean); exceptions failed on the log multicycle's form, which commit 994d088 mends, and
+record on the missing run table row, which a later `--record` run wrote. Its own checks passed, and a clean clone of
+commit f973020 gave the digests above and the grade's DEF 068c5a3f811a9df3 and GDS d313083e3548989f
+([runs/log2k.rst](runs/log2k.rst)).
 
 ## Targets and results
 
@@ -71,21 +67,20 @@ final DEF 068c5a3f811a9df3 and GDS d313083e3548989f again.
 
 Each figure comes from the run of its column, by the check named with the target:
 
-- F: `signoff run signoff/hinnoya.toml --record` and `make own-checks` on the release 1.2 layout of commit 928b0ee,
-  04:28 to 05:21 on 2026-12-24 ([runs/signoff-1.2.rst](runs/signoff-1.2.rst), with the capture paths, global route and
-  views in [runs/capture-mode.rst](runs/capture-mode.rst), [runs/global-route.rst](runs/global-route.rst) and
-  [runs/views.rst](runs/views.rst)). The release builds of commits 80edc28, 87fdca2 and e2cbf4a gave its run table figures again.
-- R: `signoff run signoff/hinnoya_drop_alert.toml --record` at commit 2462a69, 16:15 to 17:33 on 2026-12-24
-  ([runs/eco-drop-alert.rst](runs/eco-drop-alert.rst)), and the own checks of the release build of commit 87fdca2
-  ([runs/release-1.3.1.rst](runs/release-1.3.1.rst)). Each figure equals that of release 1.3's run, which gives the
-  paths ([runs/signoff-1.3.rst](runs/signoff-1.3.rst)).
-- G: `signoff run signoff/hinnoya_156.toml --record` on the grade's release layout, built at commit dcdd79f, whose
-  layout inputs equal those of e2cbf4a, 22:56 on 2026-12-24 to 00:17 on 2026-12-25 (SIGNOFF PASS, 30 checks), with `make
-  grade-ir-maps`, `make budgets` and `make own-checks-grade` ([runs/grade-156.rst](runs/grade-156.rst)).
+- F: `signoff run signoff/hinnoya.toml --record` and `make own-checks` on the release 1.2 layout (commit 928b0ee),
+  2026-12-24 04:28 to 05:21 ([runs/signoff-1.2.rst](runs/signoff-1.2.rst); capture paths, global route and views in
+  [capture-mode](runs/capture-mode.rst), [global-route](runs/global-route.rst), [views](runs/views.rst)), repeated by
+  the release builds of commits 80edc28, 87fdca2 and e2cbf4a.
+- R: `signoff run signoff/hinnoya_drop_alert.toml --record` at commit 2462a69, 2026-12-24 16:15 to 17:33
+  ([runs/eco-drop-alert.rst](runs/eco-drop-alert.rst), paths in [runs/signoff-1.3.rst](runs/signoff-1.3.rst)), and
+  the own checks of the release build of commit 87fdca2 ([runs/release-1.3.1.rst](runs/release-1.3.1.rst)).
+- G: `signoff run signoff/hinnoya_156.toml --record` on the release layout (commit dcdd79f, layout inputs of
+  e2cbf4a), 2026-12-24 22:56 to 00:17 (SIGNOFF PASS, 30 checks), `make grade-ir-maps`, `budgets` and
+  `own-checks-grade` ([runs/grade-156.rst](runs/grade-156.rst)).
 
-Power and IR take each bench run over the steady window that it prints ([runs/power-windows.rst](runs/power-windows.rst)),
-and are estimates because the SRAMs have typical Liberty only.
-Equivalence, crossings, gate simulation, routing, antennas, the power grid and the directed cases passed in F, R and G.
+Power and IR take each bench run's steady window ([runs/power-windows.rst](runs/power-windows.rst)) and are
+estimates on the SRAMs' typical Liberty. Equivalence, crossings, gate simulation, routing, antennas, the power grid
+and the directed cases passed in F, R and G.
 
 ## Open
 
@@ -112,6 +107,5 @@ The project needs the machine's sign-off command `signoff` (version 1.6d), OpenR
 SG13G2 kit in `$PDK_ROOT`. [tools/README.rst](tools/README.rst) gives the synthesis, layout, simulation and equivalence
 tools with their versions and the step that each one runs. The test command, which `.ci/run` calls, is `make -k ci`.
 `make signoff` rebuilds the 137 MHz chip, its revision and the grade from a clean checkout to GDS and views, then runs
-the whole sign-off of the three configurations and the own checks of each. `make log2k` does the same for the
-derivative. What both run, and the other make targets,
-are given in [doc/integration.rst, Make targets](doc/integration.rst#make-targets).
+the whole sign-off of the three configurations and the own checks of each; `make log2k` does the same for the
+derivative. What they run, and the other make targets, are in [doc/integration.rst, Make targets](doc/integration.rst#make-targets).
