@@ -587,9 +587,10 @@ the log.
 
 The derivative is not released. Its weaknesses at the board are these.
 
-* Its power, IR drop, timing and supply pad currents are not in these notes.
-  The targets are those of the 137 MHz part (workload at most 66.4 mW), and
-  the figures follow in runs/log2k.rst.
+* Its first pass gives 62.22 mW with the sustained workload and 74.39 mW with the power virus, 0.60% of static
+  IR drop on VDD, and the supply pad currents per pad in runs/log2k.rst (sign-off's power and ir checks on the
+  layout of commit 206bdff, estimates on the SRAMs' typical Liberty). Its global route still has gcell edges over
+  capacity at one channel, and it has no release run.
 
 Hand-off views
 --------------

@@ -234,7 +234,9 @@ east quarter (commit 5f6b154).
 ``make log2k-ir-maps`` (sign-off's power and ir checks on L8 with each workload, 07:34 to 08:02) passed both:
 the virus run takes 74.39 mW and drops 0.60% (7.22 mV) on VDD and 0.46% on VSS, the sustained workload 62.22 mW
 (target 66.4 mW) and 0.51% on VDD, against 1.6% at the virus power. The maps are doc/log2k/ir_*.png. Power and IR
-rest on the SRAMs' typical Liberty, so they are estimates, as for the 137 MHz chip.
+rest on the SRAMs' typical Liberty, so they are estimates, as for the 137 MHz chip. The virus run's supply pad
+currents (ir_maps.json) are, in mA, VDD west0 22.38, east1 11.02, east0 10.91, north0 4.02, south0 3.29, south1
+0.93, and VSS west0 22.18, east0 14.04, east1 11.29, north0 3.15, south0 1.98, south1 0.05.
 
 ``make log2k-views`` on the rebuilt L8 and ``make view-checks`` with the derivative's views and the parasitics of
 ``signoff run ... --only parasitics`` (08:59) passed: the abstract against the DEF, each corner's timing view
