@@ -17,6 +17,8 @@ chain = $(firstword $(shell echo '$(1)' | cat - $(2) | sha256sum))
 RTL_LIST ?= rtl/files.f
 FLOW_GRADE ?=
 RTL := $(shell cat $(RTL_LIST))
+# the files of rtl/, which a grade's or derivative's copy starts from
+SOURCE_RTL := $(shell cat rtl/files.f)
 SDC := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl $(FLOW_GRADE)
 ifneq ($(FLOW_GRADE),)
@@ -156,7 +158,7 @@ model:
 test:
 	signoff run signoff/hinnoya.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/test
 
-ci: test place equiv early check eco-test grade-test log2k-test
+ci: test place equiv early check grade-test log2k-test
 
 # hand-off views: the final layout, netlist and parasitics, each mode's constraints, the abstract, and a timing view
 # for each sign-off corner, each written in a session of its own
@@ -187,7 +189,7 @@ views: $(VIEW_FINAL).gds flow/views.tcl
 # At most two sign-off runs go side by side: each holds about 6 GB and its design rule decks several more, and
 # with more of them the machine's 47 GB ran out
 .PHONY: layouts-137 layouts-grade signoff-frozen
-layouts-137: gds views eco-gds eco-views
+layouts-137: gds views
 
 layouts-grade: grade-gds grade-views
 
@@ -209,9 +211,6 @@ include scripts/views.mk
 include scripts/docs.mk
 include scripts/cases.mk
 include scripts/power.mk
-
-# the metal revisions of the frozen design
-include eco/drop_alert/eco.mk
 
 # the 156.25 MHz speed grade
 include grade/156/grade.mk

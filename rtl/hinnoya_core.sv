@@ -353,6 +353,7 @@ module hinnoya_core #(
 
   // bounds, log and trigger pins
   logic trigger_enable;
+  logic drop_alert;
   logic hist_valid;
   logic [5:0] hist_slot;
   logic [3:0] hist_response_bin;
@@ -366,11 +367,14 @@ module hinnoya_core #(
   trigger_unit u_trigger_unit (
     .clk(clk),
     .rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .core_held(core_held),
     .scan_en(scan_en),
     .clear_write(clear_write),
     .clear_bounds(clear_bounds),
     .clear_index(clear_index),
     .trigger_enable(trigger_enable),
+    .drop_request(|drop_pulse && drop_alert && trigger_enable),
     .trig_phase(trig_phase),
     .slot_valid_s2(slot_valid_s2),
     .slot_s2(slot_s2),
@@ -518,6 +522,7 @@ module hinnoya_core #(
     .rdata(ring_rdata),
     .merge_enable(merge_enable),
     .trigger_enable(trigger_enable),
+    .drop_alert(drop_alert),
     .core_reset(core_reset),
     .trace_reset(trace_reset),
     .holdoff(holdoff),

@@ -264,7 +264,10 @@ module merge #(
   // no event that far behind can have arrived within the holdoff
   assign retired_aged = behind_quarter(newest_q - last_retired);
   assign parity_error = ^winner_entry_q;
-  assign flush_end = quiet_active && all_empty;
+  // a message accepted in the cycle before stops the flush from ending with the clear, and
+  // one accepted in the cycle of the clear is applied after it (event_demux)
+  assign flush_end = quiet_active && all_empty && !msg_pulse;
+  assign clear_seen = flush_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,9 +366,7 @@ module merge #(
     if (!rst_n) begin
       quiet_count <= '0;
       quiet_active <= 1'b0;
-      clear_seen <= 1'b0;
     end else begin
-      clear_seen <= flush_end;
       if (msg_pulse || flush_end) begin
         quiet_count <= '0;
         quiet_active <= 1'b0;

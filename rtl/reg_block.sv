@@ -15,6 +15,7 @@ module reg_block (
 
   output merge_enable,
   output trigger_enable,
+  output drop_alert,
   output core_reset,
   output trace_reset,
   output [31:0] holdoff,
@@ -262,6 +263,7 @@ module reg_block (
   // configuration registers
   logic merge_enable_q;
   logic trigger_enable_q;
+  logic drop_alert_q;
   logic core_reset_q;
   logic trace_reset_q;
   logic [31:0] holdoff_q;
@@ -272,6 +274,7 @@ module reg_block (
     if (!cfg_rst_n) begin
       merge_enable_q <= 1'b1;
       trigger_enable_q <= 1'b1;
+      drop_alert_q <= 1'b0;
       core_reset_q <= 1'b0;
       trace_reset_q <= 1'b0;
       mbist_start_q <= 1'b0;
@@ -281,6 +284,7 @@ module reg_block (
       if (write_access && cmd_addr_q == ADDR_CTRL) begin
         merge_enable_q <= cmd_wdata_q[0];
         trigger_enable_q <= cmd_wdata_q[1];
+        drop_alert_q <= cmd_wdata_q[2];
         core_reset_q <= cmd_wdata_q[8];
         trace_reset_q <= cmd_wdata_q[9];
       end
@@ -324,13 +328,14 @@ module reg_block (
 
   assign merge_enable = merge_enable_q;
   assign trigger_enable = trigger_enable_q;
+  assign drop_alert = drop_alert_q;
   assign core_reset = core_reset_q;
   assign trace_reset = trace_reset_q;
   assign holdoff = holdoff_q;
   assign quiet_limit = quiet_limit_q;
   assign mbist_start = mbist_start_q;
 
-  assign ctrl_value = {22'd0, trace_reset_q, core_reset_q, 6'd0, trigger_enable_q, merge_enable_q};
+  assign ctrl_value = {22'd0, trace_reset_q, core_reset_q, 5'd0, drop_alert_q, trigger_enable_q, merge_enable_q};
   assign status_value = {28'd0, quiet_active, mbist_running, clear_active, core_held};
   assign mbist_status_value = {2'd0, mbist_fail, 13'd0, |mbist_fail, mbist_done, mbist_running};
 

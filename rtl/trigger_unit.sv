@@ -1,11 +1,14 @@
 module trigger_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cfg_rst_n,
+  input  logic        core_held,
   input  logic        scan_en,
   input  logic        clear_write,
   input  logic        clear_bounds,
   input  logic [7:0]  clear_index,
   input  logic        trigger_enable,
+  input  logic        drop_request,
   input  logic        trig_phase,
   input  logic        slot_valid_s2,
   input  logic [5:0]  slot_s2,
@@ -203,13 +206,18 @@ module trigger_unit (
   logic       pseudo_valid_s6;
   logic [7:0] trigger_request;
 
+  // drop requests take one register on their way from the queues, then join pin 7's requests
+  logic       drop_request_q;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pseudo_valid_s6 <= 1'b0;
+      drop_request_q <= 1'b0;
       trigger_request <= 8'd0;
     end else begin
       pseudo_valid_s6 <= pseudo_valid_s5;
-      trigger_request <= trigger_fire_s5 ? 8'd1 << trigger_pin_s5 : 8'd0;
+      drop_request_q <= drop_request;
+      trigger_request <= (trigger_fire_s5 ? 8'd1 << trigger_pin_s5 : 8'd0) | {drop_request_q, 7'd0};
     end
 
   // open while the reset is low, so that a simulation that starts in reset still clocks the reset in
@@ -257,21 +265,30 @@ module trigger_unit (
       tbl_rdata <= pseudo_write ? pseudo_wdata : log_rdata;
 
   // pins change only at the edge that ends a trig_phase cycle, 1.5 cycles before trig_clk
-  // rises, and requests that arrive between two updates are merged into one
+  // rises, and requests that arrive between two updates are merged into one. A core reset
+  // clears the pending requests at once and the pins at the next such edge, as core_held
+  // rises with it; only the chip reset clears the pins asynchronously, and trig_clk stops
+  // with it
   logic [7:0] trigger_pending;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       trigger_pending <= 8'd0;
-      trig_out <= 8'd0;
-    end else if (trig_phase) begin
+    else if (trig_phase)
       trigger_pending <= 8'd0;
-      trig_out <= trigger_pending | trigger_request;
-    end else
+    else
       trigger_pending <= trigger_pending | trigger_request;
 
-  // checks start one cycle after reset, and a reset in the middle ends them
+  always_ff @(posedge clk or negedge cfg_rst_n)
+    if (!cfg_rst_n)
+      trig_out <= 8'd0;
+    else if (trig_phase)
+      trig_out <= core_held ? 8'd0 : trigger_pending | trigger_request;
+
+  // checks start one cycle after reset, and a reset in the middle ends them; the pin check
+  // runs through core resets, which must not move the pins off their update edges either
   logic checks_armed;
+  logic pin_checks_armed;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -279,7 +296,13 @@ module trigger_unit (
     else
       checks_armed <= 1'b1;
 
-  assert property (@(posedge clk) checks_armed && !trig_phase |=> $stable(trig_out) || !checks_armed);
+  always_ff @(posedge clk or negedge cfg_rst_n)
+    if (!cfg_rst_n)
+      pin_checks_armed <= 1'b0;
+    else
+      pin_checks_armed <= 1'b1;
+
+  assert property (@(posedge clk) pin_checks_armed && !trig_phase |=> $stable(trig_out) || !pin_checks_armed);
 
   // the request register loads five cycles after the merge output register, so a pin that
   // is high within three more cycles meets the eight-cycle bound
