@@ -6,26 +6,75 @@ set views $::env(VIEW_DIR)
 file mkdir $views
 
 # constraints of each mode, with the sourced files written in place
+# the constraints source a grade's or derivative's settings file by FLOW_GRADE, which a user of a view lacks, so the
+# view gets the values of that file which the constraints read, and any other source, or a view that still reads
+# the environment, stops the run
+proc product_values {folder} {
+    if {![info exists ::env(FLOW_GRADE)] || $::env(FLOW_GRADE) eq ""} {
+        return {}
+    }
+    set text ""
+    foreach path [glob $folder/*.sdc] {
+        set file [open $path]
+        append text [read $file]
+        close $file
+    }
+    set child [interp create]
+    set before [$child eval {info globals}]
+    $child eval [list source $::env(FLOW_GRADE)]
+    set lines {}
+    foreach name [lsort [$child eval {info globals}]] {
+        if {$name in $before || [$child eval [list array exists ::$name]]} {
+            continue
+        }
+        if {[regexp "\\\$$name\\M|info exists $name\\M" $text]} {
+            lappend lines [list set $name [$child eval [list set ::$name]]]
+        }
+    }
+    interp delete $child
+    return $lines
+}
+
 proc sdc_lines {path} {
     set file [open $path]
+    set source_lines [split [read -nonewline $file] "\n"]
+    close $file
     set lines {}
-    foreach line [split [read -nonewline $file] "\n"] {
+    for {set index 0} {$index < [llength $source_lines]} {incr index} {
+        set line [lindex $source_lines $index]
         if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
             lappend lines {*}[sdc_lines [file join [file dirname $path] $name]]
-        } elseif {[string match "source *" $line]} {
-            error "$path sources a file that is not beside it: $line"
+        } elseif {[regexp {^if \{.*::env\(FLOW_GRADE\).*\} \{$} $line]
+                && [regexp {^\s*source \$::env\(FLOW_GRADE\)$} [lindex $source_lines $index+1]]
+                && [lindex $source_lines $index+2] eq "\}"} {
+            set values [product_values [file dirname $path]]
+            if {[llength $values] > 0} {
+                lappend lines "# grade or derivative settings" {*}$values
+            }
+            incr index 2
+        } elseif {[regexp {^\s*source\M} $line]} {
+            error "$path sources a file that cannot be written in place: $line"
         } else {
             lappend lines $line
         }
     }
-    close $file
+    return $lines
+}
+
+proc view_sdc {path} {
+    set lines [sdc_lines $path]
+    foreach line $lines {
+        if {[regexp {^\s*source\M|::env\(} $line]} {
+            error "the view of $path does not stand alone: $line"
+        }
+    }
     return $lines
 }
 
 if {![info exists ::env(VIEW_CORNER)]} {
     foreach mode $::env(VIEW_MODES) {
         set out [open $views/${design}_$mode.sdc w]
-        puts $out [join [sdc_lines constraints/$mode.sdc] "\n"]
+        puts $out [join [view_sdc constraints/$mode.sdc] "\n"]
         puts $out ""
         puts $out "# routed clock trees"
         puts $out "set_propagated_clock \[all_clocks\]"
@@ -65,7 +114,7 @@ read_db $final.odb
 set work $::env(VIEW_WORK)
 file mkdir $work
 set out [open $work/${design}_model.sdc w]
-puts $out [join [lsearch -all -inline -not [sdc_lines constraints/func.sdc] "set_driving_cell *"] "\n"]
+puts $out [join [lsearch -all -inline -not [view_sdc constraints/func.sdc] "set_driving_cell *"] "\n"]
 close $out
 
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source scripts/view_settings.tcl
 set_thread_count 4
 
 set final $::env(VIEW_FINAL)
@@ -39,6 +39,7 @@ set target [open $sdc w]
 puts $target [join $lines "\n"]
 close $target
 set ::clock_tree_built 1
+forget_product_settings
 read_sdc $sdc
 
 # the checks that sign-off's timing turns on

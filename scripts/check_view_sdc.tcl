@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source scripts/view_settings.tcl
 set_thread_count 4
 
 foreach lef [concat [list $tech_lef] $cell_lefs] {
@@ -13,6 +13,12 @@ read_db $::env(VIEW_FINAL).odb
 
 # the constraints as the timer takes them, with the routed clocks propagated as at sign-off
 set ::clock_tree_built 1
+# the signed constraints in the flow's environment, a view as its user reads it
+if {$::env(VIEW_SDC_SIDE) eq "signed"} {
+    restore_product_environment
+} else {
+    forget_product_settings
+}
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(VIEW_WRITTEN)

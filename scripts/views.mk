@@ -56,14 +56,15 @@ view-lib-signoff:
 	done; \
 	[ $$failed -eq 0 ]
 
-# each mode's constraints view against the signed-off constraints, both as the timer writes them back
+# each mode's constraints view against the signed-off constraints, both as the timer writes them back, the view
+# read with none of a grade's or derivative's settings
 view-sdc:
 	@mkdir -p $(VIEW_CHECKS)
 	@failed=0; \
 	for mode in $(VIEW_MODES); do \
 		for side in signed view; do \
 			case $$side in signed) sdc=constraints/$$mode.sdc ;; view) sdc=$(VIEWS)/hinnoya_chip_$$mode.sdc ;; esac; \
-			VIEW_FINAL=$(VIEW_FINAL) VIEW_SDC=$$sdc VIEW_WRITTEN=$(VIEW_CHECKS)/sdc_$${mode}_$$side.sdc \
+			VIEW_FINAL=$(VIEW_FINAL) VIEW_SDC=$$sdc VIEW_SDC_SIDE=$$side VIEW_WRITTEN=$(VIEW_CHECKS)/sdc_$${mode}_$$side.sdc \
 				$(PNR) scripts/check_view_sdc.tcl > $(VIEW_CHECKS)/sdc_$${mode}_$$side.log 2>&1 \
 				|| { tail -5 $(VIEW_CHECKS)/sdc_$${mode}_$$side.log; echo "view_sdc FAIL: the timer stopped on $$sdc"; \
 					rm -f $(VIEW_CHECKS)/sdc_$${mode}_$$side.sdc; failed=1; }; \
