@@ -19,7 +19,7 @@ MEMORY_ENABLES_TESTS ?= workload virus
 
 CASES := case-queue-full-race case-mbist-fault case-fifo-lost case-parity-errors case-memory-enables \
 	case-counter-saturation case-register-loads case-table-rdata case-mbist-settle case-reset-pulses \
-	case-capture-reset
+	case-capture-reset case-quiet-flush-end case-trig-out-core-reset
 
 .PHONY: cases $(CASES) mbist-netlist mbist-netlist-pass mbist-netlist-stuck
 
@@ -29,7 +29,7 @@ define run_case
 	@$(CASES_SIM) $(CASES_OUT)/$(1)/sim.log $(2) $(or $(5),cases_tb) $(3) $$(cat $(4)) $(CASES_PLUSARGS); \
 	status=$$?; \
 	echo "design $(2)"; \
-	grep -E '^(stuck cell|mbist |parity|fifo_lost|queue_full_race|counter |every counter|register |table rdata|edges |reset |alert |case |CASE)' \
+	grep -E '^(stuck cell|mbist |parity|fifo_lost|queue_full_race|counter |every counter|register |table rdata|edges |reset |alert |flush |trigger |case |CASE)' \
 		$(CASES_OUT)/$(1)/sim.log; \
 	grep -q '^CASE PASS' $(CASES_OUT)/$(1)/sim.log && [ $$status -eq 0 ] || (tail -5 $(CASES_OUT)/$(1)/sim.log; false)
 endef
@@ -69,6 +69,14 @@ case-reset-pulses:
 # the same overrun in test mode, where rst_n drives the resets directly, with the clock held low around the pulse
 case-capture-reset:
 	$(call run_case,capture_reset,$(CASES_RTL),tests/cases/edge_cases.f,tests/cases/capture_reset.args)
+
+# a sync of core 0 accepted at offsets around the end of a quiet flush, then a sync of every core and an activate
+case-quiet-flush-end:
+	$(call run_case,quiet_flush_end,$(CASES_RTL),tests/cases/state_cases.f,tests/cases/quiet_flush_end.args)
+
+# core resets and MBIST starts that take effect while violations hold a trigger pin high, at both trig_clk phases
+case-trig-out-core-reset:
+	$(call run_case,trig_out_core_reset,$(CASES_RTL),tests/cases/state_cases.f,tests/cases/trig_out_core_reset.args)
 
 # statistics counters deposited near the top, then real pulses through the pins to 0xFFFF_FFFF and beyond
 case-counter-saturation:

@@ -205,3 +205,16 @@ name = "capture_reset"
 patch = "tests/faults/capture_reset.patch"
 command = "make case-capture-reset"
 says = "ACT_OVERRUNS after a reset on the overrun pulse"
+
+# a message lost to the quiet flush's clear, and trigger pins cleared off their update edges by a core reset
+[[fault]]
+name = "quiet_flush_clear_late"
+patch = "tests/faults/quiet_flush_clear_late.patch"
+command = "make case-quiet-flush-end"
+says = "the activate waited for the quiet flush"
+
+[[fault]]
+name = "trig_out_core_reset_clear"
+patch = "tests/faults/trig_out_core_reset_clear.patch"
+command = "make case-trig-out-core-reset"
+says = "which is not an update edge"

@@ -4,11 +4,14 @@ module cases_tb;
 
   localparam logic [15:0] REG_CTRL = 16'h004;
   localparam logic [15:0] REG_STATUS = 16'h008;
+  localparam logic [15:0] REG_HOLDOFF = 16'h00C;
+  localparam logic [15:0] REG_QUIET_LIMIT = 16'h010;
   localparam logic [15:0] REG_MBIST_CTRL = 16'h014;
   localparam logic [15:0] REG_MBIST_STATUS = 16'h018;
   localparam logic [15:0] REG_MSG_COUNT = 16'h020;
   localparam logic [15:0] REG_FIFO_LOST = 16'h02C;
   localparam logic [15:0] REG_DROPS = 16'h030;
+  localparam logic [15:0] REG_LATE_EVENTS = 16'h034;
   localparam logic [15:0] REG_RETIRED = 16'h038;
   localparam logic [15:0] REG_SEQ_ERRORS = 16'h044;
   localparam logic [15:0] REG_ACT_OVERRUNS = 16'h048;
@@ -16,6 +19,7 @@ module cases_tb;
   localparam logic [15:0] REG_LOG_POINTER = 16'h050;
   localparam logic [15:0] REG_DROPS_CORE = 16'h060;
   localparam logic [15:0] REG_QUEUE_LEVEL = 16'h080;
+  localparam logic [15:0] REG_MONITOR = 16'h100;
   localparam logic [15:0] REG_TABLE_ADDR = 16'h200;
   localparam logic [15:0] REG_TABLE_WDATA_LO = 16'h204;
   localparam logic [15:0] REG_TABLE_WDATA_HI = 16'h208;
@@ -28,8 +32,11 @@ module cases_tb;
   localparam logic [1:0] ST_DONE = 2'b01;
 
   localparam int EV_ACTIVATE = 1;
+  localparam int EV_START = 2;
+  localparam int EV_FINISH = 5;
   localparam int EV_SYNC = 6;
   localparam int TBL_LOG = 4;
+  localparam int TBL_BOUNDS = 5;
 
   // chip pins
   logic clk;
@@ -187,6 +194,7 @@ module cases_tb;
 
   logic [67:0] reply;
   int reply_bits;
+  real reply_data_time;
 
   task automatic ring_receive();
     int idle;
@@ -198,6 +206,8 @@ module cases_tb;
       if (ring_out_frame === 1'b1) begin
         if (reply_bits < 68)
           reply[reply_bits] = ring_out;
+        if (reply_bits == 26)
+          reply_data_time = $realtime;
         reply_bits++;
       end else if (reply_bits != 0) begin
         break;
@@ -855,6 +865,392 @@ module cases_tb;
              race_core, window, played, raised, sync_resolution::early, sync_resolution::late);
   endtask
 
+  // filled by the state probe, bound in only for the quiet flush and trigger reset cases
+  int state_probes = 0;
+  int accept_gaps [$];
+  logic [1:0] accept_flush [$];
+  real retire_time = 0.0;
+  real core_reset_fall = 0.0;
+  real core_reset_rise = 0.0;
+  logic core_in_reset = 1'b0;
+  logic [7:0] pins_at_reset = 8'h00;
+
+  // clock edges at the pins
+  real clk_rise_last = 0.0;
+  real clk_rise_period = 0.0;
+  real trace_rise_last = 0.0;
+  real trig_rise_last = 0.0;
+  logic [7:0] trig_before_edge;
+
+  always @(posedge clk) begin
+    if (clk_rise_last > 0.0)
+      clk_rise_period = $realtime - clk_rise_last;
+    clk_rise_last = $realtime;
+    trig_before_edge = trig_out;
+  end
+
+  always @(posedge trace_clk)
+    trace_rise_last = $realtime;
+
+  // Beat 1 sampled at trace edge e moves the FIFO write pointer two trace_clk edges later, and the demux takes the
+  // message a fixed number of clk edges after the first one past that. Returns that clk edge, counted from the last
+  // one seen, and the distance from e + 20 ns to the nearest clk edge.
+  function automatic int pointer_edge(real beat_edge, output real margin);
+    real distance;
+    int count;
+    distance = beat_edge + 20.0 - clk_rise_last;
+    count = int'($floor(distance / clk_rise_period)) + 1;
+    margin = distance - (count - 1) * clk_rise_period;
+    if (count * clk_rise_period - distance < margin)
+      margin = count * clk_rise_period - distance;
+    return count;
+  endfunction
+
+  // beat 1 edges for two messages that the demux takes exactly the given number of core cycles apart
+  task automatic pick_beat_edges(int cycles, output real first, output real second);
+    for (int lead = 4; lead < 64; lead++) begin
+      real margin;
+      int edge_first;
+      int steps;
+      first = trace_rise_last + 10.0 * lead;
+      edge_first = pointer_edge(first, margin);
+      if (margin < 0.5)
+        continue;
+      steps = int'($floor(cycles * clk_rise_period / 10.0));
+      for (int step = steps - 1; step <= steps + 2; step++) begin
+        second = first + 10.0 * step;
+        if (pointer_edge(second, margin) - edge_first == cycles && margin >= 0.5)
+          return;
+      end
+    end
+    first = 0.0;
+    second = 0.0;
+  endtask
+
+  // The flush ends QUIET_LIMIT + 3 core cycles after the message that restarted the count, with every queue
+  // empty. Offset 0 puts the second sync of core 0 into the cycle of the flush end.
+  localparam int FLUSH_END_CYCLES = 3;
+
+  task automatic flush_try(int offset, int limit, inout logic [31:0] timestamp, inout int retired,
+                           inout int hits_end, inout int hits_before);
+    real first;
+    real second;
+    real activate_beat;
+    real read_after;
+    real retire_after;
+    logic [31:0] count;
+    int cycles;
+    int gap;
+    string place;
+
+    cycles = limit + FLUSH_END_CYCLES + offset;
+    accept_gaps.delete();
+    accept_flush.delete();
+    pick_beat_edges(cycles, first, second);
+    if (first == 0.0) begin
+      fail($sformatf("offset %0d: no pair of trace edges puts two messages %0d core cycles apart", offset, cycles));
+      return;
+    end
+
+    // a sync of core 0, then one more at the flush end, the other cores' syncs and an activate
+    #(first - 25.0 - $realtime);
+    send(0, 0, EV_SYNC, timestamp);
+    #(second - 25.0 - $realtime);
+    send(0, 0, EV_SYNC, timestamp + 1);
+    for (int c = 1; c < 8; c++)
+      send(c, 0, EV_SYNC, timestamp + 1);
+    send(1, 12, EV_ACTIVATE, timestamp + 1);
+    activate_beat = second + 160.0;
+
+    // The read's data leaves the chip after RETIRED was sampled. It must leave before the earliest quiet flush that
+    // could release the activate.
+    #(activate_beat - $realtime);
+    reg_read(REG_RETIRED, count);
+    read_after = reply_data_time - activate_beat;
+
+    checks++;
+    if (accept_gaps.size() != 10) begin
+      fail($sformatf("offset %0d: %0d messages accepted, expected 10", offset, accept_gaps.size()));
+      return;
+    end
+    gap = accept_gaps[1];
+    if (accept_flush[1][1]) begin
+      place = "in the cycle of the flush end";
+      hits_end++;
+    end else if (accept_flush[1][0]) begin
+      place = "in the cycle before the flush end";
+      hits_before++;
+    end else if (gap < cycles - offset) begin
+      place = "before the flush";
+    end else begin
+      place = "after the flush end";
+    end
+    expect_value($sformatf("offset %0d: core cycles from the first sync to the second", offset), gap, cycles);
+    checks++;
+    if (read_after >= limit * clk_rise_period)
+      fail($sformatf("offset %0d: the RETIRED read left %0.1f ns after the activate's beat 1, too late to tell the minimum rule from the quiet flush",
+                     offset, read_after));
+    checks++;
+    if (count != retired + 1)
+      fail($sformatf("offset %0d: RETIRED reads %0d, expected %0d, in the read that left %0.1f ns after the activate's beat 1, so the activate waited for the quiet flush",
+                     offset, count, retired + 1, read_after));
+
+    // the next quiet flush releases what is left
+    #((limit + 40) * clk_rise_period);
+    retire_after = retire_time - activate_beat;
+    checks++;
+    if (retire_after <= 0.0 || retire_after > 600.0)
+      fail($sformatf("offset %0d: RETIRED last counted an event %0.1f ns after the activate's beat 1, not within 600 ns", offset, retire_after));
+    retired++;
+    reg_expect($sformatf("offset %0d: RETIRED after the next quiet flush", offset), REG_RETIRED, retired);
+    $display("flush offset %0d: second sync %0d core cycles after the first, %s, activate counted %0.1f ns after its beat 1, RETIRED %0d in the read that left %0.1f ns after it",
+             offset, gap, place, retire_after, count, read_after);
+    timestamp += 32'h100;
+  endtask
+
+  task automatic case_quiet_flush_end();
+    int limit;
+    int low;
+    int high;
+    int retired;
+    int hits_end;
+    int hits_before;
+    logic [31:0] timestamp;
+    limit = 400;
+    low = -2;
+    high = 5;
+    void'($value$plusargs("quiet_limit=%d", limit));
+    void'($value$plusargs("offset_low=%d", low));
+    void'($value$plusargs("offset_high=%d", high));
+    power_up();
+    expect_value("state probes bound", state_probes, 1);
+    reg_write(REG_HOLDOFF, 32'h7FFF_FFFF);
+    reg_write(REG_QUIET_LIMIT, limit);
+    reg_write(REG_CTRL, 32'h0000_0003);
+    timestamp = 32'h0100_0000;
+    retired = 0;
+    hits_end = 0;
+    hits_before = 0;
+
+    for (int offset = low; offset <= high; offset++)
+      flush_try(offset, limit, timestamp, retired, hits_end, hits_before);
+
+    expect_true("a second sync was accepted in the cycle of the flush end", hits_end > 0);
+    expect_true("a second sync was accepted in the cycle before the flush end", hits_before > 0);
+    reg_expect("MSG_COUNT", REG_MSG_COUNT, 10 * (high - low + 1));
+    reg_expect("LATE_EVENTS", REG_LATE_EVENTS, 0);
+    $display("flush sweep: QUIET_LIMIT %0d, offsets %0d to %0d, %0d in the cycle of the flush end, %0d in the cycle before",
+             limit, low, high, hits_end, hits_before);
+  endtask
+
+  // trig_out may change only at an update edge, a clk rising edge 1.5 core cycles before a trig_clk rising edge
+  logic trig_watch = 1'b0;
+  real trig_changes [$];
+  int trig_reset_changes;
+  real trig_low_from;
+  real trig_rise_after_reset = 0.0;
+  real trig_high_reset = 0.0;
+
+  always @(trig_out)
+    if (trig_watch) begin
+      checks++;
+      if ($realtime - clk_rise_last > 0.01)
+        fail($sformatf("trig_out changed to %b away from a clk rising edge", trig_out));
+      trig_changes.push_back(clk_rise_last);
+      if (core_in_reset) begin
+        trig_reset_changes++;
+        if (trig_out === 8'h00)
+          trig_low_from = $realtime;
+      end
+    end
+
+  always @(posedge trig_clk) begin
+    real update;
+    trig_rise_last = $realtime;
+    if (trig_watch) begin
+      update = $realtime - 1.5 * clk_rise_period;
+      while (trig_changes.size() != 0 && trig_changes[0] < update + 0.05) begin
+        if (trig_changes[0] < update - 0.05)
+          fail($sformatf("trig_out changed at the clk edge at %0.3f ns, which is not an update edge", trig_changes[0]));
+        void'(trig_changes.pop_front());
+      end
+      if (core_reset_fall < update - 0.05 && (core_in_reset || core_reset_rise > update + 0.05)) begin
+        checks++;
+        if (trig_out !== 8'h00 && trig_high_reset != core_reset_fall) begin
+          fail($sformatf("trig_out is %b at the trig_clk edge at %0.1f ns, after the first update edge of the core reset",
+                         trig_out, $realtime));
+          trig_high_reset = core_reset_fall;
+        end
+      end
+      if (core_in_reset && trig_rise_after_reset < core_reset_fall)
+        trig_rise_after_reset = $realtime;
+    end
+  end
+
+  // one monitor slot for each task, with a response bound of 1 and the trigger pins in turn
+  task automatic set_up_slots(int tasks);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(REG_TABLE_WDATA_LO, 32'd1);
+    for (int s = 0; s < tasks; s++) begin
+      reg_write(REG_MONITOR + 16'(4 * s), 32'h100 | 32'(64 + s));
+      reg_write(REG_TABLE_ADDR, {21'd0, 3'(TBL_BOUNDS), 8'(s)});
+      reg_write(REG_TABLE_WDATA_HI, {2'b00, 1'b1, 3'(s % 8), 26'd0});
+      reg_write(REG_TABLE_CMD, 32'h1);
+    end
+    reg_write(REG_TABLE_CMD, 32'h0);
+    reg_read(REG_TABLE_RDATA_LO, low);
+    reg_read(REG_TABLE_RDATA_HI, high);
+    expect_value("bounds word of the last slot", {high, low}, {2'b00, 1'b1, 3'((tasks - 1) % 8), 26'd0, 32'd1});
+  endtask
+
+  // Activations and starts first, then every finish, so the finishes leave the merge in consecutive slots. Core 7
+  // stays silent, so the minimum rule holds them all.
+  task automatic queue_violations(int tasks, logic [31:0] timestamp);
+    for (int s = 0; s < tasks; s++) begin
+      send(s % 7, 64 + s, EV_ACTIVATE, timestamp + s);
+      send(s % 7, 64 + s, EV_START, timestamp + s);
+      while (beats.size() > 8)
+        @(posedge trace_clk);
+    end
+    for (int s = 0; s < tasks; s++) begin
+      send(s % 7, 64 + s, EV_FINISH, timestamp + 256 + s);
+      while (beats.size() > 8)
+        @(posedge trace_clk);
+    end
+    for (int c = 0; c < 7; c++)
+      send(c, 0, EV_SYNC, timestamp + 1024);
+    wait_beats();
+  endtask
+
+  task automatic trigger_round(int round, logic mbist, int tasks, real phase, real sync_delay,
+                               inout logic [31:0] timestamp, inout int high_at_update, inout int high_between);
+    real start;
+    real distance;
+    logic at_update;
+    string what;
+
+    queue_violations(tasks, timestamp);
+    #500.0;
+    expect_value($sformatf("round %0d: trig_out with core 7 silent", round), trig_out, 8'h00);
+
+    // the packet starts at a ring_clk edge that lies the given time after a trig_clk rising edge, within a quarter period
+    for (int i = 0; i < 64; i++) begin
+      @(posedge ring_clk);
+      distance = $realtime + 40.0 - trig_rise_last;
+      while (distance >= 2.0 * clk_rise_period)
+        distance -= 2.0 * clk_rise_period;
+      if (distance >= phase && distance < phase + 0.5 * clk_rise_period)
+        break;
+    end
+    start = $realtime;
+    trig_reset_changes = 0;
+    trig_low_from = 0.0;
+    what = mbist ? "MBIST start" : "core reset";
+
+    // core 7's sync releases the events while the write takes effect
+    fork
+      if (mbist)
+        reg_write(REG_MBIST_CTRL, 32'h1);
+      else
+        reg_write(REG_CTRL, 32'h0000_0103);
+      begin
+        @(posedge ring_clk);
+        #(sync_delay);
+        send(7, 0, EV_SYNC, timestamp + 1024);
+      end
+    join
+    if (mbist) begin
+      logic [31:0] status;
+      status = 32'h0;
+      for (int i = 0; i < 400 && status[1] !== 1'b1; i++) begin
+        #2000.0;
+        reg_read(REG_MBIST_STATUS, status);
+      end
+      expect_value($sformatf("round %0d: MBIST_STATUS at the end", round), status, 32'h2);
+    end else begin
+      #1000.0;
+      reg_write(REG_CTRL, 32'h0000_0003);
+    end
+    wait_core_ready();
+
+    checks++;
+    if (core_reset_fall < start) begin
+      fail($sformatf("round %0d: the %s never reset the core", round, what));
+      return;
+    end
+    distance = trig_rise_after_reset - core_reset_fall;
+    at_update = distance > 1.5 * clk_rise_period - 0.05 && distance < 1.5 * clk_rise_period + 0.05;
+    if (pins_at_reset != 8'h00) begin
+      if (at_update)
+        high_at_update++;
+      else
+        high_between++;
+    end
+    if (pins_at_reset != 8'h00 && trig_low_from > 0.0)
+      $display("trigger round %0d: %s at %0.1f ns, %s, trig_out %b before it and low from %0.1f ns, %0d pin changes in the reset",
+               round, what, core_reset_fall, at_update ? "an update edge" : "between update edges", pins_at_reset,
+               trig_low_from, trig_reset_changes);
+    else if (pins_at_reset != 8'h00)
+      $display("trigger round %0d: %s at %0.1f ns, %s, trig_out %b before it and never low in the reset",
+               round, what, core_reset_fall, at_update ? "an update edge" : "between update edges", pins_at_reset);
+    else
+      $display("trigger round %0d: %s at %0.1f ns, %s, trig_out low before it, %0d pin changes in the reset",
+               round, what, core_reset_fall, at_update ? "an update edge" : "between update edges", trig_reset_changes);
+    timestamp += 32'h1000;
+  endtask
+
+  task automatic case_trig_out_core_reset();
+    int tasks;
+    int rounds;
+    int mbist_rounds;
+    int high_at_update;
+    int high_between;
+    real sync_delay;
+    real delay_step;
+    logic [31:0] timestamp;
+    tasks = 60;
+    rounds = 8;
+    mbist_rounds = 2;
+    void'($value$plusargs("tasks=%d", tasks));
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("mbist_rounds=%d", mbist_rounds));
+    power_up();
+    expect_value("state probes bound", state_probes, 1);
+    reg_write(REG_HOLDOFF, 32'h7FFF_FFFF);
+    reg_write(REG_QUIET_LIMIT, 32'h0);
+    reg_write(REG_CTRL, 32'h0000_0003);
+    set_up_slots(tasks);
+
+    // The write takes effect about 69 ring_clk cycles after the packet starts, and the finishes reach the pins
+    // from about 250 to 250 + 2 x tasks core cycles after core 7's sync.
+    sync_delay = 2760.0 - (250.0 + tasks) * clk_rise_period;
+    delay_step = 0.5 * tasks * clk_rise_period;
+    void'($value$plusargs("sync_delay_ns=%f", sync_delay));
+    void'($value$plusargs("delay_step_ns=%f", delay_step));
+
+    timestamp = 32'h0200_0000;
+    high_at_update = 0;
+    high_between = 0;
+    trig_watch = 1'b1;
+    for (int r = 0; r < rounds; r++)
+      trigger_round(r, 1'b0, tasks, (r % 4) * 0.5 * clk_rise_period, sync_delay + ((r / 4) % 2 ? delay_step : -delay_step),
+                    timestamp, high_at_update, high_between);
+    expect_true("a core reset met a high pin at an update edge", high_at_update > 0);
+    expect_true("a core reset met a high pin between update edges", high_between > 0);
+
+    // MBIST clears the monitor and bounds tables, so each further round sets them up again
+    for (int r = 0; r < mbist_rounds; r++) begin
+      if (r > 0)
+        set_up_slots(tasks);
+      trigger_round(rounds + r, 1'b1, tasks, (r % 2) * clk_rise_period, sync_delay, timestamp, high_at_update,
+                    high_between);
+    end
+    trig_watch = 1'b0;
+    $display("trigger rounds: %0d tasks, %0d core reset and %0d MBIST rounds, a high pin met at an update edge %0d times and between update edges %0d times",
+             tasks, rounds, mbist_rounds, high_at_update, high_between);
+  endtask
+
   initial begin
     int seed;
     errors = 0;
@@ -886,6 +1282,8 @@ module cases_tb;
       "mbist_settle": case_mbist_settle();
       "reset_pulses": case_reset_pulses();
       "capture_reset": case_capture_reset();
+      "quiet_flush_end": case_quiet_flush_end();
+      "trig_out_core_reset": case_trig_out_core_reset();
       default: fail($sformatf("unknown case %s", name));
     endcase
     finish_run();

@@ -1,0 +1,2 @@
+-f tests/cases/case_models.f
+tests/benches/state_probe.sv
