@@ -184,22 +184,21 @@ views: $(VIEW_FINAL).gds flow/views.tcl
 			|| { tail -20 $(VIEW_WORK)/$$corner.log; exit 1; }; \
 	done
 
-# every stage from a clean build to GDS and the views, for the 137 MHz chip (the frozen design and its revision)
-# beside the 156.25 MHz grade, then the whole sign-off of each configuration and the project checks of each.
+# every stage from a clean build to GDS and the views, for the 137 MHz chip beside the 156.25 MHz grade, then the
+# whole sign-off of each and the project checks of each.
 # At most two sign-off runs go side by side: each holds about 6 GB and its design rule decks several more, and
 # with more of them the machine's 47 GB ran out
-.PHONY: layouts-137 layouts-grade signoff-frozen
+.PHONY: layouts-137 layouts-grade signoff-137
 layouts-137: gds views
 
 layouts-grade: grade-gds grade-views
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 -O layouts-137 layouts-grade
-	$(MAKE) --no-print-directory -j 2 -O signoff-frozen signoff-eco
-	$(MAKE) --no-print-directory -j 3 -O signoff-grade own-checks own-checks-eco
-	$(MAKE) --no-print-directory own-checks-grade
+	$(MAKE) --no-print-directory -j 2 -O signoff-137 signoff-grade
+	$(MAKE) --no-print-directory -j 2 -O own-checks own-checks-grade
 
-signoff-frozen:
+signoff-137:
 	signoff run signoff/hinnoya.toml -j 5 --out build/signoff/hinnoya
 
 clean:

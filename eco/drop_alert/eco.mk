@@ -1,5 +1,10 @@
 # The drop alert, release 1.3: a metal-only revision of the frozen design, release 1.2.
 #
+# Since rtl/ took the drop alert in and the 137 MHz chip is laid out from it, this file, revision.tcl,
+# alert_off.mk, rtl.patch, design.json and signoff/hinnoya_drop_alert.toml are kept as the revision's record and
+# stand outside the build and CI. They run at commit e2cbf4a (release 1.4, tag v1.4), where the Makefile includes
+# this file and the files that it names stand.
+#
 # rtl/, constraints/ and flow/ stay release 1.2's, so that make rebuilds its final database. The revision's RTL
 # change is rtl.patch, applied with patch -p1 to a copy of rtl/ under $(ECO_BUILD)/src; the copy is synthesized
 # only as the reference of the equivalence check. revision.tcl joins spare cells in the metal layers of the frozen
