@@ -154,10 +154,22 @@ Clocks
 
 The frequencies are maximums, because every port timing in these notes is
 derived at them. The crossings between clk, trace_clk and ring_clk are
-synchronized inside the chip, so their phases are free. The event FIFO is read
-on every clk cycle, so it overflows only if clk stops or runs far below its
-rate while trace messages arrive. The reset length below holds for a ring_clk
-down to 18.75 MHz.
+synchronized inside the chip, so their phases are free. The reset length below
+holds for a ring_clk down to 18.75 MHz.
+
+clk must run at 50 MHz (20 ns) or faster. The event FIFO is read once a clk
+cycle, and at the trace port's peak a message arrives every 20 ns, so at a
+longer period the FIFO fills. A ring access must be answered within the 16
+ring_clk cycles before its data or status field leaves, less three for the ack
+synchronizer (520 ns), and takes up to 23 clk cycles (20 for a table access
+and three for the req synchronizer), which holds down to 44.3 MHz. Below
+50 MHz, or with clk stopped, an access can be refused and still be carried
+out, and FIFO_LOST then counts lost markers, which can take every free FIFO
+word.
+
+trace_clk may pause. A message moves into the chip with the two trace_clk
+edges after the one that samples its beat 1. ring_clk may pause between
+packets.
 
 The clock tree reaches every sink, at the edge that acts on it, within
 3.00 ns of the clk pin at the slow corner, with a skew of 0.48 ns over the
@@ -176,7 +188,10 @@ delay. trig_out changes only at the rising edge of clk that comes 1.5 core
 cycles (10.95 ns) before a rising edge of trig_clk, and the board samples it
 at that trig_clk edge. A trigger pulse lasts one trig_clk period, and pulses in
 consecutive periods keep the pin high. trig_clk runs from the release of rst_n,
-and trig_out is low during every core reset.
+and rst_n clears trig_out at once. In a core reset (CTRL.core_reset or an MBIST
+run) trig_out goes low at the first of those clk edges after the reset begins,
+at most two core cycles later, and stays low until the reset ends, so it
+changes only at those edges in a core reset too.
 
 At the pins, trig_out must be valid 6.5 ns before the rising edge of trig_clk
 and held 0 ns after it, into 10 pF on every pin. The fourth whole sign-off run

@@ -263,8 +263,11 @@ A discarded message changes no timestamp and no table.
      - FIFO_LOST
      - One count for each run of lost messages
 
-The clock-crossing FIFO is read on every core clock cycle, so it fills only if
-clk stops or runs far below its rated frequency.
+The clock-crossing FIFO is read on every core clock cycle, so it cannot fill at
+the port's peak while clk runs at 50 MHz (20 ns) or faster, the lowest clk
+frequency that the integration notes give (Clocks). Below it, or with clk
+stopped, a ring access can be refused and still be carried out, and FIFO_LOST
+then counts lost markers, which can take every free FIFO word.
 
 Register ring
 -------------
@@ -324,7 +327,8 @@ A node takes a packet whose node field is 0 and forwards every packet with the
 node field decreased by one, so a taken packet leaves with 0xFF and no later
 node takes it. The node changes only the node field and the crc of a
 packet that it forwards without taking. The node that takes a packet replaces the data of a
-read with the register value and sets the status.
+read with the register value and sets the status. The data of any other packet
+that it takes passes unchanged.
 
 Every node sends the CRC of the bits that it sends, XORed with the difference
 between the received crc field and the CRC of the received bits. A good packet
@@ -344,7 +348,7 @@ for every later node and for the host.
    * - 10
      - Refused, nothing was written and read data is 0
    * - 11
-     - CRC error or op 11, nothing was written
+     - CRC error or op 11, nothing was written, also where the access would be refused
 
 A read takes place before the CRC has arrived, because its data leaves ahead of
 the crc field. No register changes when it is read, so a read with a bad CRC
@@ -361,7 +365,8 @@ Frames and link reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 The node acts on the first 68 bits of a frame. A frame that ends before 68 bits
-writes nothing, and bits after the 68th are forwarded unchanged. ring_in_frame
+writes nothing, and the bits that it carries out are free. Bits after the 68th
+are forwarded unchanged. ring_in_frame
 held high for 128 consecutive cycles resets the node (link reset). The node
 stays in link reset while the frame stays high and takes the next packet after
 one cycle with the frame low. The forwarding path keeps running, so a frame
@@ -405,7 +410,7 @@ the core is in reset or the clear engine runs.
      - STATUS
      - config
      - RO
-     - [0] core in reset, [1] clear busy, [2] MBIST running, [3] quiet flush active
+     - [0] core in reset, [1] clear busy, 1 from the start of every core reset until the clear engine ends, [2] MBIST running, [3] quiet flush active
    * - 0x00C
      - HOLDOFF
      - config
@@ -684,6 +689,8 @@ are is not fixed, because the access enters at the next free slot after its
 request has crossed into the core clock. Table accesses are also served while
 merge_enable is 0.
 
+Bits shown as 0 must be written as 0.
+
 Tracker A at index task:
 
 .. list-table::
@@ -795,8 +802,12 @@ exactly one trig_clk period when the slot's trigger enable and
 CTRL.trigger_enable are both 1. Requests for one pin within the same period
 give one pulse, and requests in consecutive periods keep the pin high. trig_out
 changes only at a rising edge of clk 1.5 core cycles before a rising edge of
-trig_clk, at which the board samples it. trig_clk runs from the release of
-rst_n, and trig_out is low during every core reset.
+trig_clk, at which the board samples it. These are the update edges.
+trig_clk runs from the release of rst_n, and rst_n clears trig_out at once. A
+core reset (CTRL.core_reset or an MBIST run) drops the pending requests, and
+trig_out goes low at the first update edge after the clk edge at which the
+reset begins, at most two core cycles later, and stays low until the reset
+ends.
 
 Seen from the pins, a finish that is safe when it arrives, with the merge idle
 and its queue empty, raises the pin in at most 175 ns. The time is counted from
@@ -858,7 +869,7 @@ DROPS_COREn has stopped at 0xFFFF_FFFF. Messages lost in the clock-crossing
 FIFO (FIFO_LOST), format and framing errors and parity errors give no alert.
 
 The pulse follows the rules of a violation. Requests within one trig_clk period
-give one pulse, and the pin is low during every core reset. Drops in every
+give one pulse, and the pin goes low in a core reset as the other pins do. Drops in every
 trig_clk period, as in a sustained overflow, keep trig_out[7] high for as long
 as they last, so the pin does not count drops. Drop requests are ORed with the
 requests of the monitor slots whose trigger pin is 7, which is set in the pin
@@ -988,7 +999,8 @@ Requests that meet
        2^22 - 1. No counter wraps.
    * - MBIST started while events flow
      - The core enters reset at once. Every event in the receiver, FIFO,
-       queues, merge and pipeline is lost uncounted, and trig_out goes low.
+       queues, merge and pipeline is lost uncounted, and trig_out goes low at
+       the next update edge.
    * - Ring access during MBIST
      - The configuration part is served and the core part refused
    * - MBIST_CTRL start while MBIST runs
@@ -996,7 +1008,8 @@ Requests that meet
    * - rst_n during a trace message
      - The message is lost uncounted
    * - rst_n during a ring packet
-     - The packet is cut at this node, and ring_out and ring_out_frame go low
+     - The packet is cut at this node, and ring_out and ring_out_frame go low.
+       After rst_n rises, the rest of that frame is a frame of its own.
    * - Core reset or trace reset during a trace message
      - The message is lost uncounted. A beat 1 that arrives after the reset
        without its beat 0 is a framing error.
