@@ -559,7 +559,8 @@ begin
   -- combinational view of this cycle
   blocked_now := any_blocked();
   retire := retiring();
-  clear_seen := quiet_active() & all_empty();
+  -- a message accepted in the cycle before ends the flush without the clear
+  clear_seen := quiet_active() & all_empty() & !msg_pulse;
   for c : core_t do
     pop[c] := retire & winner_core = c;
     full[c] := queue_full(c);
