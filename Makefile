@@ -158,7 +158,7 @@ model:
 test:
 	signoff run signoff/hinnoya.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/test
 
-ci: test place equiv early check grade-test log2k-test
+ci: test place equiv early check grade-test log2k-test alert-test
 
 # hand-off views: the final layout, netlist and parasitics, each mode's constraints, the abstract, and a timing view
 # for each sign-off corner, each written in a session of its own

@@ -142,3 +142,5 @@ gate-activity:
 	status=$$?; \
 	sed -n '/^FIGURE steady/p;/^gate activity/,$$p' $(CASES_OUT)/gate_activity/$(GATE_ACTIVITY_TEST).log; \
 	grep -q '^BENCH PASS' $(CASES_OUT)/gate_activity/$(GATE_ACTIVITY_TEST).log && [ $$status -eq 0 ]
+
+include scripts/alert_cases.mk

@@ -27,7 +27,8 @@ POWER_VIRUS_TEST ?= virus
 # the bench's file list: the locked bench, or a derivative's patched copy
 POWER_BENCH ?= tb/files.f
 
-OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-reset power-compare mbist-netlist cases view-checks spares capture-paths
+OWN_CHECKS := clock-report hold-buffers scan-shift scan-capture xprop-reset power-compare mbist-netlist cases view-checks spares capture-paths \
+	alert-cases alert-cases-netlist
 
 .PHONY: own-checks $(OWN_CHECKS)
 

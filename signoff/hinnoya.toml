@@ -218,3 +218,40 @@ name = "trig_out_core_reset_clear"
 patch = "tests/faults/trig_out_core_reset_clear.patch"
 command = "make case-trig-out-core-reset"
 says = "which is not an update edge"
+
+# the drop alert, each planted error caught by one of its directed cases
+[[fault]]
+name = "drop_alert_ignored"
+patch = "tests/faults/drop_alert_ignored.patch"
+command = "make case-drop-alert-rate"
+says = "with CTRL 0x2: high samples of trig_out[7] is"
+
+[[fault]]
+name = "drop_trigger_enable_ignored"
+patch = "tests/faults/drop_trigger_enable_ignored.patch"
+command = "make case-drop-alert-rate"
+says = "with CTRL 0x4: high samples of trig_out[7] is"
+
+[[fault]]
+name = "drop_alert_pin6"
+patch = "tests/faults/drop_alert_pin6.patch"
+command = "make case-drop-alert-rate"
+says = "high samples of trig_out[6] is"
+
+[[fault]]
+name = "drop_request_kept"
+patch = "tests/faults/drop_request_kept.patch"
+command = "make case-drop-alert-capture"
+says = "high samples on every pin after the reset"
+
+[[fault]]
+name = "drop_alert_sampled_late"
+patch = "tests/faults/drop_alert_sampled_late.patch"
+command = "make case-drop-alert-write"
+says = "write edge +1 from the drop pulse: high samples of trig_out[7] is"
+
+[[fault]]
+name = "drop_alert_saturated_gated"
+patch = "tests/faults/drop_alert_saturated_gated.patch"
+command = "make case-drop-alert-saturated"
+says = "through the top: high samples of trig_out[7] is"

@@ -10,21 +10,13 @@ GRADE_NETLIST ?= $(GRADE_FINAL).v
 GRADE_CASES_OUT ?= $(GRADE_BUILD)/cases
 GRADE_CASES_SRC ?= $(GRADE_BUILD)/cases-src
 
-# derived copies of the drop alert's bench and netlist view
-GRADE_BENCH_SOURCE ?= $(ECO)/tests/benches/drop_alert_tb.sv
-GRADE_VIEW_SOURCE ?= $(ECO)/tests/benches/drop_alert_netlist_view.sv
+# a derived copy of the drop alert's bench, and the case lists that name it
+GRADE_BENCH_SOURCE ?= tests/benches/drop_alert_tb.sv
 GRADE_BENCH := $(GRADE_CASES_SRC)/drop_alert_tb.sv
-GRADE_VIEW := $(GRADE_CASES_SRC)/drop_alert_netlist_view.sv
 GRADE_CASES_LIST := $(GRADE_CASES_SRC)/drop_alert_netlist.f
 GRADE_CASES_RTL_LIST := $(GRADE_CASES_SRC)/drop_alert.f
 
-# The grade is synthesized in full, so CTRL bit 2 is held by the drop_alert_q flop of reg_block and the revision's
-# spare flop 76 is left tied off. The view is rebound to that flop, and a run on release 1.3's netlist names the
-# original view in GRADE_CASES_VIEW.
-GRADE_ALERT_FLOP := \u_core.u_reg_block.drop_alert_q$$_DFFE_PN0P_
-GRADE_CASES_VIEW ?= $(GRADE_VIEW)
-
-.PHONY: grade-cases-netlist grade-cases-rtl grade-case-write-fault grade-mbist-netlist grade-cases-list
+.PHONY: grade-cases-netlist grade-cases-rtl grade-case-write-fault grade-mbist-netlist
 
 # fails unless the derived file differs from its source in exactly the given number of lines
 define grade_changed_lines
@@ -51,33 +43,21 @@ $(GRADE_BENCH): $(GRADE_BENCH_SOURCE) $(GRADE_CASES_MK)
 		$< > $@.new
 	$(call grade_changed_lines,$<,$@,3)
 
-$(GRADE_VIEW): $(GRADE_VIEW_SOURCE) $(GRADE_CASES_MK)
-	@mkdir -p $(@D)
-	@sed -E \
-		-e 's/^(bind drop_alert_tb\.dut\.)spare_76_flop /\1$(subst \,\\,$(GRADE_ALERT_FLOP))  /' \
-		-e 's/, spare_76_flop and /, $(lastword $(subst ., ,$(GRADE_ALERT_FLOP))) and /' \
-		$< > $@.new
-	$(call grade_changed_lines,$<,$@,2)
-
-# remade on every run, since GRADE_CASES_VIEW may name another view than the last run's
-grade-cases-list:
-
-$(GRADE_CASES_LIST): $(GRADE_BENCH) $(GRADE_CASES_VIEW) grade-cases-list
+$(GRADE_CASES_LIST): $(GRADE_BENCH) tests/cases/drop_alert_netlist.f $(GRADE_CASES_MK)
 	@test -n "$(GRADE_PERIOD)" || (echo "grade cases FAIL: no core_period in $(GRADE_SETTINGS)"; false)
-	@sed -e 's|^$(GRADE_BENCH_SOURCE)$$|$(GRADE_BENCH)|' -e 's|^$(GRADE_VIEW_SOURCE)$$|$(GRADE_CASES_VIEW)|' \
-		$(ECO)/tests/cases/drop_alert_netlist.f > $@.new
-	$(call grade_changed_lines,$(ECO)/tests/cases/drop_alert_netlist.f,$@,$(if $(filter $(GRADE_VIEW_SOURCE),$(GRADE_CASES_VIEW)),1,2))
+	@sed -e 's|^$(GRADE_BENCH_SOURCE)$$|$(GRADE_BENCH)|' tests/cases/drop_alert_netlist.f > $@.new
+	$(call grade_changed_lines,tests/cases/drop_alert_netlist.f,$@,1)
 
-$(GRADE_CASES_RTL_LIST): $(GRADE_BENCH) $(ECO)/tests/cases/drop_alert.f $(GRADE_CASES_MK)
-	@sed -e 's|^$(GRADE_BENCH_SOURCE)$$|$(GRADE_BENCH)|' $(ECO)/tests/cases/drop_alert.f > $@.new
-	$(call grade_changed_lines,$(ECO)/tests/cases/drop_alert.f,$@,1)
+$(GRADE_CASES_RTL_LIST): $(GRADE_BENCH) tests/cases/drop_alert.f $(GRADE_CASES_MK)
+	@sed -e 's|^$(GRADE_BENCH_SOURCE)$$|$(GRADE_BENCH)|' tests/cases/drop_alert.f > $@.new
+	$(call grade_changed_lines,tests/cases/drop_alert.f,$@,1)
 
 # every drop alert case on the grade's final netlist
 grade-cases-netlist:
 	@test -f $(GRADE_NETLIST) || (echo "no netlist at $(GRADE_NETLIST)"; false)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(GRADE_CASES_MK) $(GRADE_CASES_LIST)
 	@failed=""; \
-	for case in $(ECO_RTL_CASES); do \
+	for case in $(ALERT_CASES); do \
 		echo "== drop_alert_$$case"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(GRADE_CASES_MK) grade-netlist-case-$$case \
 			|| failed="$$failed $$case"; \
@@ -90,12 +70,12 @@ grade-netlist-case-%: CASES_PLUSARGS = +period_ns=$(GRADE_PERIOD)
 
 grade-netlist-case-%: $(GRADE_CASES_LIST)
 	@test -f $(GRADE_NETLIST) || (echo "no netlist at $(GRADE_NETLIST)"; false)
-	$(call run_case,drop_alert_netlist/$*,$(GRADE_NETLIST),$(GRADE_CASES_LIST),$(ECO)/tests/cases/drop_alert_$*.args,drop_alert_tb)
+	$(call run_case,drop_alert_netlist/$*,$(GRADE_NETLIST),$(GRADE_CASES_LIST),tests/cases/drop_alert_$*.args,drop_alert_tb)
 
-# every drop alert case on the grade's patched RTL
+# every drop alert case on the grade's RTL
 grade-cases-rtl:
 	@failed=""; \
-	for case in $(ECO_RTL_CASES); do \
+	for case in $(ALERT_CASES); do \
 		echo "== drop_alert_$$case"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(GRADE_CASES_MK) grade-case-$$case-rtl \
 			|| failed="$$failed $$case"; \
@@ -109,12 +89,11 @@ grade-case-%-rtl: CASES_PLUSARGS = +period_ns=$(GRADE_PERIOD)
 grade-case-%-rtl: $(GRADE_CASES_RTL_LIST)
 	@test -f $(GRADE_RTL_LIST) || (echo "no RTL file list at $(GRADE_RTL_LIST)"; false)
 	@test -n "$(GRADE_PERIOD)" || (echo "grade cases FAIL: no core_period in $(GRADE_SETTINGS)"; false)
-	$(call run_case,drop_alert/$*,$(GRADE_RTL_LIST),$(GRADE_CASES_RTL_LIST),$(ECO)/tests/cases/drop_alert_$*.args,drop_alert_tb)
+	$(call run_case,drop_alert/$*,$(GRADE_RTL_LIST),$(GRADE_CASES_RTL_LIST),tests/cases/drop_alert_$*.args,drop_alert_tb)
 
-# The drop alert's fault for the write case (CTRL sampled one edge late) is a change of the revision's patch, so a
-# scratch copy of rtl/ is patched with a faulted copy of that patch and then with the grade's own. The write case
-# must fail on it with the fault's message.
-GRADE_WRITE_FAULT := $(ECO)/tests/faults/drop_alert_sampled_late.patch
+# The drop alert's fault for the write case (CTRL sampled one edge late) is applied to a scratch copy of rtl/ ahead
+# of the grade's own patch. The write case must fail on it with the fault's message.
+GRADE_WRITE_FAULT := tests/faults/drop_alert_sampled_late.patch
 GRADE_WRITE_FAULT_DIR := $(GRADE_BUILD)/write-fault
 GRADE_WRITE_FAULT_SAYS := write edge +1 from the drop pulse: high samples of trig_out[7] is
 
@@ -127,11 +106,9 @@ endef
 
 grade-case-write-fault: $(GRADE_CASES_RTL_LIST)
 	@rm -rf $(GRADE_WRITE_FAULT_DIR)
-	@mkdir -p $(GRADE_WRITE_FAULT_DIR)/$(ECO) $(GRADE_WRITE_FAULT_DIR)/src
-	@cp $(ECO)/rtl.patch $(GRADE_WRITE_FAULT_DIR)/$(ECO)/
+	@mkdir -p $(GRADE_WRITE_FAULT_DIR)/src
 	@cp -r rtl $(GRADE_WRITE_FAULT_DIR)/src/
-	$(call grade_apply_patch,$(GRADE_WRITE_FAULT_DIR),$(GRADE_WRITE_FAULT))
-	$(call grade_apply_patch,$(GRADE_WRITE_FAULT_DIR)/src,$(GRADE_WRITE_FAULT_DIR)/$(ECO)/rtl.patch)
+	$(call grade_apply_patch,$(GRADE_WRITE_FAULT_DIR)/src,$(GRADE_WRITE_FAULT))
 	$(if $(GRADE_PATCH),$(call grade_apply_patch,$(GRADE_WRITE_FAULT_DIR)/src,$(GRADE_PATCH)))
 	@sed 's|^rtl/|$(GRADE_WRITE_FAULT_DIR)/src/rtl/|' $(GRADE_WRITE_FAULT_DIR)/src/rtl/files.f > $(GRADE_WRITE_FAULT_DIR)/files.f
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(GRADE_CASES_MK) grade-case-write-rtl \

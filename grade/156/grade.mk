@@ -55,6 +55,10 @@ GRADE_CHECK_VARS := $(GRADE_VARS) CHECKS=$(GRADE_BUILD)/checks CHECK_DEF=$(GRADE
 	VIEW_SIGNOFF_PARASITICS=build/signoff/hinnoya_156/parasitics
 GRADE_OWN_CHECKS := grade-floorplan-check grade-cases-netlist
 
+# The 137 MHz chip's drop alert cases run the bench at 7.299 ns and on the 137 MHz netlist, so the grade leaves them
+# out and runs grade-cases-netlist at its own period instead.
+GRADE_SHARED_CHECKS = $(filter-out alert-cases alert-cases-netlist,$(OWN_CHECKS))
+
 # At 6.4 ns the queue-full race case brought the pair into consecutive cycles in 1 of its 80 rounds, against the
 # 3 it asks for, and ran into its watchdog. Its grade arguments allow 400 rounds and 20 ms.
 GRADE_CHECK_VARS += QUEUE_RACE_ARGS=$(GRADE)/tests/queue_full_race.args
@@ -62,7 +66,7 @@ GRADE_CHECK_VARS += QUEUE_RACE_ARGS=$(GRADE)/tests/queue_full_race.args
 .PHONY: own-checks-grade signoff-grade grade-test grade-floorplan-check grade-ir-maps
 
 own-checks-grade: $(GRADE_STAMPS)/copy-$(GRADE_COPY_KEY)
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS) $(GRADE_OWN_CHECKS)" $(GRADE_CHECK_VARS)
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(GRADE_SHARED_CHECKS) $(GRADE_OWN_CHECKS)" $(GRADE_CHECK_VARS)
 
 grade-floorplan-check:
 	@mkdir -p $(GRADE_BUILD)/checks

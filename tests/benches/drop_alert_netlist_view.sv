@@ -1,7 +1,7 @@
 // The registers that the bench times and deposits, found by their flops' instance names in the flat netlist.
 // The full core is 3, so its pulse is drop_pulse[3] and its counter g_counter[15]. The flop of
-// CTRL.trigger_enable resets to 0 and holds the bit inverted, and the revision placed drop_alert_q in spare
-// flop 76, whose Q drives u_core.u_reg_block.drop_alert_q.
+// CTRL.trigger_enable resets to 0 and holds the bit inverted, and CTRL.drop_alert is held by the drop_alert_q
+// flop of reg_block.
 module netlist_ctrl_view #(
   parameter int BIT = 1
 ) (
@@ -9,7 +9,7 @@ module netlist_ctrl_view #(
 );
 
   initial begin
-    drop_alert_view::source = "the netlist flops trigger_enable_q$_DFFE_PN1P_, spare_76_flop and drop_pulse[3]$_DFF_PN0_";
+    drop_alert_view::source = "the netlist flops trigger_enable_q$_DFFE_PN1P_, drop_alert_q$_DFFE_PN0P_ and drop_pulse[3]$_DFF_PN0_";
     drop_alert_view::registers++;
   end
 
@@ -59,7 +59,7 @@ endmodule
 
 // CTRL bits 1 and 2 and the drop pulse
 bind drop_alert_tb.dut.\u_core.u_reg_block.trigger_enable_q$_DFFE_PN1P_  netlist_ctrl_view #(.BIT(1)) u_drop_alert_view (.q(Q));
-bind drop_alert_tb.dut.spare_76_flop netlist_ctrl_view #(.BIT(2)) u_drop_alert_view (.q(Q));
+bind drop_alert_tb.dut.\u_core.u_reg_block.drop_alert_q$_DFFE_PN0P_  netlist_ctrl_view #(.BIT(2)) u_drop_alert_view (.q(Q));
 bind drop_alert_tb.dut.\u_core.u_event_demux.drop_pulse[3]$_DFF_PN0_  netlist_drop_view u_drop_alert_view (.q(Q));
 
 // DROPS

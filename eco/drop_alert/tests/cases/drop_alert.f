@@ -1,2 +1,0 @@
-eco/drop_alert/tests/benches/drop_alert_tb.sv
-eco/drop_alert/tests/benches/drop_alert_rtl_view.sv
