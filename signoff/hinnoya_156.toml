@@ -147,3 +147,12 @@ build = "env FAULT_DEF=build/grade/156/final/hinnoya_chip.def FAULT_OUT=build/gr
 command = "make clock-report CLOCK_SECTIONS=memories CLOCK_MODES=mbist CLOCK_CORNERS=slow FLOW_GRADE=grade/156/settings.tcl CLOCK_DEF=build/grade/156/final/hinnoya_chip.def CHECKS=build/checks-clk/bist_clock"
 says = "macros with A_BIST_CLK unclocked or more than 0.020 ns from A_CLK"
 needs = ["build/grade/156/final/hinnoya_chip.def", "build/grade/156/final/hinnoya_chip_slow.spef"]
+
+# the functional view as it was written before the grade's settings were resolved in it, which a user without
+# FLOW_GRADE times at 7.299 ns
+[[fault]]
+name = "view_sdc_grade_settings_sourced"
+build = '''perl -0pi -e 's/# grade or derivative settings\nset core_period 6.4\n/if {[info exists ::env(FLOW_GRADE)] && \$::env(FLOW_GRADE) ne ""} {\n    source \$::env(FLOW_GRADE)\n}\n/' build/grade/156/views/hinnoya_chip_func.sdc'''
+command = "make view-sdc BUILD=build/grade/156 FLOW_GRADE=grade/156/settings.tcl VIEW_FINAL=build/grade/156/final/hinnoya_chip VIEWS=build/grade/156/views VIEW_CHECKS=build/checks-view-fault VIEW_MODES=func"
+says = "FAIL clocks: missing from the view"
+needs = ["build/grade/156/final/hinnoya_chip.odb"]
