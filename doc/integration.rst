@@ -206,6 +206,12 @@ that samples its second beat (the Hinnoya-RTA interface, section Trigger
 port). The bench run +test=trigger_latency measured 154 ns on the RTL in the
 fourth whole sign-off run.
 
+While CTRL.trigger_enable and CTRL.drop_alert are both 1, every event dropped
+on a full queue pulses trig_out[7] under the same rules. The requests of
+monitor slots whose trigger pin is 7 are ORed with it, so a board that wants
+the alert alone on that pin gives no slot pin 7. drop_alert resets to 0 with
+rst_n and is kept through every other reset.
+
 Board timing
 ------------
 
@@ -399,8 +405,8 @@ failed (runs/cases.rst, runs/mbist-netlist.rst).
 Reserved corner
 ---------------
 
-The 300 um square at the north-east corner of the core is reserved for the
-process and temperature monitor of the next revision. Its coordinates are in
+The 300 um square at the north-east corner of the core is reserved for a
+process and temperature monitor of a later release. Its coordinates are in
 the die table above. It holds no cell and no row, and no shape on Metal1 to
 Metal5. The TopMetal1 and TopMetal2 straps of the core power grid pass over
 it, and the metal fill keeps out of it on every layer. The floorplan sets a
@@ -432,43 +438,17 @@ uses it loses the scan coverage of the logic that it feeds. The layers that a
 metal-only change may alter and its steps are given in the specification,
 section Spare cells.
 
-Metal revision
---------------
+Metal revision of release 1.3
+-----------------------------
 
-Release 1.3 is the first metal revision of release 1.2 (commit 80edc28). It
-changes only Metal1 to Metal5, TopMetal1, TopMetal2, the vias between them and
-their fill. Every base layer is that of release 1.2, and the die, the pads and
-their order, the supplies, the clocks, the board timing and the test modes in
-these notes are unchanged.
-
-The revision adds the drop alert, built from spare cells. While
-CTRL.trigger_enable (bit 1) and CTRL.drop_alert (bit 2) are both 1, every event
-dropped on a full queue pulses trig_out[7] under the pulse and latency rules of
-a bound violation. The requests of monitor slots whose trigger pin is 7 are
-ORed with it, so a board that wants the alert alone on that pin gives no slot
-pin 7. drop_alert resets to 0 with rst_n and is kept through every other reset.
-While it is 0 the chip behaves as release 1.2 at every pin and register. The
-alert's two flops are spare flops, which are on no scan chain, so the chains
-keep their length. Their values are unknown to the tester, so the capture
-patterns must mask the two chained flops that capture from them,
-u_core.u_reg_block.rdata_q[2] (chain 2, depth 317) and
-u_core.u_trigger_unit.trigger_request[7] (chain 0, depth 1,083). ``make
-scan-capture`` derives these masks from the final netlist, and ``make
-scan-coverage`` counts the stuck-at faults that scan no longer reaches, 914 of
-299,432 (0.305%), as a structural estimate (record Scan of the metal
-revision). The
-Hinnoya-RTA interface gives the bit in section Registers and the pulse in
-section Trigger port.
-
-ID reads 0x4852_4131 on both releases. Software tells them apart by writing
-CTRL bit 2 and reading it back, which the Hinnoya-RTA interface gives in
-section Registers with the effects of the check on each release.
-
-The revision is built as an ECO of release 1.2 (``eco/drop_alert``, run by
-``make eco``) and judged by a sign-off configuration of its own,
-``signoff/hinnoya_drop_alert.toml``. Release 1.3.1 rebuilds the masks of
-release 1.3 in this form, and ``make eco-masks`` fails unless the final DEF and
-GDS (dates zeroed) of both have these digests:
+Releases 1.3, 1.3.1 and 1.4 of the 137 MHz chip share the masks of release
+1.3 (commit 4cd991b), a metal revision of release 1.2 (commit 80edc28) that
+adds the drop alert from spare cells. Only Metal1 to Metal5, TopMetal1,
+TopMetal2, the vias between them and their fill differ from release 1.2. The
+revision is built at commit e2cbf4a by ``make eco`` from ``eco/drop_alert``
+and signed off with ``signoff/hinnoya_drop_alert.toml``. ``make eco-masks``
+at that commit fails unless the final DEF and GDS (dates zeroed) have these
+digests:
 
 .. list-table::
    :header-rows: 1
@@ -485,15 +465,22 @@ GDS (dates zeroed) of both have these digests:
    * - release 1.3, GDS
      - 574ace48ef9f18e3acfe12926a3e7c542aafbf5d8aa4d704f79517c71ad919d6
 
-The hand-off views of the revision are built by ``make eco-views`` into
-build/eco/drop_alert/views.
+The alert's two flops are spare flops on no scan chain in these releases.
+Their values are unknown to the tester, so the capture patterns must mask
+the two chained flops that capture from them, u_core.u_reg_block.rdata_q[2]
+(chain 2, depth 317) and u_core.u_trigger_unit.trigger_request[7] (chain 0,
+depth 1,083). Scan no longer reaches 914 of 299,432 stuck-at faults (0.305%,
+a structural estimate, record Scan and MBIST on the release 1.3 netlist). The
+137 MHz chip laid out from rtl/ synthesizes the alert in full, with both flops
+on the scan chains and every spare group unused. Software tells release 1.2
+from the later releases by CTRL bit 2 (Hinnoya-RTA interface, section
+Registers).
 
 Speed grades
 ------------
 
 The chip comes in two grades on separate mask sets: the 137 MHz part
-(releases 1.2 and 1.3, hinnoya and its metal revision hinnoya_drop_alert)
-and the 156.25 MHz part (hinnoya_156, release 1.4). Both have the same die,
+(hinnoya) and the 156.25 MHz part (hinnoya_156). Both have the same die,
 pad ring, pin-out, package, supplies, registers and function, the drop alert
 included, so either drops into the same board. They differ only in the
 clocks below. The faster part runs on a board made for the 137 MHz part
@@ -537,11 +524,10 @@ test modes are those of the 137 MHz part. A violation reaches its trigger
 pin in fewer nanoseconds on the faster part, since the pipeline is counted
 in core cycles. The core supply draws more on the faster part: 86.43 mW on
 the power virus (60.5 mA on VDD over the six core supply pads, at most
-21.3 mA on one) and 69.84 mW on the sustained workload, against 73.05 and
-60.43 mW on the 137 MHz part (``make grade-ir-maps`` on the grade's release
-layout). On the faster part the drop alert's flops are on the scan
-chains, so its capture patterns need no mask. Software tells the parts
-apart only by its board's clock, since ID and every register are the same.
+21.3 mA on one) and 69.84 mW on the sustained workload (``make grade-ir-maps``
+on the grade's layout of release 1.4), against 73.05 and 60.43 mW on the
+137 MHz layout of release 1.3. Software tells the parts apart only by its
+board's clock, since ID and every register are the same.
 
 Derivative with a 2,048-word log
 --------------------------------
@@ -666,11 +652,14 @@ it to the board load.
      - Copies of the flow's extraction. In the trial its port nets equal
        sign-off's extraction but for the plate.
    * - SDC for func, scan, capture and mbist
-     - The signed-off constraints of each mode with the sourced files written
-       in place and the clocks propagated
+     - The signed-off constraints of each mode, standing alone: the sourced
+       files and the values read from a grade's or derivative's settings
+       file written in place (``set core_period 6.4``), and the clocks
+       propagated
      - ``make view-sdc``: clocks, port delays, loads, drivers, case analysis,
        exceptions and derates equal those of the signed-off file, read back by
-       the timer
+       the timer. The view is read with the values of flow/settings.tcl
+       alone and without FLOW_GRADE.
 
 The select arcs of the two test clock muxes (``u_trace_clock_mux`` and
 ``u_ring_clock_mux`` in ``u_clock_reset``) are disabled in the functional
@@ -691,47 +680,62 @@ capture view with scan_en at 1).
 Known weaknesses
 ----------------
 
-Both products are signed off with the weaknesses below. Each stays listed
-with its best figure and cause, and none stands in signoff/pending.
+The weaknesses below stay listed with their best figures and causes. None
+stands in signoff/pending.
 
 137 MHz chip
 ~~~~~~~~~~~~
 
-These hold for the frozen design and its revision as signed off at release
-1.3.1 (commit 87fdca2) and release 1.4 (commit e2cbf4a).
+These hold for the 137 MHz chip laid out from rtl/. The figures of that
+layout are given in its run record.
+
+* The violation latency of 175 ns rests on the bench's measurement at the
+  pins (+test=trigger_latency), which carries no pad or tree delay. The
+  register-stage count with every delay added exceeds it (Hinnoya-RTA
+  interface, section Trigger port, and the design review, section Drop alert
+  and metal revision review). The drop alert's bound likewise rests on its
+  directed case at the pins.
+* The sign-off mutants check runs the locked bench only, which never sets
+  CTRL.drop_alert. The alert's logic is judged by its directed cases, and
+  each of its six planted faults is caught by its case.
+* Power and IR rest on the SRAMs' typical Liberty only, so they are estimates
+  (records IR maps of the virus and the sustained workload, and Virus and
+  workload power over their steady windows).
+* The drop alert's write case does not write both CTRL bits at once or other
+  CTRL bits near a drop, and its saturation case deposits DROPS and
+  DROPS_CORE3 only.
+
+137 MHz releases 1.2 to 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These hold for release 1.2 and its metal revision as signed off at release
+1.3.1 (commit 87fdca2) and release 1.4 (commit e2cbf4a), beside those above.
 
 * The two spare flops in use are on no scan chain. Capture patterns must mask
   rdata_q[2] and trigger_request[7], and scan loses 914 of 299,432 stuck-at
   faults (0.305%, a structural estimate from ``make scan-coverage`` at commit
-  bd11575, runs/scan-revision.rst). With six groups used, the farthest
-  register lies 210.6 um from a complete group, over the 150 um that the
-  groups were placed for (own checks of release 1.3.1, runs/release-1.3.1.rst).
-* The violation latency of 175 ns rests on the bench's measurement, 154 ns at
-  the pins with no pad or tree delay (bench run +test=trigger_latency in the
-  whole runs of runs/signoff-1.2.rst and runs/eco-drop-alert.rst). The
-  register-stage count with every delay added exceeds it (Hinnoya-RTA
-  interface, section Trigger port, and the design review, section Drop alert
-  and metal revision review). The drop alert's own worst case is 106.1 ns
-  with those delays, and 89.33 ns measured (runs/drop-alert-cases.rst).
-* The global route of the frozen design still ends with 15 gcell edges over
-  its adjusted capacity by one track each (flow run R of release 1.2, commit
-  928b0ee, runs/global-route.rst). The target of no edge over capacity is not
-  met.
-* The sign-off mutants check runs the bench only, so its figure still counts
-  five survivors, each with a directed case (runs/cases.rst). It also counts
-  the locked bench only, so no mutant of the alert's logic is judged there.
-  The alert's own faults (six planted errors) are each caught by its cases.
-* Power and IR rest on the SRAMs' typical Liberty only, so they are estimates
-  (runs/ir-maps.rst, runs/power-windows.rst).
+  bd11575, record Scan and MBIST on the release 1.3 netlist). With six groups
+  used, the farthest register lies 210.6 um from a complete group, over the
+  150 um that the groups were placed for (own checks of release 1.3.1, record
+  Release 1.3.1).
+* The bench measured a violation latency of 154 ns at the pins (whole
+  sign-off runs of releases 1.2 and 1.3, records Whole sign-off run of
+  release 1.2 and The drop alert as an ECO). The drop alert's worst case is
+  106.1 ns with the delays left out of the count, and 89.33 ns measured
+  (record Drop alert cases).
+* The global route of release 1.2, which the revision keeps, ends with 15
+  gcell edges over its adjusted capacity by one track each (flow run R of
+  release 1.2, commit 928b0ee, record Global route congestion). The target of
+  no edge over capacity is not met.
+* The sign-off mutants check counts five survivors, each with a directed case
+  (record Directed cases beyond the pins).
 * The alert-off proof is at the RTL, from reset, with scan_en at 0. Its
   accepted claim is equality at the outputs, memory pins and clock gate pins,
   and the pairing of every register rests on the equivalence checker's log
-  (runs/alert-off-proof.rst). Without the hold it ends with no proof rather
-  than a trace.
-* The write case does not write both CTRL bits at once or other CTRL bits
-  near a drop, and the saturation case deposits DROPS and DROPS_CORE3 only.
-  The netlist runs reach the design by release 1.3's netlist names
-  (runs/drop-alert-cases.rst).
+  (record Equivalence with the drop alert held off). Without the hold it ends
+  with no proof rather than a trace.
+* The drop alert's netlist runs reach the design by release 1.3's netlist
+  names (record Drop alert cases).
 
 156.25 MHz grade
 ~~~~~~~~~~~~~~~~
@@ -761,16 +765,17 @@ Make targets
 ``make -k ci`` is the test command of every landing. It runs the bench
 through sign-off (lock, design, bench, coverage, mutants), the flow through
 placement, equivalence of the placed netlist with the RTL, the early sign-off,
-the floorplan check and the spare groups on the placed layout, the locked
-bench, four of the drop alert's cases and the alert-off proof on the
-revision's patched copy, the grade's locked bench at 6.4 ns, and the
-derivative's patched bench and its floorplan check on its placement
+the floorplan check and the spare groups on the placed layout, four of the
+drop alert's cases with the cases of the quiet flush's end and of trig_out in
+a core reset (``make alert-test``), the grade's locked bench at 6.4 ns, and
+the derivative's patched bench and its floorplan check on its placement
 (``make log2k-test``).
 
 ``make signoff`` rebuilds every level from a clean checkout to GDS and views
-of the 137 MHz chip and its revision beside the grade, then runs the whole
-sign-off of the three configurations and the own checks of each. The other
-targets are these.
+of the 137 MHz chip beside the grade, then runs the whole sign-off of each
+(``make signoff-137``, ``make signoff-grade``) and the own checks of each
+(``make own-checks``, ``make own-checks-grade``). At most two sign-off runs
+go side by side. The other targets are these.
 
 .. list-table::
    :header-rows: 1
@@ -779,43 +784,26 @@ targets are these.
    * - Target
      - What it does
    * - ``make synth floorplan scan pdn place cts route eco``
-     - The frozen design's flow stage by stage into build/flow, each from its
+     - The 137 MHz chip's flow stage by stage into build/flow, each from its
        predecessor's database
    * - ``make gds``
      - Cells, memories, pads and bond pads merged, with fill and seal ring
-   * - ``make eco-copy``
-     - The revision's patch applied to a copy of rtl/ in build/eco/drop_alert.
-       It fails on a hunk rejected, moved or fuzzed.
-   * - ``make eco``
-     - The revision in build/eco/drop_alert/final: the copy synthesized as the
-       equivalence reference, the frozen design's DEF sha256 checked, spare
-       cells joined and touched nets routed again, and its GDS with the frozen
-       design's Activ and GatPoly fill
-   * - ``make eco-masks``
-     - The final DEF and GDS of the frozen design and of the revision against
-       the digests of releases 1.2 and 1.3 (section Metal revision)
-   * - ``make mask-xor``
-     - Every layer below Metal1 of the revision's GDS against the frozen
-       design's, flat, with the placements of every cell that draws one
-       (runs/mask-xor.rst)
-   * - ``make eco-alert-off``
-     - The patched RTL with the drop alert held off proved equal to the frozen
-       RTL (runs/alert-off-proof.rst)
-   * - ``make eco-cases``, ``make eco-cases-netlist``
-     - The drop alert's directed cases on the patched copy and on the
-       revision's final netlist (runs/drop-alert-cases.rst)
-   * - ``make views``, ``make eco-views``
-     - The hand-off views in build/flow/views and build/eco/drop_alert/views
-   * - ``make own-checks``, ``make own-checks-eco``
+   * - ``make signoff-137``, ``make signoff-grade``
+     - The whole sign-off of the 137 MHz chip into build/signoff/hinnoya and
+       of the grade into build/signoff/hinnoya_156
+   * - ``make views``
+     - The hand-off views in build/flow/views
+   * - ``make own-checks``
      - Clock insertion and skew, hold-buffer area, scan shift and capture,
        outputs after reset, virus against workload power, MBIST on the final
-       netlist, the directed cases, the view checks, the spare groups and the
-       capture cycle's hold and scan_en. The revision adds the digests, the
-       mask comparison, the drop alert's cases and the alert-off proof.
+       netlist, the directed cases, the view checks, the spare groups, the
+       capture cycle's hold and scan_en, and the drop alert's cases at RTL
+       and on the final netlist
    * - ``make grade-copy``, ``make grade-STAGE``
-     - The grade's copy of the patched RTL, and any flow stage of the grade
-       (synth to gds, views, equiv, image, picture) into build/grade/156 with
-       the grade's settings
+     - The grade's copy of rtl/ in build/grade/156/src, with the grade's own
+       patch where there is one, and any flow stage of the grade (synth to
+       gds, views, equiv, image, picture) into build/grade/156 with the
+       grade's settings
    * - ``make own-checks-grade``
      - The own checks on the grade's layout, netlist and views at 6.4 ns, its
        floorplan check and the drop alert's cases on its netlist
@@ -840,8 +828,28 @@ targets are these.
        doc/grade-156
    * - ``make cases``
      - Directed cases: queue-full race, a stuck macro cell under MBIST,
-       FIFO_LOST, PARITY_ERRORS, the gated groups' loads, the MBIST edges and
-       resets on the pulse registers
+       FIFO_LOST, PARITY_ERRORS, the gated groups' loads, the MBIST edges,
+       resets on the pulse registers, the quiet flush's end and trig_out in a
+       core reset
+   * - ``make case-quiet-flush-end``
+     - Core 0's second sync accepted from 2 cycles before to 5 cycles after
+       the end of a quiet flush, then syncs of every core and an activate.
+       RETIRED must count the activate before any later quiet flush and
+       within 600 ns of its beat 1. RTL only.
+   * - ``make case-trig-out-core-reset``
+     - Core resets (CTRL) at four points of the trig_clk period and MBIST
+       starts at two, while violations of 60 tasks hold the pins high. Every change of trig_out
+       must fall on an update edge, and the pins must be low from the first
+       update edge of the reset. RTL only.
+   * - ``make case-drop-alert-CASE``
+     - One of the drop alert's directed cases at RTL: rate, latency, shared,
+       register, resets, capture, write or saturated
+   * - ``make alert-cases``, ``make alert-cases-netlist``
+     - The drop alert's eight cases on rtl/, and on the final netlist with
+       CTRL bit 2 bound to reg_block's drop_alert_q flop
+   * - ``make alert-test``
+     - The register, rate, write and saturated cases of the drop alert and
+       the two cases above, for CI
    * - ``make capture-paths``
      - The capture cycle's worst hold by kind at the slow and fast corners,
        and scan_en's tree with the tester's strobes

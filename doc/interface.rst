@@ -574,7 +574,7 @@ Every other reset leaves them as written.
      - RW
      - 0
      - With trigger_enable at 1, every event dropped on a full queue pulses
-       trig_out[7] (see `Drop alert`_). Release 1.3 only.
+       trig_out[7] (see `Drop alert`_). Not in release 1.2 or earlier.
    * - 8
      - core_reset
      - RW
@@ -587,29 +587,30 @@ Every other reset leaves them as written.
      - Holds the trace receiver and the clock-crossing FIFO in reset for as
        long as it is 1
 
-Release 1.3 is a metal revision of release 1.2 that adds drop_alert. ID is
-unchanged on purpose, since it is a constant that synthesis built without tie
-cells into the read multiplexer of the base layers, which a metal-only change
-could alter only by rewiring constant bits, and since software written for
-release 1.2 then identifies the chip unchanged. Release 1.2 ignores bit 2 of a
-CTRL write and reads it as 0, so software tells the releases apart by writing
-the bit and reading it back. A write sets every CTRL bit, so the check is a
-read-modify-write:
+The drop alert is in every 137 MHz release from 1.3 on and in the 156.25 MHz
+grade. Releases 1.3 to 1.4 of the 137 MHz chip are a metal revision of release
+1.2 that builds the alert from spare cells, and the 137 MHz chip laid out from
+the current RTL synthesizes it with the rest of the core. ID is the same on
+all of these and on release 1.2, so software written for release 1.2
+identifies the chip unchanged. Release 1.2 and earlier ignore bit 2 of a CTRL
+write and read it as 0, so software tells them from the later releases by
+writing the bit and reading it back. A write sets every CTRL bit, so the
+check is a read-modify-write:
 
 1. Read CTRL and keep the value.
 2. Write the kept value with bit 2 set.
-3. Read CTRL. Bit 2 is 1 on release 1.3 and 0 on release 1.2.
+3. Read CTRL. Bit 2 is 1 on a chip with the drop alert and 0 on release 1.2.
 4. Write the kept value back.
 
-On release 1.2 the check changes nothing. On release 1.3 the alert is on from
-the write of step 2 to that of step 4, so a drop in that time pulses
-trig_out[7] if trigger_enable is 1. Software that must not see such a pulse
-clears trigger_enable in the write of step 2 as well. The violations of that
-time then raise no pin either, but are still logged and counted.
+On release 1.2 the check changes nothing. On a chip with the drop alert the
+alert is on from the write of step 2 to that of step 4, so a drop in that time
+pulses trig_out[7] if trigger_enable is 1. Software that must not see such a
+pulse clears trigger_enable in the write of step 2 as well. The violations of
+that time then raise no pin either, but are still logged and counted.
 
 Software written for release 1.2 that writes bit 2 as 1 turns the alert on
-when it runs on release 1.3. To keep the behaviour of release 1.2, it must
-write bit 2 as 0.
+when it runs on a later release. To keep the behaviour of release 1.2, it
+must write bit 2 as 0.
 
 MBIST_STATUS keeps its value until the next start or rst_n. Its fail bits are
 sticky for the run.
@@ -848,10 +849,11 @@ at most 170.8 ns.
      - 16.78
      -
 
-The last three rows are for the slow corner on the revision layout of
-2026-12-24, without the 5% derates. The insertion figures are the largest over
-all sinks of each clock, from make clock-report, and the last row comes from a
-timing report of trig_out[7] in the func mode, run by hand on the same layout.
+The last three rows are for the slow corner on the layout of release 1.3 (the
+metal revision, 2026-12-24), without the 5% derates. The insertion figures are
+the largest over all sinks of each clock, from make clock-report, and the last
+row comes from a timing report of trig_out[7] in the func mode, run by hand on
+the same layout.
 
 The register stages of the path are two trace_clk cycles in the receiver, up
 to four core cycles through the clock crossing and into the queue, four for
@@ -890,9 +892,10 @@ clk edge after the sampling edge.
 A dropped event raises trig_out[7] in at most 175 ns, counted as for a
 violation. The bound is judged by the directed case at the pins
 (make case-drop-alert-latency), whose 48 single drops took at most 89.33 ns on
-the RTL on 2026-12-24 (record Drop alert cases). The request leaves from the
-demux and waits for neither the queue nor the merge, and its worst case with
-the delays above is derived in the specification, section Triggers.
+the RTL of release 1.3 on 2026-12-24 (record Drop alert cases). The request
+leaves from the demux and waits for neither the queue nor the merge, and its
+worst case with the delays above is derived in the specification, section
+Triggers.
 
 Resets
 ------

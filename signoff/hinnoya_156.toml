@@ -1,5 +1,5 @@
 # hinnoya_156, the 156.25 MHz speed grade on new masks: the same die, pad ring and pin-out as the 137 MHz chip,
-# with the drop alert's patched RTL synthesized in full and built by the same flow with grade/156/settings.tcl
+# with a copy of rtl/ synthesized in full and built by the same flow with grade/156/settings.tcl
 include = "signoff/hinnoya_156.limits.toml"
 name = "hinnoya_156"
 design = "grade/156/design.json"

@@ -1,5 +1,5 @@
 # hinnoya_log2k, the derivative with a 2,048-word violation log on new masks: the 137 MHz chip's clocks, ports and
-# pad order on a larger die, with the drop alert's patched RTL and the derivative's own patch synthesized in full,
+# pad order on a larger die, with a copy of rtl/ and the derivative's own patch synthesized in full,
 # built by the same flow with derivative/log2k/settings.tcl
 include = "signoff/hinnoya_log2k.limits.toml"
 name = "hinnoya_log2k"
