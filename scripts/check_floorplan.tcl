@@ -205,7 +205,7 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $turned] == 0 && $macros == 14}] "macro orientation" \
     "$macros macros, [llength $turned] not N or FS [lrange $turned 0 3]"
 
-# scan chains, traced from scan_in to scan_out through buffers, inverters and lockup latches
+# scan chains, traced from scan_in to scan_out through buffers, delay cells, inverters and lockup latches
 proc loads_of {net} {
     set found {}
     set queue [list [list $net 0]]
@@ -219,7 +219,7 @@ proc loads_of {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {[string match sg13g2_buf_* $master]} {
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 lappend queue [list [[$inst findITerm X] getNet] $inverted]
             } elseif {[string match sg13g2_inv_* $master]} {
                 lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
