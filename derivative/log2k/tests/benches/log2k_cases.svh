@@ -2,12 +2,8 @@
 
   localparam logic [15:0] REG_ID = 16'h000;
   localparam logic [15:0] REG_VIOLATIONS = 16'h040;
-  localparam logic [15:0] REG_MONITOR = 16'h100;
   localparam logic [31:0] DERIVATIVE_ID = 32'h4852_4132;
-  localparam int EV_START = 2;
-  localparam int EV_FINISH = 5;
   localparam int TBL_TRACKER_A = 0;
-  localparam int TBL_BOUNDS = 5;
   localparam int LOG_WORDS = 2048;
   localparam int LOG_MACRO = 12;
   localparam logic [1:0] ST_REFUSED = 2'b10;
