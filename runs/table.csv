@@ -60,3 +60,7 @@ grade-156-T6,eco,+0.101,,0.119,2,0,,grade; T5 with the TopMetal1 straps shifted 
 grade-156-T7,eco,+0.162,,0.133,1,0,,grade; T5 with the straps shifted by 110 um; 1 edge after the repair; skew 0.516 ns
 grade-156-T8,eco,+0.231,,0.132,0,0,,grade; T7 with table channels of 100 um; 0 edges after the repair; skew 0.580 ns; the settings of the grade's release layout (commit dcdd79f)
 release-1.4,sign-off,0.227,,0.131,0,0,830874,clean clone of e2cbf4a; make signoff (the revision rerun by make signoff-eco after a memory kill) and --release SIGNOFF PASS for hinnoya (31) hinnoya_drop_alert (32) and hinnoya_156 (31); every own check passes; 137 MHz masks unchanged
+relayout-1.5-137,sign-off,0.237,,0.114,9,0,817171,137 MHz chip laid out in full from rtl/ with the drop alert and the two mends (layout inputs of e9f1995); SIGNOFF PASS 30; 23 edges over at first global route and 9 after repair
+relayout-1.5-grade,sign-off,0.098,,0.089,11,0,849654,grade from the same rtl/; SIGNOFF PASS 30; 11 edges at the east mouth of the jitter/response channel after repair (0 at release 1.4)
+relayout-1.5-grade-channel-110,route,+0.192,,0.054,26,0,,grade trial with table channels of 110 um; 26 edges after repair at both mouths; not kept
+relayout-1.5-log2k,sign-off,0.754,,0.096,1,0,831550,derivative from the same rtl/; SIGNOFF PASS 29
