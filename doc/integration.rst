@@ -686,9 +686,16 @@ stands in signoff/pending.
 137 MHz chip
 ~~~~~~~~~~~~
 
-These hold for the 137 MHz chip laid out from rtl/. The figures of that
-layout are given in its run record.
+These hold for the 137 MHz chip laid out from rtl/ (layout inputs of commit
+e9f1995, record Quiet flush, trig_out in a core reset and stand-alone views).
 
+* The global route ends with 9 gcell edges over their adjusted capacity by one
+  or two tracks, at the west end of the queue strips (23 before the repair).
+  Detailed routing is clean. The target of no edge over capacity is not met.
+* The skew over every sink of clk is 0.589 ns against 0.6 ns in the clock
+  report (sign-off's clocks check gives 0.365 ns over the registers).
+* The new cases of the quiet flush's end and of trig_out in a core reset read
+  the demux, the merge and the reset through a probe, so they run at RTL only.
 * The violation latency of 175 ns rests on the bench's measurement at the
   pins (+test=trigger_latency), which carries no pad or tree delay. The
   register-stage count with every delay added exceeds it (Hinnoya-RTA
@@ -740,13 +747,16 @@ These hold for release 1.2 and its metal revision as signed off at release
 156.25 MHz grade
 ~~~~~~~~~~~~~~~~
 
-These hold for the grade as signed off at release 1.4 (commit e2cbf4a), with
-its figures from the whole run on its release layout of commit dcdd79f
-(runs/grade-156.rst).
+These hold for the grade laid out from rtl/ (layout inputs of commit
+e9f1995, record Quiet flush, trig_out in a core reset and stand-alone views).
 
-* The skew over every sink of clk is 0.580 ns against 0.6 ns, set by clock
-  gates at 1.959 ns, which lead their registers by the gate's delay, and
-  registers up to 2.539 ns.
+* The global route ends with 11 gcell edges over their adjusted capacity by
+  one or two tracks, at the east mouth of the channel between the jitter and
+  response tables, where the release layout had none. Detailed routing is
+  clean. One trial with a higher channel gave 26, so the target of no edge
+  over capacity is not met.
+* The skew over every sink of clk is 0.594 ns against 0.6 ns in the clock
+  report, set by clock gates at 2.075 ns and registers up to 2.669 ns.
 * The netlist runs at 6.4 ns have no cell or wire delays, so they check the
   function in cycles at the grade's period. The read at speed rests on
   sign-off's timing and the clock report.
