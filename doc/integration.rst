@@ -744,6 +744,15 @@ These hold for release 1.2 and its metal revision as signed off at release
 * The drop alert's netlist runs reach the design by release 1.3's netlist
   names (record Drop alert cases).
 
+Derivative
+~~~~~~~~~~
+
+* The workload power is 67.82 mW against 66.4 mW (``make own-checks-log2k``
+  on the layout of commit e9f1995). Scan chains 0 and 1 end at flops that
+  toggle with the events, and scan_out follows them in function, so
+  scan_out[0] and scan_out[1] take 10.9 mW of pad power in the virus run.
+* The global route ends with one gcell edge over its adjusted capacity.
+
 156.25 MHz grade
 ~~~~~~~~~~~~~~~~
 

@@ -147,6 +147,14 @@ capture-paths             hold at least +0.316 ns (into a macro)       pass
 view-checks               every view, both timers                      every view, both timers
 ========================  ===========================================  ===========================================
 
+The derivative misses its workload power: ``power-compare`` gives 67.82 mW for the workload against the
+specification's 66.4 mW (62.45 mW on the first pass), and 83.97 mW for the virus. The sign-off power report of the
+virus run puts 21.90 mW in the pads, of which scan_out[0] takes 8.48 mW and scan_out[1] 2.40 mW, as much as
+trig_clk. The scan stitch ended chain 0 at u_core.u_task_tracker.write_a_strobe and chain 1 at u_core.u_merge.ev_ts[1],
+which toggle with the events, and scan_out follows the chain's last flop in function. On the 137 MHz chip chain 0
+ends at a queue's read pointer and scan_out[0] is not among the busiest pads. A stitch that ends every chain at a
+flop quiet in function, and a new layout and sign-off of the derivative, were not done in this session.
+
 Two checks failed first and were mended. The floorplan check stopped chain 2 of the grade's placement at 1,288
 flops where a hold repair had put a delay cell on the scan path; it now passes through delay cells as through
 buffers (commit 7bb480f). The derivative's netlist cases and self-test stopped at compile, because its case
