@@ -167,5 +167,8 @@ That form is now a planted fault of the grade's configuration, not yet run by a 
 Not run
 -------
 
+``make ir-maps`` on the 137 MHz layout (20:10 to 20:35) redrew its maps: the virus run 71.75 mW, 7.21 mV (0.601%)
+on VDD and 0.312% on VSS, the sustained workload 59.44 mW and 0.516% on VDD.
+
 No release run (``signoff run --release`` from a clean clone) was made for this layout. The IR maps of the grade
 and the derivative were not drawn again. The derivative's planted faults (make log2k-faults) were not run again.

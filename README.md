@@ -12,8 +12,8 @@ of 81 pads. Three products are laid out from the RTL in rtl/: the 137 MHz chip (
 
 The picture, the [placement](doc/layout_placed.png) and the [wires](doc/layout.png) were drawn by `make picture image`
 on the 137 MHz layout of commit e9f1995, as were the [grade's](doc/grade-156/floorplan.png) and the
-[derivative's](doc/log2k/floorplan.png) by their own targets. The [IR maps](doc/ir_vdd_virus.png) are still those of
-release 1.3's layout (commit fadb86e). The specification is [doc/plan.rst](doc/plan.rst), the pins and registers are in
+[derivative's](doc/log2k/floorplan.png) by their own targets. The 137 MHz [IR maps](doc/ir_vdd_virus.png) were drawn
+by `make ir-maps` on the same layout (workload 59.44 mW, 0.516% on VDD); the grade's and derivative's are older. The specification is [doc/plan.rst](doc/plan.rst), the pins and registers are in
 [doc/interface.rst](doc/interface.rst) and the notes for package, board and tester in
 [doc/integration.rst](doc/integration.rst).
 
